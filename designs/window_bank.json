@@ -13,8 +13,18 @@
     "rtl/bank/window_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "window_engine_tb",
     "files": [
@@ -22,6 +32,7 @@
       "rtl/common/reset_sync.sv",
       "rtl/common/lockup_latch.sv",
       "rtl/common/regfile_64x64.sv",
+      "rtl/top/onehot_mux.sv",
       "rtl/top/issue_arbiter.sv",
       "rtl/top/header_lane.sv",
       "rtl/top/pointer_store.sv",
@@ -63,9 +74,22 @@
   },
   "spec": "doc/spec.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings/window_bank.tcl", "sdc": ["constraints/window_bank_func.sdc"]},
-  "goal": {"figure": "bench_headers_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings/window_bank.tcl",
+    "sdc": [
+      "constraints/window_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_headers_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

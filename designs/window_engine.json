@@ -15,6 +15,7 @@
     "rtl/bank/done_store.sv",
     "rtl/bank/bank_bist.sv",
     "rtl/bank/window_bank.sv",
+    "rtl/top/onehot_mux.sv",
     "rtl/top/issue_arbiter.sv",
     "rtl/top/header_lane.sv",
     "rtl/top/pointer_store.sv",
@@ -31,11 +32,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "window_engine_tb",
     "files": [
@@ -66,9 +85,24 @@
   },
   "spec": "doc/spec.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "window_bank"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "window_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings/window_engine.tcl", "sdc": ["constraints/window_engine_func.sdc"]},
-  "goal": {"figure": "bench_headers_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings/window_engine.tcl",
+    "sdc": [
+      "constraints/window_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_headers_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
