@@ -142,7 +142,7 @@ Second round
      - serious
      - After all credits are home the open waits the worst-case latency from B0 to a pending event at the top,
        then waits for the advance unit to be idle before it writes anything.
-     - Pipeline model; bench run ``open``.
+     - Window protocol model (open without its drain); bench run ``open``.
    * - 16
      - Release records of the old window follow an open
      - With ``cpl_ready`` low and records of a group queued, an open of that group proceeds. The old records

@@ -344,7 +344,10 @@ Opens
      - Issue stops on both lanes in the cycle the open reaches H1. Packets already issued finish, every accepted
        header is processed in its bank, and every done slot contiguous from its base is released. Packets still
        in H0 or H1 wait and take effect after the open. A header of the opened group on the other lane takes
-       effect before or after the open, depending on whether it issued before the open reached H1.
+       effect before or after the open, depending on whether it issued before the open reached H1. A header that
+       waits on the other lane and carries the new start sequence is accepted as the first header of the new
+       window. The host must therefore fence before an open: stop the group's ranks and send a counter read on
+       each lane, or open with a start that no header still in flight can carry.
    * - Open against queued release records or counter responses
      - The open waits until the completion port is empty, so every record created before it leaves first. With
        ``cpl_ready`` held low the open, and both lanes, wait.
