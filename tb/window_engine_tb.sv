@@ -1,0 +1,1723 @@
+module window_engine_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import window_pkg::*;
+
+  // RUN SETTINGS
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  real clk_half;
+  real tck_half;
+  int cycle_limit;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic hdr0_valid;
+  logic [95:0] hdr0_data;
+  wire hdr0_ready;
+  logic hdr1_valid;
+  logic [95:0] hdr1_data;
+  wire hdr1_ready;
+  wire cpl_valid;
+  wire [95:0] cpl_data;
+  logic cpl_ready;
+  logic tck;
+  logic tms;
+  logic tdi;
+  logic trst_n;
+  wire tdo;
+  wire tdo_en;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  window_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hdr0_valid(hdr0_valid),
+    .hdr0_data(hdr0_data),
+    .hdr0_ready(hdr0_ready),
+    .hdr1_valid(hdr1_valid),
+    .hdr1_data(hdr1_data),
+    .hdr1_ready(hdr1_ready),
+    .cpl_valid(cpl_valid),
+    .cpl_data(cpl_data),
+    .cpl_ready(cpl_ready),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // MODEL AND STIMULUS
+  window_ref model;
+  window_random random;
+  window_stimulus stimulus;
+  window_traffic traffic;
+
+  localparam int CPL_HIGH = 0;
+  localparam int CPL_RANDOM = 1;
+  localparam int CPL_LOW = 2;
+
+  int cycle;
+  bit started;
+  string timeout_what;
+  int cpl_mode;
+  int cpl_percent;
+
+  bit lane_valid[2];
+  bit [95:0] lane_data[2];
+  bit lane_from_queue[2];
+  int taken_index[2][$];
+  int taken_cycle[2][$];
+  int last_record_cycle;
+  bit sample_ready[2];
+
+  // Port activity
+  bit in_reset;
+  bit rst_previous;
+  int since_release;
+  bit ready_after_reset;
+  int resets_seen;
+  bit cpl_hold;
+  bit [95:0] cpl_held_data;
+  int last_progress;
+  int header_transfers;
+  int data_transfers;
+  int record_transfers;
+  bit x_checks;
+  bit measuring;
+  int measure_cycles;
+  int measure_headers;
+  int first_data_cycle;
+  int last_data_cycle;
+  int readies_low;
+  int readies_low_max;
+
+  // TAP
+  localparam int TEST_LOGIC_RESET = 0;
+  localparam int RUN_TEST_IDLE = 1;
+  localparam int SELECT_DR = 2;
+  localparam int CAPTURE_DR = 3;
+  localparam int SHIFT_DR = 4;
+  localparam int EXIT1_DR = 5;
+  localparam int PAUSE_DR = 6;
+  localparam int EXIT2_DR = 7;
+  localparam int UPDATE_DR = 8;
+  localparam int SELECT_IR = 9;
+  localparam int CAPTURE_IR = 10;
+  localparam int SHIFT_IR = 11;
+  localparam int EXIT1_IR = 12;
+  localparam int PAUSE_IR = 13;
+  localparam int EXIT2_IR = 14;
+  localparam int UPDATE_IR = 15;
+
+  int tap_state;
+  bit tap_disturbed;
+  int trst_edges;
+  int trst_low_edges;
+  bit request_value;
+  event tap_exit_event;
+  event tap_update_event;
+  bit tap_go;
+  int tap_kind;
+  int tap_length;
+  bit [127:0] tap_tms;
+  bit [127:0] tap_tdi;
+  bit [127:0] tap_tdo;
+  bit [3:0] tap_code;
+  int tap_bits;
+  bit [63:0] tap_data;
+  bit tap_background;
+  int tap_background_reads;
+
+  // REPORTING
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  task automatic stop_on_errors();
+    if (model.errors >= 10) begin
+      $display("BENCH FAIL: %0d mismatches in run %s, stopped at cycle %0d", model.errors, test_name, cycle);
+      $finish(0);
+    end
+  endtask
+
+  // Waiting steps only name what they waited for, and the clock process stops the run
+  function automatic void timeout(string what);
+    if (timeout_what == "")
+      timeout_what = what;
+  endfunction
+
+  task automatic stop_waiting();
+    fail({"timed out waiting for ", timeout_what});
+    for (int lane = 0; lane < 2; lane++)
+      $display("lane %0d: valid %0d ready %0d packet %h, %0d queued, %0d taken", lane, lane_valid[lane],
+               sample_ready[lane], lane_data[lane], stimulus.queued(lane), model.lane_count[lane]);
+    $display("completion: valid %0d ready %0d, %0d records and %0d responses still expected", cpl_valid, cpl_ready,
+             model.missing_records(), model.reads[0].size() + model.reads[1].size());
+    $display("BENCH FAIL: run %s stopped at cycle %0d", test_name, cycle);
+    $finish(0);
+  endtask
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    clk_half = period_ns / 2.0;
+    forever
+      #(clk_half) clk = ~clk;
+  end
+
+  initial begin
+    tck = 1'b0;
+    tck_half = 10.0;
+    forever
+      #(tck_half) tck = ~tck;
+  end
+
+  // PACKETS
+  function automatic bit [95:0] data_packet(int group, int rank, bit [15:0] sequence_number);
+    return stimulus.data(group, rank, sequence_number);
+  endfunction
+
+  function automatic bit [95:0] open_packet(int group, bit [15:0] first, bit [63:0] ranks);
+    return stimulus.open(group, first, ranks);
+  endfunction
+
+  function automatic bit [95:0] read_packet(int group);
+    return stimulus.read(group);
+  endfunction
+
+  function automatic int packet_group(bit [95:0] packet);
+    return int'(packet[GROUP_HI:GROUP_LO]);
+  endfunction
+
+  // LANE DRIVER
+  function automatic void next_packet(int lane);
+    bit [95:0] packet;
+    bit have;
+    have = 1'b0;
+    lane_from_queue[lane] = 1'b0;
+    if (stimulus.queued(lane) > 0) begin
+      have = stimulus.take(lane, packet);
+      lane_from_queue[lane] = have;
+    end
+    else if (rst_n) begin
+      traffic.lane_valid = lane_valid;
+      traffic.lane_data = lane_data;
+      have = traffic.next(lane, packet);
+    end
+    if (have) begin
+      lane_valid[lane] = 1'b1;
+      lane_data[lane] = packet;
+    end
+  endfunction
+
+  function automatic void accept(int lane);
+    if (lane_from_queue[lane]) begin
+      taken_index[lane].push_back(model.lane_count[lane]);
+      taken_cycle[lane].push_back(cycle);
+    end
+    if (lane_data[lane][KIND_HI:KIND_LO] == KIND_DATA) begin
+      data_transfers++;
+      if (first_data_cycle < 0)
+        first_data_cycle = cycle;
+      last_data_cycle = cycle;
+      if (measuring)
+        measure_headers++;
+    end
+    void'(model.packet(lane, lane_data[lane]));
+    header_transfers++;
+    last_progress = cycle;
+    lane_valid[lane] = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    model.cycle = cycle;
+    sample_ready[0] = hdr0_ready;
+    sample_ready[1] = hdr1_ready;
+
+    if (!rst_n) begin
+      if (hdr0_ready !== 1'b0 || hdr1_ready !== 1'b0 || cpl_valid !== 1'b0)
+        fail("hdr0_ready, hdr1_ready or cpl_valid is high at a clock edge while rst_n is asserted");
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        resets_seen++;
+        model.reset();
+        traffic.reset_phases();
+      end
+      since_release = 0;
+      ready_after_reset = 1'b0;
+      cpl_hold = 1'b0;
+    end
+    else begin
+      in_reset = 1'b0;
+      since_release++;
+
+      // Readies after the reset sweep
+      if (!ready_after_reset && (hdr0_ready || hdr1_ready)) begin
+        ready_after_reset = 1'b1;
+        if (since_release < 128)
+          fail($sformatf("a ready rose %0d cycles after rst_n was released, before the sweep of 128 cycles", since_release));
+      end
+      if (!ready_after_reset && since_release == 1000)
+        fail("no ready within 1000 cycles after rst_n was released");
+
+      // Completion stream
+      if (x_checks && ($isunknown({hdr0_ready, hdr1_ready, cpl_valid}) || (cpl_valid && $isunknown(cpl_data))))
+        fail("unknown value on hdr0_ready, hdr1_ready, cpl_valid or cpl_data");
+      if (rst_previous && cpl_hold && (cpl_valid !== 1'b1 || cpl_data !== cpl_held_data))
+        fail($sformatf("cpl_valid fell or cpl_data changed while cpl_ready was low (held %h)", cpl_held_data));
+      if (cpl_valid && cpl_ready) begin
+        model.record(cpl_data);
+        record_transfers++;
+        last_record_cycle = cycle;
+        last_progress = cycle;
+      end
+      cpl_hold = cpl_valid && !cpl_ready;
+      cpl_held_data = cpl_data;
+
+      // Header lanes
+      for (int lane = 0; lane < 2; lane++)
+        if (lane_valid[lane] && sample_ready[lane])
+          accept(lane);
+      if (!hdr0_ready && !hdr1_ready)
+        readies_low++;
+      else
+        readies_low = 0;
+      if (readies_low > readies_low_max)
+        readies_low_max = readies_low;
+    end
+    rst_previous = rst_n;
+
+    if (measuring)
+      measure_cycles++;
+    if (rst_n)
+      traffic.tick();
+    for (int lane = 0; lane < 2; lane++)
+      if (!lane_valid[lane])
+        next_packet(lane);
+    hdr0_valid <= lane_valid[0];
+    hdr0_data <= lane_valid[0] ? lane_data[0] : stimulus.blank();
+    hdr1_valid <= lane_valid[1];
+    hdr1_data <= lane_valid[1] ? lane_data[1] : stimulus.blank();
+    case (cpl_mode)
+      CPL_LOW: cpl_ready <= 1'b0;
+      CPL_RANDOM: cpl_ready <= random.below(100) < cpl_percent;
+      default: cpl_ready <= 1'b1;
+    endcase
+
+    // Watchdogs
+    if (!lane_valid[0] && !lane_valid[1])
+      last_progress = cycle;
+    if (cycle - last_progress > 6000)
+      timeout("a header transfer (6000 cycles without one)");
+    if (cycle > cycle_limit)
+      timeout($sformatf("the end of the run (limit %0d cycles)", cycle_limit));
+    if (timeout_what != "")
+      stop_waiting();
+    stop_on_errors();
+  end
+
+  // Readies fall in the cycle rst_n asserts
+  always @(negedge rst_n)
+    if (x_checks) begin
+      #0.001;
+      if (hdr0_ready !== 1'b0 || hdr1_ready !== 1'b0 || cpl_valid !== 1'b0)
+        fail("hdr0_ready, hdr1_ready or cpl_valid still high after rst_n asserted");
+    end
+
+  // STEPS FOR DIRECTED TESTS
+  task automatic tick(int count = 1);
+    repeat (count)
+      @(posedge clk);
+    #0.01;
+  endtask
+
+  function automatic int push(int lane, bit [95:0] packet, int gap = 0);
+    return stimulus.push(lane, packet, gap);
+  endfunction
+
+  task automatic wait_taken(int lane, int ticket, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (taken_index[lane].size() <= ticket) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        timeout($sformatf("lane %0d to take a queued packet", lane));
+    end
+  endtask
+
+  task automatic wait_lanes(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (stimulus.queued(0) > 0 || stimulus.queued(1) > 0 || (lane_valid[0] && lane_from_queue[0])
+           || (lane_valid[1] && lane_from_queue[1])) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        timeout("the lanes to take every queued packet");
+    end
+  endtask
+
+  // Learns that every packet taken so far on the lane has taken effect
+  task automatic sync_lane(int lane, int limit = 20000);
+    int ticket;
+    int index;
+    int waited;
+    ticket = push(lane, read_packet(window_traffic::SYNC_GROUP));
+    wait_taken(lane, ticket, limit);
+    index = taken_index[lane][ticket];
+    waited = 0;
+    while (model.watermark[lane] <= index && !in_reset) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        timeout($sformatf("the response to a counter read on lane %0d", lane));
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    waited = 0;
+    wait_lanes(limit);
+    while (model.pending_work() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        model.finish_check();
+        timeout("every expected release record and counter response");
+      end
+    end
+  endtask
+
+  task automatic wait_seen(int group, int count, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (model.seen_offset[group] < count) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        timeout($sformatf("release records of group %0d (%0d of %0d seen)", group, model.seen_offset[group], count));
+    end
+  endtask
+
+  // Opens a group that no generator drives, and waits until the open has taken effect
+  task automatic open_window(int lane, int group, bit [15:0] first, bit [63:0] ranks);
+    int ticket;
+    if (!model.known_done(group, 1 - lane))
+      sync_lane(1 - lane);
+    void'(push(lane, open_packet(group, first, ranks)));
+    ticket = push(lane, read_packet(group));
+    wait_taken(lane, ticket);
+    while (model.open_pending(group, 1 - lane) && !in_reset)
+      tick();
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!(sample_ready[0] && sample_ready[1] && rst_n)) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        timeout("hdr0_ready and hdr1_ready");
+    end
+  endtask
+
+  // Both readies low with no packet offered means the engine has stopped accepting
+  task automatic wait_accept_off(int limit);
+    int waited;
+    waited = 0;
+    while (sample_ready[0] || sample_ready[1]) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        timeout("the readies to fall");
+    end
+  endtask
+
+  // RESETS
+  // Reset pulses of exactly the given length, from a phase after an edge
+  task automatic pulse_rst(int cycles, real phase_ns);
+    @(posedge clk);
+    #(phase_ns);
+    rst_n = 1'b0;
+    #(cycles * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_trst(int cycles);
+    @(negedge tck);
+    #(tck_half * (0.05 + random.below(90) / 100.0));
+    trst_n = 1'b0;
+    #(cycles * 2.0 * tck_half);
+    trst_n = 1'b1;
+  endtask
+
+  // TAP
+  function automatic int tap_next(int state, bit mode);
+    case (state)
+      TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: return mode ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return mode ? UPDATE_IR : SHIFT_IR;
+      default: return mode ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // The TAP's reset synchronizer holds it in Test-Logic-Reset for two rising edges after trst_n rises, so tdo_en
+  // is judged from the third
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      if (tck && trst_low_edges == 1 && x_checks && (tdo !== 1'b0 || tdo_en !== 1'b0))
+        fail("tdo or tdo_en not 0 across trst_n");
+      if (tck)
+        trst_low_edges++;
+      else
+        trst_low_edges = 0;
+      tap_state = TEST_LOGIC_RESET;
+      tap_disturbed = 1'b1;
+      trst_edges = 0;
+      request_value = 1'b0;
+    end
+    else begin
+      if (trst_edges >= 2 && x_checks) begin
+        if ($isunknown(tdo_en) || (tdo_en && $isunknown(tdo)))
+          fail("unknown value on tdo_en or tdo");
+        else if (tdo_en != (tap_state == SHIFT_DR || tap_state == SHIFT_IR))
+          fail($sformatf("tdo_en is %0d in TAP state %0d", tdo_en, tap_state));
+      end
+      if (trst_edges >= 2)
+        tap_state = tap_next(tap_state, tms);
+      if (tap_state == TEST_LOGIC_RESET)
+        request_value = 1'b0;
+      trst_edges++;
+    end
+  end
+
+  // tdo changes on a falling edge, and only in Shift-IR and Shift-DR
+  always @(tdo)
+    if (trst_n && trst_edges >= 2 && x_checks) begin
+      if (tck === 1'b1)
+        fail("tdo changed while tck is high");
+      else if (tap_state != SHIFT_DR && tap_state != SHIFT_IR)
+        fail($sformatf("tdo changed in TAP state %0d", tap_state));
+    end
+
+  // One process runs every TAP scan, so that a scan is not copied into each caller
+  localparam int SCAN_VECTOR = 0;
+  localparam int SCAN_IR = 1;
+  localparam int SCAN_DR = 2;
+
+  initial begin
+    tap_go = 1'b0;
+    forever begin
+      int exit_mark;
+      int update_mark;
+      wait (tap_go);
+      exit_mark = -1;
+      update_mark = -1;
+
+      // Select-DR, Select-IR, Capture-IR, Shift-IR, four shifts, Update-IR, Run-Test/Idle
+      if (tap_kind == SCAN_IR) begin
+        tap_length = 10;
+        tap_tms = 128'h183;
+        tap_tdi = '0;
+        tap_tdi[7:4] = tap_code;
+      end
+
+      // Select-DR, Capture-DR, Shift-DR, the shifts, Update-DR, Run-Test/Idle
+      if (tap_kind == SCAN_DR) begin
+        tap_tms = '0;
+        tap_tdi = '0;
+        tap_tms[0] = 1'b1;
+        tap_tms[tap_bits + 2] = 1'b1;
+        tap_tms[tap_bits + 3] = 1'b1;
+        for (int index = 0; index < tap_bits; index++)
+          tap_tdi[index + 3] = tap_data[index];
+        tap_length = tap_bits + 5;
+        exit_mark = tap_bits + 2;
+        update_mark = tap_bits + 3;
+      end
+
+      for (int index = 0; index < tap_length; index++) begin
+        @(negedge tck);
+        tms = tap_tms[index];
+        tdi = tap_tdi[index];
+        @(posedge tck);
+        tap_tdo[index] = tdo;
+        if (index == exit_mark)
+          -> tap_exit_event;
+        if (index == update_mark)
+          -> tap_update_event;
+      end
+
+      if (tap_kind == SCAN_IR && !tap_disturbed && tap_tdo[7:4] != 4'b0101)
+        fail($sformatf("IR capture shifted out %b, expected 0101", tap_tdo[7:4]));
+      tap_data = '0;
+      if (tap_kind == SCAN_DR)
+        for (int index = 0; index < tap_bits; index++)
+          tap_data[index] = tap_tdo[index + 3];
+      tap_go = 1'b0;
+    end
+  end
+
+  task automatic tap_vector(int length, bit [127:0] mode, bit [127:0] data, output bit [127:0] captured);
+    tap_kind = SCAN_VECTOR;
+    tap_length = length;
+    tap_tms = mode;
+    tap_tdi = data;
+    tap_go = 1'b1;
+    wait (!tap_go);
+    captured = tap_tdo;
+  endtask
+
+  task automatic tap_reset_tms();
+    bit [127:0] captured;
+    tap_vector(6, 128'h1f, '0, captured);
+    tap_disturbed = 1'b0;
+  endtask
+
+  task automatic tap_ir(bit [3:0] code);
+    tap_disturbed = 1'b0;
+    tap_kind = SCAN_IR;
+    tap_code = code;
+    tap_go = 1'b1;
+    wait (!tap_go);
+  endtask
+
+  task automatic tap_dr(int length, bit [63:0] data, output bit [63:0] captured);
+    tap_kind = SCAN_DR;
+    tap_bits = length;
+    tap_data = data;
+    tap_go = 1'b1;
+    wait (!tap_go);
+    captured = tap_data;
+  endtask
+
+  task automatic read_idcode(string where);
+    bit [63:0] captured;
+    tap_ir(IR_IDCODE);
+    tap_dr(32, '0, captured);
+    if (!tap_disturbed && captured[31:0] != IDCODE)
+      fail($sformatf("%s: IDCODE read %h, expected %h", where, captured[31:0], IDCODE));
+  endtask
+
+  // BIST_CTRL capture returns the request as it stands
+  task automatic bist_write(bit request);
+    bit [63:0] captured;
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, {63'b0, request}, captured);
+    if (!tap_disturbed && captured[0] != request_value)
+      fail($sformatf("BIST_CTRL captured %0d, the request was %0d", captured[0], request_value));
+    if (!tap_disturbed)
+      request_value = request;
+  endtask
+
+  task automatic bist_read(output bit [40:0] status);
+    bit [63:0] captured;
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(STATUS_BITS, '0, captured);
+    status = captured[40:0];
+  endtask
+
+  task automatic check_status(string where, bit [40:0] status, bit done, bit aborted, bit failed, int macro, int row,
+                              bit [25:0] map);
+    string text;
+    text = $sformatf("%s: BIST_STATUS done %0d aborted %0d fail %0d macro %0d row %0d map %h", where, status[0],
+                     status[1], status[2], status[7:3], status[14:8], status[40:15]);
+    $display("%s", text);
+    if (status != {map, 7'(row), 5'(macro), failed, aborted, done})
+      fail({text, " is not as expected"});
+  endtask
+
+  // Background IDCODE reads, checked when no TAP reset cut into them
+  task automatic tap_reader();
+    while (tap_background) begin
+      read_idcode("background read");
+      if (tap_disturbed)
+        tap_reset_tms();
+      else
+        tap_background_reads++;
+    end
+  endtask
+
+  // RUN STEPS
+  task automatic final_counters();
+    for (int lane = 0; lane < 2; lane++) begin
+      sync_lane(1 - lane);
+      for (int group = 0; group < 64; group++)
+        void'(push(lane, read_packet(group)));
+      wait_quiet();
+    end
+  endtask
+
+  task automatic finish_run();
+    traffic.kind = window_traffic::NONE;
+    cpl_mode = CPL_HIGH;
+    wait_quiet();
+    final_counters();
+    wait_quiet();
+    model.finish_check();
+    model.report();
+    $display("ports: headers %0d data headers %0d records %0d resets %0d", header_transfers, data_transfers,
+             record_transfers, resets_seen);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches in run %s", model.errors, test_name);
+    $finish(0);
+  endtask
+
+  // RANDOM TRAFFIC TEST
+  task automatic test_random();
+    cycle_limit = 40000;
+    traffic.random_plan();
+    traffic.random_settings();
+    stimulus.junk_fields = 1'b1;
+    cpl_mode = CPL_RANDOM;
+    cpl_percent = 75;
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+    tick(12000);
+    finish_run();
+  endtask
+
+  // LOCKSTEP TEST
+  task automatic test_lockstep();
+    real rate;
+    cycle_limit = 30000;
+    for (int group = 0; group < 64; group++)
+      for (int rank = 0; rank < 64; rank++)
+        model.plan_lane[group][rank] = rank / 32;
+    for (int group = 0; group < 16; group++)
+      void'(push(0, open_packet(group, 16'(random.word()), '1)));
+    sync_lane(0);
+    traffic.start_lockstep(16, 8);
+    first_data_cycle = -1;
+    data_transfers = 0;
+    traffic.kind = window_traffic::LOCKSTEP;
+    while (!(traffic.lockstep_done[0] && traffic.lockstep_done[1] && !lane_valid[0] && !lane_valid[1]))
+      tick();
+    rate = real'(data_transfers) / real'(last_data_cycle - first_data_cycle + 1);
+    $display("lockstep: %0d headers in cycles %0d to %0d", data_transfers, first_data_cycle, last_data_cycle);
+    $display("FIGURE lockstep_headers_per_cycle %0.3f", rate);
+    finish_run();
+  endtask
+
+  // REPEAT AND RESEND TEST
+  task automatic test_repeats();
+    int group;
+    bit [15:0] first;
+    cycle_limit = 30000;
+    group = 1;
+
+    // Latency of an idle engine from the transfer to the record
+    begin
+      int ticket;
+      ticket = push(0, read_packet(30));
+      wait_quiet();
+      $display("counter read answered %0d cycles after its transfer", last_record_cycle - taken_cycle[0][ticket]);
+      if (last_record_cycle - taken_cycle[0][ticket] != 7)
+        fail("an idle engine must answer a counter read 7 cycles after its transfer");
+      model.plan_lane[31][0] = 0;
+      open_window(0, 31, 16'h0200, 64'h1);
+      wait_quiet();
+      ticket = push(0, data_packet(31, 0, 16'h0200));
+      wait_quiet();
+      $display("slot released %0d cycles after the transfer of its last header", last_record_cycle - taken_cycle[0][ticket]);
+      if (last_record_cycle - taken_cycle[0][ticket] != 22)
+        fail("an idle engine must release a slot at its base 22 cycles after the transfer of its last header");
+    end
+
+    // One rank, and ranks sharing its pointer row, at spacings of 1 to 4 cycles
+    for (int spacing = 1; spacing <= 4; spacing++)
+      for (int lane = 0; lane < 2; lane++) begin
+        int rank;
+        int partner;
+        int neighbour;
+        rank = random.below(64);
+        partner = rank ^ 8;
+        neighbour = rank ^ 16;
+        model.plan_lane[group][rank] = lane;
+        model.plan_lane[group][partner] = lane;
+        model.plan_lane[group][neighbour] = lane;
+        first = 16'(random.word());
+        open_window(lane, group, first, (64'd1 << rank) | (64'd1 << partner) | (64'd1 << neighbour));
+        void'(push(lane, data_packet(group, rank, first)));
+        void'(push(lane, data_packet(group, rank, first + 1), spacing - 1));
+        void'(push(lane, data_packet(group, rank, first + 2), spacing - 1));
+        void'(push(lane, data_packet(group, rank, first + 2), spacing - 1));
+        void'(push(lane, data_packet(group, rank, first + 1), spacing - 1));
+        void'(push(lane, data_packet(group, rank, first + 4), spacing - 1));
+        void'(push(lane, data_packet(group, rank, first + 3), spacing - 1));
+        void'(push(lane, data_packet(group, rank, first + 4), spacing - 1));
+        for (int offset = 0; offset < 5; offset++) begin
+          void'(push(lane, data_packet(group, partner, first + 16'(offset)), spacing - 1));
+          void'(push(lane, data_packet(group, neighbour, first + 16'(offset)), spacing - 1));
+        end
+        void'(push(lane, data_packet(group, partner, first + 4), spacing - 1));
+        void'(push(lane, data_packet(group, neighbour, first + 6), spacing - 1));
+        void'(push(lane, data_packet(group, neighbour, first + 5), spacing - 1));
+        wait_seen(group, 5);
+        group++;
+      end
+
+    // One bitmap row from both lanes and from one lane, 0 to 4 cycles apart
+    for (int spacing = 0; spacing <= 4; spacing++) begin
+      int rank_a;
+      int rank_b;
+      int rank_c;
+      rank_a = 2 * random.below(32);
+      rank_b = rank_a + 1;
+      rank_c = (rank_a + 10) % 64;
+      model.plan_lane[group][rank_a] = 0;
+      model.plan_lane[group][rank_b] = 1;
+      model.plan_lane[group][rank_c] = 0;
+      first = 16'(random.word());
+      open_window(0, group, first, (64'd1 << rank_a) | (64'd1 << rank_b) | (64'd1 << rank_c));
+      for (int offset = 0; offset < 8; offset++) begin
+        void'(push(0, data_packet(group, rank_a, first + 16'(offset)), offset == 0 || spacing == 0 ? 0 : spacing - 1));
+        void'(push(0, data_packet(group, rank_c, first + 16'(offset)), spacing == 0 ? 0 : spacing - 1));
+        void'(push(1, data_packet(group, rank_b, first + 16'(offset)), spacing));
+      end
+      wait_lanes();
+      wait_seen(group, 8);
+      group++;
+    end
+
+    // Lost header, with later sequences dropped until it is resent
+    for (int lane = 0; lane < 2; lane++) begin
+      int rank_a;
+      int rank_b;
+      rank_a = random.below(64);
+      rank_b = (rank_a + 3) % 64;
+      model.plan_lane[group][rank_a] = lane;
+      model.plan_lane[group][rank_b] = lane;
+      first = 16'(random.word());
+      open_window(lane, group, first, (64'd1 << rank_a) | (64'd1 << rank_b));
+      void'(push(lane, data_packet(group, rank_a, first)));
+      void'(push(lane, data_packet(group, rank_a, first + 2)));
+      void'(push(lane, data_packet(group, rank_a, first + 3)));
+      for (int offset = 0; offset < 4; offset++)
+        void'(push(lane, data_packet(group, rank_b, first + 16'(offset))));
+      void'(push(lane, data_packet(group, rank_a, first + 1)));
+      void'(push(lane, data_packet(group, rank_a, first + 2), 2));
+      void'(push(lane, data_packet(group, rank_a, first + 3)));
+      wait_seen(group, 4);
+      group++;
+    end
+
+    // A rank moved to the other lane overtakes its predecessor, which is dropped and resent
+    begin
+      int rank_a;
+      int rank_b;
+      rank_a = random.below(32);
+      rank_b = rank_a + 32;
+      model.plan_lane[group][rank_a] = 0;
+      model.plan_lane[group][rank_b] = 0;
+      first = 16'(random.word());
+      open_window(0, group, first, (64'd1 << rank_a) | (64'd1 << rank_b));
+      void'(push(0, data_packet(group, rank_a, first)));
+      sync_lane(0);
+      model.set_plan(group, rank_a, 1);
+      void'(push(1, data_packet(group, rank_a, first + 2)));
+      sync_lane(1);
+      model.set_plan(group, rank_a, 0);
+      void'(push(0, data_packet(group, rank_a, first + 1)));
+      void'(push(0, data_packet(group, rank_a, first + 2)));
+      for (int offset = 0; offset < 3; offset++)
+        void'(push(0, data_packet(group, rank_b, first + 16'(offset))));
+      wait_seen(group, 3);
+      group++;
+    end
+    finish_run();
+  endtask
+
+  // DROP BURST TEST
+  task automatic test_drops();
+    int group;
+    int other_group;
+    bit [15:0] first;
+    int bank;
+    cycle_limit = 30000;
+    group = 20;
+    other_group = 21;
+    for (int rank = 0; rank < 64; rank++) begin
+      model.plan_lane[group][rank] = rank % 2;
+      model.plan_lane[other_group][rank] = rank % 2;
+    end
+    first = 16'(random.word());
+    open_window(0, group, first, 64'h3c);
+    for (int offset = 0; offset < 4; offset++)
+      for (int rank = 2; rank < 6; rank++)
+        void'(push(rank % 2, data_packet(group, rank, first + 16'(offset))));
+    wait_seen(group, 4);
+
+    // Stale on lane 0 and out-of-window on lane 1, all to the bank of first + 1
+    bank = (first + 1) % 4;
+    for (int burst = 0; burst < 2; burst++) begin
+      for (int index = 0; index < 48; index++) begin
+        case (index % 3)
+          0: void'(push(0, data_packet(group, 2, first + 1 - 16'(4 * (index % 8)))));
+          1: void'(push(0, data_packet(group, 6, first + 1 + 16'(4 * index))));
+          default: void'(push(0, data_packet(group, 4, first + 1 + 16'h8000 + 16'(4 * index))));
+        endcase
+        void'(push(1, data_packet(group, 3, first + 5 + 16'(4 * index))));
+      end
+      wait_lanes();
+      sync_lane(0);
+      sync_lane(1);
+      void'(push(0, read_packet(group)));
+      wait_quiet();
+    end
+
+    // The bank still takes headers, and opens still drain
+    open_window(1, other_group, 16'(random.word()), 64'h3);
+    for (int offset = 4; offset < 24; offset++)
+      for (int rank = 2; rank < 6; rank++)
+        void'(push(rank % 2, data_packet(group, rank, first + 16'(offset))));
+    wait_seen(group, 24);
+    for (int offset = 0; offset < 6; offset++)
+      for (int rank = 0; rank < 2; rank++)
+        void'(push(rank, data_packet(other_group, rank, model.start[other_group] + 16'(offset))));
+    wait_seen(other_group, 6);
+    sync_lane(0);
+    first = 16'(random.word());
+    open_window(1, group, first, 64'hc);
+    for (int offset = 0; offset < 4; offset++)
+      for (int rank = 2; rank < 4; rank++)
+        void'(push(rank % 2, data_packet(group, rank, first + 16'(offset))));
+    wait_seen(group, 4);
+
+    // Both lanes drop into one bank at once
+    bank = first % 4;
+    for (int index = 0; index < 40; index++) begin
+      void'(push(0, data_packet(group, 2, first - 16'(4 * index))));
+      void'(push(1, data_packet(group, 3, first + 16'd8 + 16'(4 * index))));
+    end
+    wait_lanes();
+    for (int offset = 4; offset < 8; offset++)
+      for (int rank = 2; rank < 4; rank++)
+        void'(push(rank % 2, data_packet(group, rank, first + 16'(offset))));
+    wait_seen(group, 8);
+    finish_run();
+  endtask
+
+  // OPEN TEST
+  task automatic test_open();
+    cycle_limit = 60000;
+    traffic.random_plan();
+    traffic.random_settings();
+    traffic.active_high = 31;
+    traffic.weight_stale = 4;
+    traffic.weight_skip = 3;
+    traffic.weight_read = 3;
+    traffic.weight_foreign = 0;
+    traffic.open_permille = 10;
+    for (int group = 40; group < 48; group++)
+      traffic.excluded[group] = 1'b1;
+    cpl_mode = CPL_HIGH;
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+    tick(1000);
+
+    // Open right behind the header that completes a slot
+    for (int trial = 0; trial < 8; trial++) begin
+      int group;
+      int lane;
+      int rank_a;
+      int rank_b;
+      bit [15:0] first;
+      bit [15:0] next;
+      group = 40 + trial % 4;
+      lane = trial % 2;
+      rank_a = random.below(64);
+      rank_b = (rank_a + 1 + random.below(63)) % 64;
+      model.plan_lane[group][rank_a] = lane;
+      model.plan_lane[group][rank_b] = lane;
+      first = 16'(random.word());
+      open_window(lane, group, first, (64'd1 << rank_a) | (64'd1 << rank_b));
+      case (trial % 4)
+        0: next = first + 3;
+        1: next = first + 2;
+        2: next = first;
+        default: next = first + 2 + 16'd32;
+      endcase
+      for (int offset = 0; offset < 3; offset++) begin
+        void'(push(lane, data_packet(group, rank_a, first + 16'(offset))));
+        void'(push(lane, data_packet(group, rank_b, first + 16'(offset))));
+      end
+      void'(push(lane, open_packet(group, next, (64'd1 << rank_a) | (64'd1 << rank_b))));
+      void'(push(lane, read_packet(group)));
+      void'(push(lane, data_packet(group, rank_a, next)));
+      void'(push(lane, data_packet(group, rank_a, next + 1)));
+      wait_lanes();
+      tick(200);
+      void'(push(lane, data_packet(group, rank_b, next)));
+      void'(push(lane, data_packet(group, rank_b, next + 1)));
+      wait_seen(group, 2);
+    end
+
+    // Open while release records of the old window wait behind cpl_ready low, other traffic held back
+    for (int lane = 0; lane < 2; lane++) begin
+      int group;
+      int rank_a;
+      int rank_b;
+      bit [15:0] first;
+      int ticket;
+      group = 44 + lane;
+      rank_a = random.below(64);
+      rank_b = (rank_a + 5) % 64;
+      model.plan_lane[group][rank_a] = lane;
+      model.plan_lane[group][rank_b] = lane;
+      first = 16'(random.word());
+      open_window(lane, group, first, (64'd1 << rank_a) | (64'd1 << rank_b));
+      traffic.kind = window_traffic::NONE;
+      wait_quiet();
+      cpl_mode = CPL_LOW;
+      for (int offset = 0; offset < 6; offset++) begin
+        void'(push(lane, data_packet(group, rank_a, first + 16'(offset))));
+        void'(push(lane, data_packet(group, rank_b, first + 16'(offset))));
+      end
+      ticket = push(lane, open_packet(group, first + 16'd2, 64'd1 << rank_a));
+      void'(push(lane, read_packet(group)));
+      void'(push(lane, data_packet(group, rank_a, first + 16'd2)));
+      void'(push(lane, data_packet(group, rank_a, first + 16'd3)));
+      wait_taken(lane, ticket);
+      $display("open of group %0d taken at cycle %0d with %0d old records released", group, cycle,
+               model.seen_offset[group]);
+      tick(300);
+      cpl_mode = CPL_RANDOM;
+      cpl_percent = 60;
+      wait_lanes();
+      wait_seen(group, 2);
+      cpl_mode = CPL_HIGH;
+      traffic.kind = window_traffic::RANDOM;
+      tick(500);
+    end
+    tick(2000);
+    finish_run();
+  endtask
+
+  // COUNTER READ TEST
+  task automatic test_counters();
+    cycle_limit = 30000;
+    for (int group = 0; group < 64; group++)
+      for (int rank = 0; rank < 64; rank++)
+        model.plan_lane[group][rank] = group % 2;
+    stimulus.junk_fields = 1'b1;
+    for (int group = 0; group < 16; group++)
+      void'(push(group % 2, open_packet(group, 16'(random.word()), random.ranks(random.range(1, 6)))));
+    sync_lane(0);
+    sync_lane(1);
+    traffic.kind = window_traffic::COUNTERS;
+    for (int stretch = 0; stretch < 6; stretch++) begin
+      cpl_mode = CPL_LOW;
+      tick(150 + random.below(150));
+      cpl_mode = CPL_HIGH;
+      tick(20 + random.below(60));
+    end
+    cpl_mode = CPL_RANDOM;
+    cpl_percent = 50;
+    tick(1500);
+    cpl_percent = 15;
+    tick(1500);
+    finish_run();
+  endtask
+
+  // SEQUENCE EDGE TEST
+  // Each group stays on one lane, so that its base cannot move unseen
+  task automatic test_edges();
+    cycle_limit = 30000;
+    for (int lane = 0; lane < 2; lane++) begin
+      int group;
+      int rank_a;
+      int rank_b;
+      int outsider;
+      bit [15:0] first;
+      bit [15:0] high;
+      group = 10 + lane;
+      rank_a = 5 + lane;
+      rank_b = 12 + lane;
+      outsider = 7 + lane;
+      model.plan_lane[group][rank_a] = lane;
+      model.plan_lane[group][rank_b] = lane;
+      model.plan_lane[group][outsider] = lane;
+      first = lane == 0 ? 16'hfff0 : 16'hffe1;
+      open_window(lane, group, first, (64'd1 << rank_a) | (64'd1 << rank_b));
+
+      // Base - 1, base to base + 31, then base + 32 while rank_b holds the base
+      void'(push(lane, data_packet(group, rank_a, first - 16'd1)));
+      for (int offset = 0; offset < 32; offset++)
+        void'(push(lane, data_packet(group, rank_a, first + 16'(offset))));
+      void'(push(lane, data_packet(group, rank_a, first + 16'd32)));
+      void'(push(lane, data_packet(group, rank_a, first + 16'd33)));
+      void'(push(lane, data_packet(group, rank_b, first)));
+      wait_seen(group, 1);
+
+      // Base + 31 once the base has moved
+      void'(push(lane, data_packet(group, rank_a, first + 16'd32)));
+      for (int offset = 1; offset <= 32; offset++)
+        void'(push(lane, data_packet(group, rank_b, first + 16'(offset))));
+      wait_seen(group, 33);
+
+      // Distance edges around the highest sequence
+      high = first + 16'd32;
+      void'(push(lane, data_packet(group, rank_a, high + 16'h8000)));
+      void'(push(lane, data_packet(group, rank_a, high + 16'h7fff)));
+      void'(push(lane, data_packet(group, rank_a, high)));
+      void'(push(lane, data_packet(group, rank_a, high - 16'd1)));
+      void'(push(lane, data_packet(group, rank_a, high + 16'd1)));
+      void'(push(lane, data_packet(group, outsider, high + 16'd1)));
+      void'(push(lane, data_packet(group, rank_b, high + 16'd1)));
+      wait_seen(group, 34);
+      void'(push(lane, read_packet(group)));
+      wait_quiet();
+
+      // Starts at 0 and at 0xffff
+      open_window(lane, group, 16'h0000, 64'd1 << rank_a);
+      void'(push(lane, data_packet(group, rank_a, 16'hffff)));
+      void'(push(lane, data_packet(group, rank_a, 16'h0000)));
+      void'(push(lane, data_packet(group, rank_a, 16'h0001)));
+      wait_seen(group, 2);
+      open_window(lane, group, 16'hffff, 64'd1 << rank_a);
+      void'(push(lane, data_packet(group, rank_a, 16'hfffe)));
+      void'(push(lane, data_packet(group, rank_a, 16'hffff)));
+      void'(push(lane, data_packet(group, rank_a, 16'h0000)));
+      void'(push(lane, data_packet(group, rank_a, 16'h0002)));
+      void'(push(lane, read_packet(group)));
+      wait_seen(group, 2);
+
+      // Base + 32 across the wrap with the base held
+      open_window(lane, group, 16'hffe8, (64'd1 << rank_a) | (64'd1 << rank_b));
+      for (int offset = 0; offset < 33; offset++)
+        void'(push(lane, data_packet(group, rank_a, 16'hffe8 + 16'(offset))));
+      for (int offset = 0; offset < 32; offset++)
+        void'(push(lane, data_packet(group, rank_b, 16'hffe8 + 16'(offset))));
+      wait_seen(group, 32);
+      void'(push(lane, data_packet(group, rank_a, 16'h0008)));
+      void'(push(lane, data_packet(group, rank_b, 16'h0008)));
+      wait_seen(group, 33);
+    end
+    finish_run();
+  endtask
+
+  // Header and read presented at an edge, with rst_n asserted at a phase before the next edge
+  task automatic reset_phase(real phase_ns);
+    int group;
+    group = 5;
+    void'(push(0, data_packet(group, 0, 16'h0)));
+    void'(push(1, read_packet(group)));
+    pulse_rst(8, phase_ns);
+    wait_ready(1000);
+    wait_quiet();
+  endtask
+
+  // RESET TEST
+  task automatic test_resets();
+    cycle_limit = 60000;
+    traffic.random_plan();
+    traffic.random_settings();
+    traffic.active_high = 15;
+    for (int rank = 0; rank < 64; rank++)
+      model.plan_lane[5][rank] = rank % 2;
+    cpl_mode = CPL_RANDOM;
+    cpl_percent = 80;
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+    tap_background = 1'b1;
+    fork
+      tap_reader();
+    join_none
+    tick(800);
+
+    // Each reset alone, then both together, from random points in the traffic
+    for (int trial = 0; trial < 9; trial++) begin
+      int kind;
+      kind = trial % 3;
+      tick(300 + random.below(600));
+      $display("reset trial %0d (%s) at cycle %0d", trial, kind == 0 ? "rst_n" : kind == 1 ? "trst_n" : "both", cycle);
+      case (kind)
+        0: pulse_rst(8, random.below(1000) * period_ns / 1000.0);
+        1: pulse_trst(2);
+        default:
+          fork
+            pulse_rst(8, random.below(1000) * period_ns / 1000.0);
+            begin
+              #(random.below(20) * period_ns);
+              pulse_trst(2);
+            end
+          join
+      endcase
+      wait_ready(1000);
+      tick(400);
+    end
+    tap_background = 1'b0;
+    traffic.kind = window_traffic::NONE;
+    wait_quiet();
+    if (tap_background_reads < 5)
+      fail($sformatf("only %0d background IDCODE reads finished", tap_background_reads));
+
+    // rst_n asserted at eight phases of a header transfer
+    for (int step = 0; step < 8; step++) begin
+      $display("rst_n at phase %0d/8 of a header transfer, cycle %0d", step, cycle);
+      reset_phase((step + 0.5) * period_ns / 8.0);
+    end
+
+    // rst_n asserted at phases of a completion transfer held by cpl_ready
+    for (int step = 0; step < 4; step++) begin
+      int group;
+      group = 6;
+      for (int rank = 0; rank < 64; rank++)
+        model.plan_lane[group][rank] = 0;
+      open_window(0, group, 16'h0100, 64'h1);
+      cpl_mode = CPL_LOW;
+      void'(push(0, data_packet(group, 0, 16'h0100)));
+      void'(push(0, data_packet(group, 0, 16'h0101)));
+      tick(60);
+      if (!cpl_valid)
+        $display("note: no record waiting at the completion port for phase %0d", step);
+      cpl_mode = CPL_HIGH;
+      pulse_rst(8, (2 * step + 1) * period_ns / 8.0);
+      wait_ready(1000);
+      wait_quiet();
+    end
+    for (int rank = 0; rank < 64; rank++)
+      model.plan_lane[6][rank] = random.below(2);
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+    tick(1500);
+    finish_run();
+  endtask
+
+  // CROSSING RESET TEST
+  task automatic test_crossings();
+    bit [40:0] status;
+    bit [40:0] previous;
+    int duration;
+    int start_cycle;
+    cycle_limit = 80000;
+    tck_half = 2.5;
+    tap_reset_tms();
+
+    // Reference run, which also gives the length of a run
+    bist_write(1'b1);
+    wait_accept_off(200);
+    model.close_all();
+    start_cycle = cycle;
+    wait_ready(5000);
+    duration = cycle - start_cycle;
+    $display("BIST run with its sweep took %0d cycles", duration);
+    bist_read(status);
+    check_status("reference run", status, 1, 0, 0, 0, 0, '0);
+    bist_write(1'b0);
+    tick(20);
+
+    // rst_n in each clk cycle of the request crossing
+    for (int offset = 0; offset < 12; offset++) begin
+      bit pulse_done;
+      pulse_done = 1'b0;
+      fork
+        begin
+          @(tap_update_event);
+          repeat (offset)
+            @(posedge clk);
+          #(0.4 * period_ns);
+          rst_n = 1'b0;
+          #(8 * period_ns);
+          rst_n = 1'b1;
+          pulse_done = 1'b1;
+        end
+      join_none
+      bist_write(1'b1);
+      while (!pulse_done)
+        tick();
+      wait_ready(5000);
+      bist_read(status);
+      check_status($sformatf("rst_n %0d cycles after the request update", offset), status, 1, 1, 0, 0, 0, '0);
+      bist_write(1'b0);
+      tick(20);
+    end
+
+    // trst_n around the request update
+    // Before the update no run starts, and well after it a run starts and aborts. In between either is legal.
+    bist_write(1'b1);
+    wait_accept_off(200);
+    model.close_all();
+    wait_ready(5000);
+    bist_write(1'b0);
+    bist_read(previous);
+    check_status("second reference run", previous, 1, 0, 0, 0, 0, '0);
+    for (int offset = -1; offset <= 3; offset++) begin
+      bit fell;
+      int waited;
+      fork
+        begin
+          @(tap_exit_event);
+          #((offset + 1) * 2.0 * tck_half + 0.5 * tck_half);
+          trst_n = 1'b0;
+          #(2 * 2.0 * tck_half);
+          trst_n = 1'b1;
+        end
+      join_none
+      bist_write(1'b1);
+      tick(40);
+      fell = 1'b0;
+      waited = 0;
+      while (waited < 300 && !fell) begin
+        tick();
+        waited++;
+        fell = !sample_ready[0] && !sample_ready[1];
+      end
+      if (fell) begin
+        model.close_all();
+        wait_ready(5000);
+      end
+      tap_reset_tms();
+      bist_read(status);
+      if (offset < 0 && fell)
+        fail("a BIST run started although trst_n cut the request before its update");
+      if (offset >= 2 && !fell)
+        fail($sformatf("no BIST run although the request stood %0d tck cycles before trst_n", offset));
+      if (fell)
+        check_status($sformatf("trst_n %0d tck cycles after the request update", offset), status, 1, 1, 0, 0, 0, '0);
+      else
+        check_status($sformatf("trst_n %0d tck cycles after the request update, no run", offset), status,
+                     previous[0], previous[1], previous[2], previous[7:3], previous[14:8], previous[40:15]);
+      previous = status;
+      tick(20);
+    end
+
+    // trst_n in each tck cycle of the done crossing, after which the finished run stands
+    for (int offset = 0; offset < 4; offset++) begin
+      bist_write(1'b1);
+      wait_accept_off(200);
+      model.close_all();
+      wait_ready(5000);
+      repeat (offset)
+        @(posedge tck);
+      pulse_trst(2);
+      tap_reset_tms();
+      bist_read(status);
+      check_status($sformatf("trst_n %0d tck cycles after done", offset), status, 1, 0, 0, 0, 0, '0);
+    end
+
+    // rst_n around done with the request still high, reported aborted
+    for (int offset = -2; offset <= 3; offset++) begin
+      bist_write(1'b1);
+      wait_accept_off(200);
+      model.close_all();
+      tick(duration + offset - 1);
+      pulse_rst(8, 0.6 * period_ns);
+      wait_ready(5000);
+      bist_read(status);
+      check_status($sformatf("rst_n %0d cycles from done", offset), status, 1, 1, 0, 0, 0, '0);
+      readies_low_max = 0;
+      tick(300);
+      if (readies_low_max > 0)
+        fail("a BIST run started again while the request stayed high after rst_n");
+      bist_write(1'b0);
+      tick(20);
+    end
+
+    // Traffic after the crossings
+    tck_half = 10.0;
+    traffic.random_plan();
+    traffic.random_settings();
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+    tick(1500);
+    finish_run();
+  endtask
+
+  // TAP TEST
+  task automatic test_tap();
+    bit [63:0] captured;
+    bit [63:0] pattern;
+    bit [40:0] status;
+    bit [127:0] result;
+    bit [31:0] word;
+    cycle_limit = 40000;
+    traffic.random_plan();
+    traffic.random_settings();
+    traffic.active_high = 7;
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+
+    // IDCODE from trst_n, then by TMS alone from the middle of a scan
+    pulse_trst(2);
+    tap_vector(3, 128'h3, '0, result);
+    tap_disturbed = 1'b0;
+    tap_dr(32, '0, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE after trst_n read %h", captured[31:0]));
+    tap_ir(IR_BYPASS);
+    tap_vector(4, 128'h1, 128'h8, result);
+    tap_reset_tms();
+    tap_dr(32, '0, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE after a TMS reset read %h", captured[31:0]));
+
+    // IDCODE register shifts TDI through after its 32 bits
+    pattern = random.word();
+    tap_ir(IR_IDCODE);
+    tap_dr(64, {32'h0, pattern[31:0]}, captured);
+    if (captured != {pattern[31:0], IDCODE})
+      fail($sformatf("IDCODE scan of 64 bits read %h", captured));
+
+    // BYPASS delay for its code and for unused codes
+    for (int index = 0; index < 5; index++) begin
+      bit [3:0] code;
+      code = index == 0 ? IR_BYPASS : index == 1 ? 4'h0 : index == 2 ? 4'h3 : index == 3 ? 4'h7 : 4'he;
+      pattern = random.word();
+      tap_ir(code);
+      tap_dr(33, {31'b0, pattern[32:0]}, captured);
+      if (captured[32:0] != {pattern[31:0], 1'b0})
+        fail($sformatf("BYPASS with IR %h read %h for %h", code, captured[32:0], pattern[32:0]));
+    end
+
+    // IDCODE scan paused after ten shifts
+    tap_ir(IR_IDCODE);
+    tap_vector(41, (128'd1 << 0) | (128'd1 << 12) | (128'd1 << 15) | (128'd1 << 38) | (128'd1 << 39), '0, result);
+    word = {result[38:17], result[12:3]};
+    if (word != IDCODE)
+      fail($sformatf("IDCODE scan with a pause read %h", word));
+
+    // IR shifts its capture out ahead of the new code
+    tap_vector(14, 128'h1803, {116'b0, IR_IDCODE, 4'hf, 4'h0}, result);
+    if (result[11:4] != 8'hf5)
+      fail($sformatf("IR scan of 8 bits read %h, expected f5", result[11:4]));
+    tap_dr(32, '0, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE after an IR scan of 8 bits read %h", captured[31:0]));
+
+    // BIST registers before any run
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, '0, captured);
+    if (captured[0] != 1'b0)
+      fail("BIST_CTRL captured 1 before any request");
+    bist_read(status);
+    check_status("before any run", status, 0, 0, 0, 0, 0, '0);
+    read_idcode("final read");
+    finish_run();
+  endtask
+
+  // BIST run with a fault in one macro, or none
+  task automatic bist_fault_run(string where, string target, int macro, int row);
+    bit [40:0] status;
+    macro_fault_pkg::fault_enable = target != "";
+    macro_fault_pkg::fault_instance = target;
+    macro_fault_pkg::fault_row = row;
+    macro_fault_pkg::fault_bit = random.below(64);
+    macro_fault_pkg::fault_value = random.below(2);
+    traffic.kind = window_traffic::NONE;
+    wait_quiet();
+    bist_write(1'b1);
+    wait_accept_off(1000);
+    model.close_all();
+    wait_ready(5000);
+    macro_fault_pkg::fault_enable = 1'b0;
+    bist_read(status);
+    if (target == "")
+      check_status(where, status, 1, 0, 0, 0, 0, '0);
+    else
+      check_status(where, status, 1, 0, 1, macro, row, 26'd1 << macro);
+    bist_write(1'b0);
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+    tick(600);
+  endtask
+
+  // BIST TEST
+  task automatic test_bist();
+    bit [40:0] status;
+    bit [63:0] word;
+    cycle_limit = 120000;
+    traffic.random_plan();
+    traffic.random_settings();
+    traffic.active_high = 15;
+    cpl_mode = CPL_RANDOM;
+    cpl_percent = 85;
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+    tap_reset_tms();
+    tick(1500);
+
+    // Clean run and one failing row in a pointer, a mask and a bitmap macro
+    bist_fault_run("clean run", "", 0, 0);
+    bist_fault_run("pointer macro 5 row 77", "u_pointer_store.u_regfile5.", 5, 77);
+    bist_fault_run("mask macro 9 row 40", "u_mask_store.u_regfile1.", MACRO_MASK1, 40);
+    bist_fault_run("bitmap macro 2 of bank 2 row 100", "u_bank2.u_pipe2.", MACRO_BITMAP0 + 4 * 2 + 2, 100);
+
+    // trst_n alone in mid-BIST aborts the run, and a header waits for the first cycle after
+    traffic.kind = window_traffic::NONE;
+    wait_quiet();
+    bist_write(1'b1);
+    wait_accept_off(1000);
+    model.close_all();
+    for (int rank = 0; rank < 64; rank++)
+      model.plan_lane[3][rank] = 0;
+    void'(push(0, open_packet(3, 16'h4000, 64'h1)));
+    void'(push(0, data_packet(3, 0, 16'h4000)));
+    void'(push(1, read_packet(4)));
+    tick(300);
+    pulse_trst(2);
+    wait_ready(5000);
+    tap_reset_tms();
+    tap_dr(32, '0, word);
+    if (word[31:0] != IDCODE)
+      fail($sformatf("IDCODE after trst_n in mid-BIST read %h", word[31:0]));
+    bist_read(status);
+    check_status("trst_n in mid-BIST", status, 1, 1, 0, 0, 0, '0);
+    wait_seen(3, 1);
+
+    // rst_n alone in mid-BIST cancels the run, reported aborted while the request stays high
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+    tick(500);
+    traffic.kind = window_traffic::NONE;
+    wait_quiet();
+    bist_write(1'b1);
+    wait_accept_off(1000);
+    model.close_all();
+    void'(push(0, read_packet(3)));
+    void'(push(1, read_packet(4)));
+    tick(300);
+    pulse_rst(8, 0.37 * period_ns);
+    wait_ready(5000);
+    bist_read(status);
+    check_status("rst_n in mid-BIST", status, 1, 1, 0, 0, 0, '0);
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+    readies_low_max = 0;
+    tick(1500);
+    if (readies_low_max > 300)
+      fail("readies low after rst_n in mid-BIST although the request was not seen low");
+    bist_read(status);
+    check_status("request still high", status, 1, 1, 0, 0, 0, '0);
+
+    // A new run only once the request has been seen low
+    bist_write(1'b0);
+    tick(200);
+    bist_fault_run("run after the request was seen low", "", 0, 0);
+    finish_run();
+  endtask
+
+  // WORKLOAD TEST
+  task automatic test_workload();
+    real rate;
+    real start_ns;
+    cycle_limit = 40000;
+    traffic.random_plan();
+    for (int group = 0; group < 64; group++) begin
+      bit [63:0] ranks;
+      ranks = random.ranks(random.range(8, 64));
+      void'(push(0, open_packet(group, 16'(random.word()), ranks)));
+      for (int rank = 0; rank < 64; rank++)
+        if (ranks[rank]) begin
+          traffic.candidate_group[model.plan_lane[group][rank]].push_back(group);
+          traffic.candidate_rank[model.plan_lane[group][rank]].push_back(rank);
+        end
+    end
+    sync_lane(0);
+    cpl_mode = CPL_HIGH;
+    traffic.kind = window_traffic::WORKLOAD;
+    tick(1500);
+    measure_cycles = 0;
+    measure_headers = 0;
+    start_ns = $realtime;
+    measuring = 1'b1;
+    tick(10000);
+    measuring = 1'b0;
+    rate = real'(measure_headers) / real'(measure_cycles);
+    $display("workload: %0d headers in %0d cycles", measure_headers, measure_cycles);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE headers_per_cycle %0.3f", rate);
+    finish_run();
+  endtask
+
+  // RUN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(seed);
+    stimulus = new(random);
+    model = new();
+    traffic = new(model, random, stimulus);
+    cycle = 0;
+    started = 1'b0;
+    timeout_what = "";
+    cycle_limit = 100000;
+    traffic.kind = window_traffic::NONE;
+    cpl_mode = CPL_HIGH;
+    cpl_percent = 100;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_valid[lane] = 1'b0;
+      lane_data[lane] = '0;
+      lane_from_queue[lane] = 1'b0;
+      sample_ready[lane] = 1'b0;
+    end
+    in_reset = 1'b0;
+    rst_previous = 1'b0;
+    since_release = 0;
+    ready_after_reset = 1'b0;
+    resets_seen = 0;
+    cpl_hold = 1'b0;
+    cpl_held_data = '0;
+    last_record_cycle = 0;
+    last_progress = 0;
+    header_transfers = 0;
+    data_transfers = 0;
+    record_transfers = 0;
+    x_checks = 1'b0;
+    measuring = 1'b0;
+    measure_cycles = 0;
+    measure_headers = 0;
+    first_data_cycle = -1;
+    last_data_cycle = -1;
+    readies_low = 0;
+    readies_low_max = 0;
+    tap_state = TEST_LOGIC_RESET;
+    tap_disturbed = 1'b0;
+    trst_edges = 0;
+    trst_low_edges = 0;
+    request_value = 1'b0;
+    tap_background = 1'b0;
+    tap_background_reads = 0;
+    macro_fault_pkg::fault_enable = 1'b0;
+
+    // Both resets from time 0
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    hdr0_valid = 1'b0;
+    hdr0_data = '0;
+    hdr1_valid = 1'b0;
+    hdr1_data = '0;
+    cpl_ready = 1'b1;
+    $display("run %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    #(2.5 * 2.0 * tck_half);
+    trst_n = 1'b1;
+    tick(10);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    wait_ready(1000);
+    x_checks = 1'b1;
+    tap_reset_tms();
+
+    if (!(test_name inside {"random", "lockstep", "repeats", "drops", "open", "counters", "edges", "resets", "crossings", "tap", "bist", "workload"})) begin
+      $display("BENCH FAIL: unknown test %s", test_name);
+      $finish(0);
+    end
+    started = 1'b1;
+  end
+
+  // Each test is a process of its own, which keeps every compiled routine small
+  initial begin
+    wait (started);
+    if (test_name == "random")
+      test_random();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lockstep")
+      test_lockstep();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "repeats")
+      test_repeats();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "drops")
+      test_drops();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "open")
+      test_open();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "counters")
+      test_counters();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "edges")
+      test_edges();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets")
+      test_resets();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "crossings")
+      test_crossings();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tap")
+      test_tap();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist")
+      test_bist();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload")
+      test_workload();
+  end
+
+endmodule
