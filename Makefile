@@ -1,0 +1,147 @@
+LEVEL ?= window_bank
+THREADS ?= 4
+BUILD ?= build
+DESIGNS ?= designs
+CONSTRAINTS ?= constraints
+
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_ROOT := $(BUILD)
+# ABC hangs under a long TMPDIR.
+export TMPDIR := /tmp
+
+BANK := $(BUILD)/window_bank
+TOP := $(BUILD)/window_engine
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+TOOL_VERSIONS := $(shell yosys -V; openroad -version)
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
+.PHONY: all bank bank-views top synth outline floorplan pdn place check-floorplan check-floorplan-bank \
+  check-floorplan-top check-floorplan-case model bench ci clean FORCE
+
+all: bank top
+
+# LEVELS
+bank: $(BANK)/reports/place_summary.txt bank-views
+bank-views: $(BANK)/window_bank.lef $(BANK)/window_bank_slow.lib $(BANK)/window_bank_fast.lib
+top: $(TOP)/reports/place_summary.txt
+
+synth: $(BUILD)/$(LEVEL)/synth.v
+outline: $(TOP)/outline.tcl
+floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
+pdn: $(BUILD)/$(LEVEL)/pdn.odb
+place: $(BUILD)/$(LEVEL)/reports/place_summary.txt
+
+# STAGE RUNS
+# $(call run,LEVEL,STAGE,COMMAND) logs the tool to logs/STAGE.log and keeps the wall time.
+define run
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(($$(date +%s) - start)) s" > $(BUILD)/$(1)/logs/$(2).time
+endef
+
+level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) DESIGN_JSON=$(DESIGNS)/$(1).json \
+  SDC_FILE=$(CONSTRAINTS)/$(1)_func.sdc
+settings = flow/platform.tcl flow/settings/die.tcl flow/settings/$(1).tcl
+sdc_files = $(CONSTRAINTS)/$(1)_func.sdc $(wildcard $(CONSTRAINTS)/$(1)_common.sdc)
+
+# STAMPS
+# Each stage depends on a stamp that is rewritten only when the digest of the stage's inputs
+# changes, so that a restored build tree with a fresh checkout reruns only what changed.
+stamp = tclsh flow/stamp.tcl $@ -value "$(TOOL_VERSIONS)"
+
+$(BUILD)/%/stamps/synth.hash: FORCE
+	@$(stamp) flow/synth.tcl $(call settings,$*) -json $(DESIGNS)/$*.json
+
+$(TOP)/stamps/outline.hash: $(BANK)/synth.v $(TOP)/synth.v FORCE
+	@$(stamp) flow/outline.tcl flow/platform.tcl flow/settings/*.tcl \
+	  $(BANK)/reports/synth_area.txt $(TOP)/reports/synth_area.txt
+
+$(BUILD)/%/stamps/floorplan.hash: $(BUILD)/%/synth.v $(TOP)/outline.tcl FORCE
+	@$(stamp) flow/floorplan.tcl flow/open.tcl $(call settings,$*) $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/pdn.hash: $(BUILD)/%/floorplan.odb FORCE
+	@$(stamp) flow/pdn.tcl flow/open.tcl $(call settings,$*) $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/place.hash: $(BUILD)/%/pdn.odb FORCE
+	@$(stamp) -value "threads $(THREADS)" flow/place.tcl flow/open.tcl $(call settings,$*) \
+	  $(call sdc_files,$*) $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/report.hash: $(BUILD)/%/place.odb FORCE
+	@$(stamp) flow/report.tcl flow/open.tcl $(call settings,$*) $(call sdc_files,$*) $(filter-out FORCE,$^)
+
+$(BANK)/stamps/abstract.hash: $(BANK)/place.odb FORCE
+	@$(stamp) flow/abstract.tcl flow/open.tcl $(call settings,window_bank) \
+	  $(call sdc_files,window_bank) $(filter-out FORCE,$^)
+
+# The top reads the bank's abstract at its floorplan and the bank's timing views at placement.
+$(TOP)/stamps/floorplan.hash: $(BANK)/window_bank.lef
+$(TOP)/stamps/place.hash: $(BANK)/window_bank_slow.lib $(BANK)/window_bank_fast.lib
+$(TOP)/stamps/report.hash: $(BANK)/window_bank_slow.lib $(BANK)/window_bank_fast.lib
+
+# STAGES
+$(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth.hash
+	$(call run,$*,synth,$(call level_env,$*) yosys -c flow/synth.tcl)
+
+# Bank and strip outlines come from both levels' synthesized area.
+$(TOP)/outline.tcl: $(TOP)/stamps/outline.hash
+	$(call run,window_engine,outline,tclsh flow/outline.tcl)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/stamps/floorplan.hash
+	$(call run,$*,floorplan,$(call level_env,$*) $(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/stamps/pdn.hash
+	$(call run,$*,pdn,$(call level_env,$*) $(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/stamps/place.hash
+	$(call run,$*,place,$(call level_env,$*) $(OPENROAD) flow/place.tcl)
+
+$(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/stamps/report.hash
+	$(call run,$*,report,$(call level_env,$*) STAGE=place $(OPENROAD) flow/report.tcl)
+
+# BANK ABSTRACTS
+$(BANK)/window_bank.lef: $(BANK)/stamps/abstract.hash
+	$(call run,window_bank,abstract_lef,$(call level_env,window_bank) VIEW=lef $(OPENROAD) flow/abstract.tcl)
+
+$(BANK)/window_bank_%.lib: $(BANK)/stamps/abstract.hash
+	$(call run,window_bank,abstract_$*,$(call level_env,window_bank) VIEW=$* $(OPENROAD) flow/abstract.tcl)
+
+# CHECKS
+check-floorplan: $(BANK)/place.odb $(TOP)/place.odb
+	@status=0; \
+	for level in window_bank window_engine; do \
+	  LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-floorplan-bank: $(BANK)/place.odb
+	LEVEL=window_bank $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/place.odb
+	LEVEL=window_engine $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a bank floorplan with a macro turned by 90 degrees.
+check-floorplan-case:
+	@mkdir -p $(BUILD)/flow
+	@if LEVEL=window_bank CHECK_DEF=tests/cases/rotated_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/flow/check_floorplan_case.log 2>&1; then \
+	  echo "check_floorplan passed a turned macro"; exit 1; fi
+	@grep "FAIL  window_bank/orientation" $(BUILD)/flow/check_floorplan_case.log
+
+# MODELS AND BENCH
+model:
+	$(MAKE) -C model
+
+bench:
+	tclsh flow/bench.tcl $(DESIGNS)/window_engine.json $(TOP)/bench $(THREADS)
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BANK) $(TOP)
+
+FORCE:

@@ -1,0 +1,39 @@
+# SYNTHESIS
+set top_module window_engine
+set hard_blocks {window_bank}
+set abc_target_ps 800                   ;# logic depth for ABC, two thirds of the period
+
+# FLOORPLAN
+set macro_halo 1.08                     ;# keep-out around macros and banks, no rows inside
+set utilization 0.52
+set lane_margin 10.8                    ;# west of the first macro pair, for the lanes' ingress
+set pair_channel 10.8                   ;# between the pin edges of a facing pair
+set pair_gap 2.16                       ;# between the back edges of two pairs
+set edge_pin_layer M4
+set pin_layer M5
+set pin_edge_gap 1.08
+set pin_pitch 0.96
+set corner_pin_offset 1.08
+
+# POWER GRID
+set block_layers {M1 M2 M3 M4 M5 M6}    ;# the banks' own layers, kept clear of the strip's grid
+set pdn_pin_layer M9
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.128 pitch 10.8 offset 2.7}
+set m8_strap {width 1.6 spacing 0.8 pitch 25.0 offset 5.0}
+set m9_strap {width 1.6 spacing 0.8 pitch 25.0 offset 5.0}
+# Via arrays between the upper straps are spread out, because pdngen's default cut spacing breaks
+# the kit's V6 and V8 spacing rules.
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# PLACEMENT
+# The banks tie their scan outputs low until the chains are stitched, so the top's scan outputs
+# have no timed path yet.
+set unconstrained_allowed {scan_out*}
+set tap_distance 25
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M7
