@@ -24,7 +24,8 @@ all: bank top
 
 # LEVELS
 bank: $(BANK)/reports/place_summary.txt bank-views
-bank-views: $(BANK)/window_bank.lef $(BANK)/window_bank_slow.lib $(BANK)/window_bank_fast.lib
+bank-views: $(BANK)/window_bank.lef $(BANK)/window_bank_slow.lib $(BANK)/window_bank_typical.lib \
+  $(BANK)/window_bank_fast.lib
 top: $(TOP)/reports/place_summary.txt
 
 synth: $(BUILD)/$(LEVEL)/synth.v

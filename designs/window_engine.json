@@ -62,7 +62,9 @@
       "tb/models/fakeregfile_128x64.sv",
       "tb/models/fakeregfile_64x64.sv",
       "tb/window_random.sv",
+      "tb/window_stimulus.sv",
       "tb/window_ref.sv",
+      "tb/window_traffic.sv",
       "tb/window_engine_tb.sv"
     ],
     "inc": [],

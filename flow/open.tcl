@@ -9,7 +9,7 @@ file mkdir $build/reports
 # HARD BLOCKS
 # The top reads the placed bank through its abstract and one timing view a corner.
 set block_lefs {}
-set block_libs [dict create slow {} fast {}]
+set block_libs [dict create slow {} typical {} fast {}]
 foreach name $hard_blocks {
   lappend block_lefs $build_root/$name/$name.lef
   foreach corner $corners {

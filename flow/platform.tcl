@@ -15,8 +15,9 @@ set flow_vts {L R}
 
 # CORNERS
 # Setup is judged at SS (0.63 V, 100 C) and hold at FF (0.77 V, 25 C).
+# The typical corner serves only the bank's typical timing view for sign-off.
 set corners {slow fast}
-set corner_code [dict create slow SS fast FF]
+set corner_code [dict create slow SS typical TT fast FF]
 
 proc kit_libs {corner vts} {
   global lib_dir corner_code
