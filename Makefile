@@ -18,7 +18,7 @@ TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .PHONY: all bank bank-views top synth outline floorplan pdn place check-floorplan check-floorplan-bank \
-  check-floorplan-top check-floorplan-case model bench ci clean FORCE
+  check-floorplan-top check-floorplan-case model bench ci pictures clean FORCE
 
 all: bank top
 
@@ -146,3 +146,13 @@ clean:
 	rm -rf $(BANK) $(TOP)
 
 FORCE:
+
+# PICTURES
+# Placement pictures, one colour per unit's registers, for the documents.
+pictures: $(BANK)/place.odb $(TOP)/place.odb
+	@mkdir -p doc/images $(BUILD)/pictures
+	for level in window_bank window_engine; do \
+	  PICTURE_DB=$(BUILD)/$$level/place.odb PICTURE_DUMP=$(BUILD)/pictures/$$level.txt \
+	    $(OPENROAD) flow/picture_dump.tcl > $(BUILD)/pictures/$$level.log 2>&1 || exit 1; \
+	  $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/pictures/$$level.txt doc/images/$${level}_place.png 900 || exit 1; \
+	done

@@ -34,7 +34,7 @@ def main(dump, picture, width):
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    index = view.load_layout_from(layout) if hasattr(view, "load_layout_from") else view.show_layout(layout, False)
+    view.show_layout(layout, False)
     view.clear_layers()
     ordered = sorted(layers, key=lambda name: (name in ("macro", "tap", "other"), name))
     for number, group in enumerate(ordered):
@@ -55,7 +55,7 @@ def main(dump, picture, width):
     view.zoom_box(db.DBox(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
     height = int(width * (die[3] - die[1] + 4) / (die[2] - die[0] + 4))
     view.save_image(picture, width, height)
-    print("legend: " + ", ".join(f"{group}" for group in ordered))
+    print("legend: " + ", ".join(ordered))
 
 
 if __name__ == "__main__":
