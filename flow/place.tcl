@@ -29,6 +29,11 @@ foreach line [lrange [split [string trim [utl::teeStringEnd]] "\n"] 1 end] {
 if {[llength $unconstrained]} {
   error "unconstrained endpoints: [lrange $unconstrained 0 9]"
 }
+# TEST ENABLES
+# The mode files hold the test enables by case analysis. The flow leaves them free, so that their
+# nets get buffered and the scan and reset paths of the test modes are repaired as well.
+unset_case_analysis [get_ports $test_enables]
+
 source $platform_dir/setRC.tcl
 set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

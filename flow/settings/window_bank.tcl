@@ -22,6 +22,7 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # PLACEMENT
 set unconstrained_allowed {}
 set tap_distance 25
+set test_enables {scan_en}                 ;# left free in the flow, held by case analysis at sign-off
 set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M6

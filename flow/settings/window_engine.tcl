@@ -34,6 +34,7 @@ set m8_m9_cut_pitch 0.114
 # have no timed path yet.
 set unconstrained_allowed {scan_out*}
 set tap_distance 25
+set test_enables {scan_en test_mode}                 ;# left free in the flow, held by case analysis at sign-off
 set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7
