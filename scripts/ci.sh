@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps going after a failure, and ends with the count of steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-4}"
+jobs="${JOBS:-12}"
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    tail -n 25 "$out/$name.log"
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/window_engine.toml --only lock,design,bench,mutants -j "$jobs" \
+  --out build/signoff/ci-function
+
+# BANK THROUGH PLACEMENT
+# The placement stage stops on warnings while the constraints are read, on unconstrained
+# endpoints, on illegal placement and on supply pins that reach no grid.
+step bank-place make place LEVEL=window_bank THREADS="$threads"
+step bank-views make bank-views THREADS="$threads"
+step bank-early signoff run signoff/window_bank.toml --early build/window_bank/place.odb -j "$jobs" \
+  --out build/signoff/ci-early-bank
+
+# TOP CONSTRAINTS ON ITS NETLIST
+step top-synth make synth LEVEL=window_engine THREADS="$threads"
+step top-early signoff run signoff/window_engine.toml --early build/window_engine/synth.v -j "$jobs" \
+  --out build/signoff/ci-early-top
+
+# FLOORPLAN AND SCAN TARGETS
+step floorplan-bank make check-floorplan-bank THREADS="$threads"
+step floorplan-bad-input make check-floorplan-case THREADS="$threads"
+
+echo "$passed passed, $failed failed"
+exit $((failed > 0))
