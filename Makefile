@@ -18,7 +18,7 @@ TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .PHONY: all bank bank-views top synth outline floorplan pdn place check-floorplan check-floorplan-bank \
-  check-floorplan-top check-floorplan-case model bench ci pictures clean FORCE
+  check-floorplan-top check-floorplan-case model bench ci pictures scan-sim clean FORCE
 
 all: bank top
 
@@ -62,13 +62,13 @@ $(TOP)/stamps/outline.hash: $(BANK)/synth.v $(TOP)/synth.v FORCE
 	  $(BANK)/reports/synth_area.txt $(TOP)/reports/synth_area.txt
 
 $(BUILD)/%/stamps/floorplan.hash: $(BUILD)/%/synth.v $(TOP)/outline.tcl FORCE
-	@$(stamp) flow/floorplan.tcl flow/open.tcl $(call settings,$*) $(filter-out FORCE,$^)
+	@$(stamp) flow/floorplan.tcl flow/scan_swap.tcl flow/open.tcl $(call settings,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/pdn.hash: $(BUILD)/%/floorplan.odb FORCE
 	@$(stamp) flow/pdn.tcl flow/open.tcl $(call settings,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/place.hash: $(BUILD)/%/pdn.odb FORCE
-	@$(stamp) -value "threads $(THREADS)" flow/place.tcl flow/open.tcl $(call settings,$*) \
+	@$(stamp) -value "threads $(THREADS)" flow/place.tcl flow/scan_stitch.tcl flow/open.tcl $(call settings,$*) \
 	  $(call sdc_files,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/report.hash: $(BUILD)/%/place.odb FORCE
@@ -156,3 +156,10 @@ pictures: $(BANK)/place.odb $(TOP)/place.odb
 	    $(OPENROAD) flow/picture_dump.tcl > $(BUILD)/pictures/$$level.log 2>&1 || exit 1; \
 	  $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/pictures/$$level.txt doc/images/$${level}_place.png 900 || exit 1; \
 	done
+
+# SCAN SHIFT SIMULATION
+# Shifts a random pattern through every chain of the placed netlist (the top's through the banks).
+scan_blocks = $(if $(filter window_engine,$(LEVEL)),-block window_bank=$(BANK)/place.v)
+
+scan-sim: $(BUILD)/$(LEVEL)/place.odb $(BANK)/place.odb
+	tclsh scripts/scan_shift_sim $(LEVEL) -build $(BUILD) -netlist $(BUILD)/$(LEVEL)/place.v $(scan_blocks)

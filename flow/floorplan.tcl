@@ -177,4 +177,7 @@ foreach term [$block getBTerms] {
   }
 }
 
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
 write_db $build/floorplan.odb

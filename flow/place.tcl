@@ -54,6 +54,10 @@ foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
 # Timing-driven against the functional constraints, with the SS corner setting setup slack.
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+# Stitched in placement order once the flops have their global places.
+source flow/scan_stitch.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
@@ -80,3 +84,4 @@ foreach net {VDD VSS} {
 }
 
 write_db $build/place.odb
+write_verilog $build/place.v

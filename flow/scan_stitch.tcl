@@ -176,8 +176,8 @@ foreach inst $flops {
 
 # CHAINS
 # Chain i runs from scan_in[i]. At the top it ends at the bank pin that scan_in[i] reaches in the
-# netlist, through any buffers that timing-driven placement has put on the way, and in a bank at
-# scan_out[i].
+# netlist, and in a bank at scan_out[i]. Buffers that timing-driven placement has put between
+# scan_in[i] and the bank pin stay and drive the first flop instead.
 proc single_input {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -187,6 +187,7 @@ proc single_input {inst} {
   }
   return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : {}}]
 }
+
 set chains {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
@@ -197,7 +198,7 @@ set chains [lsort -integer $chains]
 
 set start_term [dict create]
 set exit_term [dict create]
-set entry_buffers [dict create]
+set start_net [dict create]
 foreach chain $chains {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   dict set start_term $chain $bterm
@@ -206,7 +207,6 @@ foreach chain $chains {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $bterm connect $net
   }
-  set buffers {}
   while {$net ne "NULL"} {
     set loads [$net getITerms]
     set next NULL
@@ -215,13 +215,12 @@ foreach chain $chains {
       if {[[$inst getMaster] getType] eq "BLOCK"} {
         dict set exit_term $chain $iterm
       } elseif {[llength $loads] == 1 && [is_logic $inst] && [single_input $inst] ne ""} {
-        lappend buffers $inst
         set next [[output_of $inst] getNet]
       }
     }
     set net $next
   }
-  dict set entry_buffers $chain $buffers
+  dict set start_net $chain [expr {[dict exists $exit_term $chain] ? [[dict get $exit_term $chain] getNet] : [$bterm getNet]}]
   if {![dict exists $exit_term $chain]} {
     set exit [$block findBTerm "scan_out\[$chain\]"]
     if {$exit eq "NULL"} {
@@ -242,7 +241,8 @@ foreach chain $chains {
 
 # REGIONS
 # Chains take stripes of the placement from west to east in the order of their exit pins. The
-# flops of every smaller clock domain go together into the chain whose stripe holds their median.
+# flops of every smaller clock domain go together into the chain whose stripe holds their median,
+# where they form a run of their own.
 set by_x [lsort -command {apply {{a b} {
   global point
   lassign [dict get $point $a] ax ay
@@ -387,8 +387,9 @@ proc order_run {members start finish} {
   return [concat [serpentine $west $start $turn] [serpentine $east $turn $finish]]
 }
 
-# Rising-edge flops come first in a run, so that each falling-edge flop follows a rising one of
-# its own clock half a cycle later.
+# Falling-edge flops go between two rising-edge flops of their clock, near their own place, so
+# that each is reached and left half a cycle apart. A run then never ends on one in front of a
+# lockup latch, which would open on the same edge.
 proc order_clock_run {members start finish} {
   global falling point
   set rising {}
@@ -401,19 +402,46 @@ proc order_clock_run {members start finish} {
     }
   }
   set order [order_run $rising $start $finish]
-  if {[llength $falling_members]} {
-    set from [expr {[llength $order] ? [dict get $point [lindex $order end]] : $start}]
-    set order [concat $order [order_run $falling_members $from $finish]]
+  if {![llength $falling_members]} {
+    return $order
   }
-  return $order
+  if {[llength $order] < 2} {
+    set from [expr {[llength $order] ? [dict get $point [lindex $order end]] : $start}]
+    return [concat $order [order_run $falling_members $from $finish]]
+  }
+  set target [centre $falling_members]
+  set nearest 0
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    if {[distance [dict get $point [lindex $order $index]] $target] <
+        [distance [dict get $point [lindex $order $nearest]] $target]} {
+      set nearest $index
+    }
+  }
+  set inserted [order_run $falling_members [dict get $point [lindex $order $nearest]] \
+    [dict get $point [lindex $order [expr {$nearest + 1}]]]]
+  return [concat [lrange $order 0 $nearest] $inserted [lrange $order [expr {$nearest + 1}] end]]
 }
 
-# A run that would end on a crossing flop ends on the nearest earlier flop that is not one.
+proc centre {members} {
+  global point
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [dict get $point $inst] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
+# A run that would end on a crossing flop ends on the nearest earlier flop that is not one, and
+# not a falling-edge flop either.
 proc end_clear {order} {
-  global captures
+  global captures falling
   set last [expr {[llength $order] - 1}]
   set index $last
-  while {$index >= 0 && [dict exists $captures [lindex $order $index]]} {
+  while {$index >= 0 && ([dict exists $captures [lindex $order $index]] ||
+                         [dict get $falling [lindex $order $index]])} {
     incr index -1
   }
   if {$index < 0} {
@@ -423,7 +451,7 @@ proc end_clear {order} {
 }
 
 # STITCH
-# Scan inputs leave the tie, which goes once the last one has left.
+# Scan inputs leave the tie one by one.
 set scan_tie [$block findInst scan_tie_low]
 set scan_tie_net [$block findNet scan_tie_low]
 if {$scan_tie eq "NULL" || $scan_tie_net eq "NULL"} {
@@ -464,23 +492,31 @@ set chain_order [dict create]
 set chain_clocks [dict create]
 set chain_lockups [dict create]
 foreach chain $chains {
-  set net [[dict get $start_term $chain] getNet]
+  set net [dict get $start_net $chain]
   set exit [dict get $exit_term $chain]
-  set finish [pin_point $exit]
   set from [pin_point [dict get $start_term $chain]]
   set elements {}
   set clocks {}
   set lockups {}
   set previous {}
-  foreach run [dict get $runs $chain] {
-    lassign $run clock members
-    if {![llength $members]} {
-      continue
+
+  # The main clock's run comes first, because the scan inputs are timed against that clock, and a
+  # run of another clock follows behind a lockup latch. Each run heads for the middle of the next
+  # one, and the last for the exit.
+  set chain_runs [dict get $runs $chain]
+  set chain_runs [concat [lsearch -all -inline -index 0 -exact $chain_runs $main_domain] \
+    [lsearch -all -inline -index 0 -not -exact $chain_runs $main_domain]]
+  set chain_runs [lsearch -all -inline -index 1 -not -exact $chain_runs {}]
+  for {set index 0} {$index < [llength $chain_runs]} {incr index} {
+    lassign [lindex $chain_runs $index] clock members
+    if {$index + 1 < [llength $chain_runs]} {
+      set finish [centre [lindex $chain_runs [expr {$index + 1}] 1]]
+    } else {
+      set finish [pin_point $exit]
     }
     if {[llength $previous]} {
       set lockup [add_lockup "scan_lockup_${chain}_[dict get $domain $previous]" $previous $net]
-      set net [output_of $lockup]
-      set net [$net getNet]
+      set net [[output_of $lockup] getNet]
       lappend elements $lockup
       lappend lockups [$lockup getName]
     }
@@ -530,41 +566,24 @@ foreach chain $chains {
 }
 
 # LEFTOVERS
-# Buffers that carried scan_in to a bank pin now drive nothing. The scan tie and any tie cell
-# whose loads the chains took are removed as well.
-# The resizer keeps the list of drivers that it made during timing-driven placement, and
-# repair_design would read the removed cells from it and crash. remove_buffers rebuilds the list
-# when it returns, so it is given the scan tie, which it cannot remove. Its argument must never be
-# empty, because remove_buffers without one removes every buffer.
-set refresh [get_cells -quiet scan_tie_low]
-if {[llength $refresh] != 1} {
-  error "the scan tie cannot be found for the resizer refresh"
-}
-remove_buffers $refresh
-
-dict for {chain buffers} $entry_buffers {
-  foreach inst [lreverse $buffers] {
-    set net [[output_of $inst] getNet]
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-      error "the entry buffer [$inst getName] of chain $chain still has loads"
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-}
-
+# The chains took every load of the scan tie, and in a bank those of the ties behind the scan
+# outputs. The tie repair runs again: it removes tie cells without loads and gives every other
+# constant load its own tie cell beside it, as before placement.
+# Cells must not be removed here by odb. The resizer keeps the driver list of the timing-driven
+# placement and refreshes it only after a repair that inserts cells, so repair_design would read
+# removed cells from it and crash. The tie repair removes the idle ties and, because some constant
+# loads remain, inserts ties and refreshes the list.
+set tie_loads 0
 foreach inst [$block getInsts] {
-  if {![string match *TIE* [[$inst getMaster] getType]]} {
-    continue
+  if {[string match *TIE* [[$inst getMaster] getType]] && [[output_of $inst] getNet] ne "NULL"} {
+    incr tie_loads [expr {[llength [[[output_of $inst] getNet] getITerms]] - 1}]
   }
-  set net [[output_of $inst] getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    continue
-  }
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL"} {
-    odb::dbNet_destroy $net
-  }
+}
+if {!$tie_loads} {
+  error "no tie cell keeps a load, so the tie repair would not refresh the resizer's driver list"
+}
+foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
+  repair_tie_fanout [lindex [get_lib_pins */$cell/$port] 0]
 }
 if {[$block findInst scan_tie_low] ne "NULL"} {
   error "some scan inputs are still tied"

@@ -20,6 +20,7 @@ foreach iterm [$scan_tie getITerms] {
     $iterm connect $scan_tie_net
   }
 }
+
 # REGISTERS
 # A clock gate is told from a register by its output, which drives clock pins.
 proc drives_clock {inst} {

@@ -30,9 +30,7 @@ set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # PLACEMENT
-# The banks tie their scan outputs low until the chains are stitched, so the top's scan outputs
-# have no timed path yet.
-set unconstrained_allowed {scan_out*}
+set unconstrained_allowed {}
 set tap_distance 25
 set test_enables {scan_en test_mode}                 ;# left free in the flow, held by case analysis at sign-off
 set place_density 0.60
