@@ -14,8 +14,8 @@ datapath brown), other logic grey, macros and the four banks hatched.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, models, constraints and the flow through placement exist for
-both levels; clock trees, routing, GDS and a whole `signoff run` do not yet. Every open item stands in
+The design is not signed off. The RTL, testbench, models, constraints and the flow through placement with scan chains exist
+for both levels; clock trees, routing, GDS and a whole `signoff run` do not yet. Every open item stands in
 `signoff/pending` with its reason.
 
 | Target | Specification | Measured | Run |
@@ -26,9 +26,10 @@ both levels; clock trees, routing, GDS and a whole `signoff run` do not yet. Eve
 | Mutants | 26 of 30 and 14 of 20 caught | passed, 7 survivors listed | `signoff run --only mutants`, commit 16c84fc |
 | Bank size | about 27,000 cells | 27,098 synthesized at BANK_DEPTH 21 | runs/bank-depth-sizing.rst |
 | Top's own size | about 18,000 cells | 39,788 synthesized | runs/trial-placement.rst |
-| Placed setup WNS at SS, bank | within about 60 ps of 1.176 ns | +0.217 ns (no scan flops) | runs/trial-placement.rst |
-| Placed setup WNS at SS, top | within about 60 ps of 1.176 ns | +0.157 ns (no scan flops) | runs/trial-placement.rst |
-| Utilization, bank / top strip | 53% / 52% at the start | 52.5% / 51.4% derived, 48.7% / 49.0% placed | runs/trial-placement.rst |
+| Placed setup WNS at SS, bank | within about 60 ps of 1.176 ns | +0.167 ns, with scan flops | runs/scan-placement.rst |
+| Placed setup WNS at SS, top | within about 60 ps of 1.176 ns | +0.027 ns, with scan flops | runs/scan-placement.rst |
+| Scan chains | within 2% of the longest | bank 937 to 938, top segments 376 to 377 | runs/scan-placement.rst |
+| Utilization, bank / top strip | 53% / 52% at the start | 52.3% / 52.4% placed | runs/scan-placement.rst |
 | Die | 2:1 | 321.408 x 160.92 um | runs/trial-placement.rst |
 | Clock insertion and skew | 595 ps, 100 ps | not built yet | |
 | Static IR drop | 0.6% bank, 1.8% top | not run yet | |
