@@ -30,8 +30,8 @@ Scan
      - 0.11%
      - 0.27%
    * - Shift simulation (``make scan-sim``)
-     - 4 of 4 chains pass
-     - see below
+     - 4 of 4 chains pass (937 to 938 cycles)
+     - 16 of 16 flat chains pass through both placed netlists (1,312 to 1,315 cycles)
 
 The tck flops of the TAP sit in one run of segment 13 between a clk-to-tck and a tck-to-clk lockup latch. No
 chain ends on the first stage of a synchronizer (42 such flops were found by structure and checked).

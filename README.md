@@ -29,6 +29,7 @@ for both levels; clock trees, routing, GDS and a whole `signoff run` do not yet.
 | Placed setup WNS at SS, bank | within about 60 ps of 1.176 ns | +0.167 ns, with scan flops | runs/scan-placement.rst |
 | Placed setup WNS at SS, top | within about 60 ps of 1.176 ns | +0.027 ns, with scan flops | runs/scan-placement.rst |
 | Scan chains | within 2% of the longest | bank 937 to 938, top segments 376 to 377 | runs/scan-placement.rst |
+| Scan shift simulation | every chain | 4 of 4 bank chains, 16 of 16 flat top chains, on placed netlists | `make scan-sim`, runs/scan-placement.rst |
 | Utilization, bank / top strip | 53% / 52% at the start | 52.3% / 52.4% placed | runs/scan-placement.rst |
 | Die | 2:1 | 321.408 x 160.92 um | runs/trial-placement.rst |
 | Clock insertion and skew | 595 ps, 100 ps | not built yet | |
