@@ -140,6 +140,9 @@ module window_engine_tb;
   bit [63:0] tap_data;
   bit tap_background;
   int tap_background_reads;
+  bit [63:0] loaded_mask[64];
+  int loaded_rank[64];
+  bit [15:0] loaded_next[64];
 
   // REPORTING
   function automatic void fail(string text);
@@ -198,10 +201,6 @@ module window_engine_tb;
 
   function automatic bit [95:0] read_packet(int group);
     return stimulus.read(group);
-  endfunction
-
-  function automatic int packet_group(bit [95:0] packet);
-    return int'(packet[GROUP_HI:GROUP_LO]);
   endfunction
 
   // LANE DRIVER
@@ -491,8 +490,8 @@ module window_engine_tb;
     endcase
   endfunction
 
-  // The TAP's reset synchronizer holds it in Test-Logic-Reset for two rising edges after trst_n rises, so tdo_en
-  // is judged from the third
+  // The TAP's reset synchronizer holds it in Test-Logic-Reset for two rising edges after trst_n rises, except in
+  // test_mode, and tdo_en is judged from the third
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       if (tck && trst_low_edges == 1 && x_checks && (tdo !== 1'b0 || tdo_en !== 1'b0))
@@ -513,7 +512,7 @@ module window_engine_tb;
         else if (tdo_en != (tap_state == SHIFT_DR || tap_state == SHIFT_IR))
           fail($sformatf("tdo_en is %0d in TAP state %0d", tdo_en, tap_state));
       end
-      if (trst_edges >= 2)
+      if (trst_edges >= 2 || test_mode)
         tap_state = tap_next(tap_state, tms);
       if (tap_state == TEST_LOGIC_RESET)
         request_value = 1'b0;
@@ -668,6 +667,37 @@ module window_engine_tb;
     end
   endtask
 
+  // EVERY GROUP ACROSS A SWEEP
+  // Opens every group with a random mask and start, and leaves counts, highest-seen values and bitmaps behind
+  task automatic load_every_group();
+    sync_lane(1);
+    for (int group = 0; group < 64; group++) begin
+      bit [63:0] ranks;
+      ranks = random.ranks(random.range(2, 6));
+      loaded_mask[group] = ranks;
+      void'(push(0, open_packet(group, 16'(random.word()), ranks)));
+    end
+    sync_lane(0);
+    for (int group = 0; group < 64; group++)
+      for (int rank = 0; rank < 64; rank++)
+        if (loaded_mask[group][rank]) begin
+          loaded_rank[group] = rank;
+          void'(push(model.plan_lane[group][rank], data_packet(group, rank, model.start[group])));
+          void'(push(model.plan_lane[group][rank], data_packet(group, rank, model.start[group] + 16'd2)));
+        end
+    wait_quiet();
+    for (int group = 0; group < 64; group++)
+      loaded_next[group] = model.highest[group][loaded_rank[group]] + 16'd1;
+  endtask
+
+  // After the sweep every group is closed, so the next header of a loaded rank is stale
+  task automatic probe_every_group();
+    for (int group = 0; group < 64; group++)
+      void'(push(model.plan_lane[group][loaded_rank[group]], data_packet(group, loaded_rank[group], loaded_next[group])));
+    wait_quiet();
+    final_counters();
+  endtask
+
   // RUN STEPS
   task automatic final_counters();
     for (int lane = 0; lane < 2; lane++) begin
@@ -713,14 +743,24 @@ module window_engine_tb;
   // LOCKSTEP TEST
   task automatic test_lockstep();
     real rate;
+    bit [4:0] slot;
     cycle_limit = 30000;
     for (int group = 0; group < 64; group++)
       for (int rank = 0; rank < 64; rank++)
         model.plan_lane[group][rank] = rank / 32;
+    // Starts agree modulo 32, so that one offset falls in one bank and bitmap macro for every group
+    slot = 5'(random.word());
     for (int group = 0; group < 16; group++)
-      void'(push(0, open_packet(group, 16'(random.word()), '1)));
+      void'(push(0, open_packet(group, {11'(random.word()), slot}, '1)));
+
+    // Single-rank groups for the slots that complete behind a busy bank, starting in that bank
+    for (int trial = 0; trial < 32; trial++) begin
+      bit [1:0] bank;
+      bank = 2'(slot + 5'(trial < 16 ? 12 : 13));
+      void'(push(0, open_packet(16 + trial, {14'(random.word()), bank}, 64'd1 << trial)));
+    end
     sync_lane(0);
-    traffic.start_lockstep(16, 8);
+    traffic.start_lockstep(16, 8, 1'b0);
     first_data_cycle = -1;
     data_transfers = 0;
     traffic.kind = window_traffic::LOCKSTEP;
@@ -729,6 +769,34 @@ module window_engine_tb;
     rate = real'(data_transfers) / real'(last_data_cycle - first_data_cycle + 1);
     $display("lockstep: %0d headers in cycles %0d to %0d", data_transfers, first_data_cycle, last_data_cycle);
     $display("FIGURE lockstep_headers_per_cycle %0.3f", rate);
+
+    // Same sequence across groups, which fills a bank's header buffer
+    wait_quiet();
+    first_data_cycle = -1;
+    data_transfers = 0;
+    traffic.start_lockstep(16, 4, 1'b1);
+    while (!(traffic.lockstep_done[0] && traffic.lockstep_done[1] && !lane_valid[0] && !lane_valid[1]))
+      tick();
+    $display("lockstep across groups: %0d headers in cycles %0d to %0d", data_transfers, first_data_cycle,
+             last_data_cycle);
+
+    // A sequence stuck behind one bank's full buffer while the next three complete in the other banks
+    wait_quiet();
+    for (int trial = 0; trial < 32; trial++) begin
+      int group;
+      int first_rank;
+      int second_rank;
+      group = 16 + trial;
+      first_rank = trial % 16;
+      second_rank = 32 + (trial % 16 + 1) % 32;
+      for (int lockstep = 0; lockstep < 16; lockstep++) begin
+        void'(push(0, data_packet(lockstep, first_rank, model.highest[lockstep][first_rank] + 16'd1)));
+        void'(push(1, data_packet(lockstep, second_rank, model.highest[lockstep][second_rank] + 16'd1)));
+      end
+      for (int offset = 0; offset < 4; offset++)
+        void'(push(0, data_packet(group, trial, model.start[group] + 16'(offset))));
+      wait_seen(group, 4);
+    end
     finish_run();
   endtask
 
@@ -1050,13 +1118,66 @@ module window_engine_tb;
     tick(1500);
     cpl_percent = 15;
     tick(1500);
+
+    // Counts of 2047, every bit up to bit 10, in one group and read on both lanes at the end of the run
+    traffic.kind = window_traffic::NONE;
+    cpl_mode = CPL_HIGH;
+    wait_quiet();
+    for (int rank = 0; rank < 64; rank++)
+      model.plan_lane[62][rank] = rank == 0 ? 0 : 1;
+    open_window(0, 62, 16'h1234, 64'h1);
+    for (int index = 0; index < 2047; index++) begin
+      void'(push(0, data_packet(62, 0, 16'h1235 + 16'(index % 30))));
+      void'(push(1, data_packet(62, 1 + index % 63, 16'(index))));
+    end
     finish_run();
   endtask
 
   // SEQUENCE EDGE TEST
   // Each group stays on one lane, so that its base cannot move unseen
   task automatic test_edges();
-    cycle_limit = 30000;
+    bit [15:0] firsts[64];
+    cycle_limit = 40000;
+
+    // Every slot of every group twice over, with ranks equal to group and group + 32 on one lane. In the first lap
+    // the second rank follows the first back to back, so that one advance loop counts several slots.
+    for (int group = 0; group < 64; group++) begin
+      model.plan_lane[group][group] = group % 2;
+      model.plan_lane[group][(group + 32) % 64] = group % 2;
+      firsts[group] = 16'(random.word());
+      void'(push(0, open_packet(group, firsts[group], (64'd1 << group) | (64'd1 << ((group + 32) % 64)))));
+    end
+    sync_lane(0);
+    for (int group = 0; group < 64; group++)
+      for (int rank = group; rank < group + 64; rank += 32)
+        for (int offset = 0; offset < 30; offset++)
+          void'(push(group % 2, data_packet(group, rank % 64, firsts[group] + 16'(offset))));
+    for (int group = 0; group < 64; group++)
+      wait_seen(group, 30);
+
+    // Second lap with the second rank paced at a header per group every 200 cycles, longer than the advance loop
+    // takes to release with every group busy, so that a done bit that outlived its release frees a slot visibly early
+    for (int group = 0; group < 64; group++)
+      for (int offset = 30; offset < 62; offset++)
+        void'(push(group % 2, data_packet(group, group, firsts[group] + 16'(offset))));
+    for (int offset = 30; offset < 62; offset++)
+      for (int group = 0; group < 64; group++)
+        void'(push(group % 2, data_packet(group, (group + 32) % 64, firsts[group] + 16'(offset)), group < 2 ? 170 : 0));
+    for (int group = 0; group < 64; group++)
+      wait_seen(group, 62);
+    for (int group = 0; group < 64; group++)
+      for (int rank = group; rank < group + 64; rank += 32)
+        for (int offset = 62; offset < 70; offset++)
+          void'(push(group % 2, data_packet(group, rank % 64, firsts[group] + 16'(offset))));
+    for (int group = 0; group < 64; group++)
+      wait_seen(group, 70);
+
+    // One drop of each kind per group
+    for (int group = 0; group < 64; group++) begin
+      void'(push(group % 2, data_packet(group, group, firsts[group] + 16'd69)));
+      void'(push(group % 2, data_packet(group, group, firsts[group] + 16'd72)));
+    end
+    wait_quiet();
     for (int lane = 0; lane < 2; lane++) begin
       int group;
       int rank_a;
@@ -1149,6 +1270,12 @@ module window_engine_tb;
     traffic.active_high = 15;
     for (int rank = 0; rank < 64; rank++)
       model.plan_lane[5][rank] = rank % 2;
+    // The reset sweep closes every group
+    load_every_group();
+    pulse_rst(8, 0.5 * period_ns);
+    wait_ready(1000);
+    probe_every_group();
+
     cpl_mode = CPL_RANDOM;
     cpl_percent = 80;
     traffic.kind = window_traffic::RANDOM;
@@ -1192,8 +1319,8 @@ module window_engine_tb;
       reset_phase((step + 0.5) * period_ns / 8.0);
     end
 
-    // rst_n asserted at phases of a completion transfer held by cpl_ready
-    for (int step = 0; step < 4; step++) begin
+    // rst_n asserted at phases of a completion transfer held by cpl_ready, then with cpl_ready low throughout
+    for (int step = 0; step < 6; step++) begin
       int group;
       group = 6;
       for (int rank = 0; rank < 64; rank++)
@@ -1205,9 +1332,16 @@ module window_engine_tb;
       tick(60);
       if (!cpl_valid)
         $display("note: no record waiting at the completion port for phase %0d", step);
-      cpl_mode = CPL_HIGH;
-      pulse_rst(8, (2 * step + 1) * period_ns / 8.0);
-      wait_ready(1000);
+      if (step < 4) begin
+        cpl_mode = CPL_HIGH;
+        pulse_rst(8, (2 * step + 1) * period_ns / 8.0);
+        wait_ready(1000);
+      end
+      else begin
+        pulse_rst(8, 0.5 * period_ns);
+        wait_ready(1000);
+        cpl_mode = CPL_HIGH;
+      end
       wait_quiet();
     end
     for (int rank = 0; rank < 64; rank++)
@@ -1419,6 +1553,19 @@ module window_engine_tb;
     if (captured[31:0] != IDCODE)
       fail($sformatf("IDCODE after an IR scan of 8 bits read %h", captured[31:0]));
 
+    // In test_mode both reset pins drive their domains directly, so the TAP leaves Test-Logic-Reset at the first edge
+    test_mode = 1'b1;
+    pulse_trst(2);
+    tap_vector(1, '0, '0, result);
+    tap_disturbed = 1'b0;
+    tap_dr(32, '0, captured);
+    if (captured[31:0] != IDCODE)
+      fail($sformatf("IDCODE after trst_n in test_mode read %h", captured[31:0]));
+    pulse_rst(8, 0.3 * period_ns);
+    wait_ready(1000);
+    test_mode = 1'b0;
+    tick(100);
+
     // BIST registers before any run
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, '0, captured);
@@ -1431,7 +1578,7 @@ module window_engine_tb;
   endtask
 
   // BIST run with a fault in one macro, or none
-  task automatic bist_fault_run(string where, string target, int macro, int row);
+  task automatic bist_fault_run(string where, string target, int macro, int row, bit [25:0] map);
     bit [40:0] status;
     macro_fault_pkg::fault_enable = target != "";
     macro_fault_pkg::fault_instance = target;
@@ -1449,7 +1596,7 @@ module window_engine_tb;
     if (target == "")
       check_status(where, status, 1, 0, 0, 0, 0, '0);
     else
-      check_status(where, status, 1, 0, 1, macro, row, 26'd1 << macro);
+      check_status(where, status, 1, 0, 1, macro, row, map);
     bist_write(1'b0);
     traffic.kind = window_traffic::RANDOM;
     traffic.reset_phases();
@@ -1460,7 +1607,7 @@ module window_engine_tb;
   task automatic test_bist();
     bit [40:0] status;
     bit [63:0] word;
-    cycle_limit = 120000;
+    cycle_limit = 150000;
     traffic.random_plan();
     traffic.random_settings();
     traffic.active_high = 15;
@@ -1471,11 +1618,31 @@ module window_engine_tb;
     tap_reset_tms();
     tick(1500);
 
-    // Clean run and one failing row in a pointer, a mask and a bitmap macro
-    bist_fault_run("clean run", "", 0, 0);
-    bist_fault_run("pointer macro 5 row 77", "u_pointer_store.u_regfile5.", 5, 77);
-    bist_fault_run("mask macro 9 row 40", "u_mask_store.u_regfile1.", MACRO_MASK1, 40);
-    bist_fault_run("bitmap macro 2 of bank 2 row 100", "u_bank2.u_pipe2.", MACRO_BITMAP0 + 4 * 2 + 2, 100);
+    // Clean run, whose sweep closes every group
+    traffic.kind = window_traffic::NONE;
+    wait_quiet();
+    load_every_group();
+    bist_write(1'b1);
+    wait_accept_off(1000);
+    model.close_all();
+    wait_ready(5000);
+    bist_read(status);
+    check_status("clean run", status, 1, 0, 0, 0, 0, '0);
+    bist_write(1'b0);
+    probe_every_group();
+    traffic.kind = window_traffic::RANDOM;
+    traffic.reset_phases();
+
+    // One failing row in a pointer, a mask and a bitmap macro
+    bist_fault_run("pointer macro 5 row 77", "u_pointer_store.u_regfile5.", 5, 77, 26'd1 << 5);
+    bist_fault_run("mask macro 9 row 40", "u_mask_store.u_regfile1.", MACRO_MASK1, 40, 26'd1 << MACRO_MASK1);
+    bist_fault_run("bitmap macro 2 of bank 2 row 100", "u_bank2.u_pipe2.", MACRO_BITMAP0 + 4 * 2 + 2, 100,
+                   26'd1 << (MACRO_BITMAP0 + 4 * 2 + 2));
+
+    // First and last rows of every macro, the mask copies having 64 rows
+    bist_fault_run("every macro row 0", "u_macro", 0, 0, '1);
+    bist_fault_run("every macro row 63", "u_macro", 0, 63, '1);
+    bist_fault_run("every 128-row macro row 127", "u_macro", 0, 127, ~((26'd1 << MACRO_MASK0) | (26'd1 << MACRO_MASK1)));
 
     // trst_n alone in mid-BIST aborts the run, and a header waits for the first cycle after
     traffic.kind = window_traffic::NONE;
@@ -1527,7 +1694,7 @@ module window_engine_tb;
     // A new run only once the request has been seen low
     bist_write(1'b0);
     tick(200);
-    bist_fault_run("run after the request was seen low", "", 0, 0);
+    bist_fault_run("run after the request was seen low", "", 0, 0, '0);
     finish_run();
   endtask
 

@@ -41,6 +41,7 @@ class window_traffic;
   int lockstep_group[2];
   int lockstep_rank[2];
   bit lockstep_done[2];
+  bit lockstep_across;                 // groups innermost
   int candidate_group[2][$];
   int candidate_rank[2][$];
 
@@ -82,9 +83,10 @@ class window_traffic;
         model.plan_lane[group][rank] = random.below(2);
   endfunction
 
-  function void start_lockstep(int groups, int sequences);
+  function void start_lockstep(int groups, int sequences, bit across);
     lockstep_groups = groups;
     lockstep_sequences = sequences;
+    lockstep_across = across;
     for (int lane = 0; lane < 2; lane++) begin
       lockstep_offset[lane] = 0;
       lockstep_group[lane] = 0;
@@ -149,7 +151,7 @@ class window_traffic;
     endcase
   endfunction
 
-  // Open steps: a read on the other lane, the open once that lane has taken effect, then a read behind it
+  // An open is fenced by a read on the other lane, sent once that lane has taken effect, and followed by a read
   function bit open_step(int lane, output bit [95:0] packet);
     int first;
     first = random.below(64);
@@ -242,7 +244,7 @@ class window_traffic;
       end
       pick -= weight_stale;
 
-      // Lost header: the next one arrives first
+      // Lost header, so that the next one arrives first
       if (pick < weight_skip) begin
         rank = lane_rank(group, lane, 1'b1);
         if (rank < 0)
@@ -325,32 +327,53 @@ class window_traffic;
     return 1'b0;
   endfunction
 
-  // LOCKSTEP: lane 0 carries ranks 0 to 31 and lane 1 ranks 32 to 63, both ascending
+  // LOCKSTEP
+  // Lane 0 carries ranks 0 to 31 and lane 1 ranks 32 to 63, both ascending.
+  // Across groups, lane 1 runs half the groups and one rank behind, so that the lanes share neither a bitmap word
+  // nor a pointer macro. One bank then takes two headers a cycle that it can issue only one at a time.
   function bit lockstep_packet(int lane, output bit [95:0] packet);
     int group;
     int rank;
     if (lockstep_done[lane])
       return 1'b0;
     group = lockstep_group[lane];
+    if (lockstep_across)
+      group = (group + lane * lockstep_groups / 2) % lockstep_groups;
     rank = lockstep_rank[lane] + 32 * lane;
+    if (lockstep_across && lane == 1)
+      rank = 32 + (lockstep_rank[lane] + 1) % 32;
     if (!model.can_send(group, rank))
       return 1'b0;
-    packet = stimulus.data(group, rank, model.start[group] + 16'(lockstep_offset[lane]));
-    lockstep_rank[lane]++;
-    if (lockstep_rank[lane] == 32) begin
-      lockstep_rank[lane] = 0;
+    packet = stimulus.data(group, rank, model.highest[group][rank] + 16'd1);
+    if (lockstep_across) begin
       lockstep_group[lane]++;
       if (lockstep_group[lane] == lockstep_groups) begin
         lockstep_group[lane] = 0;
+        lockstep_rank[lane]++;
+      end
+      if (lockstep_rank[lane] == 32) begin
+        lockstep_rank[lane] = 0;
         lockstep_offset[lane]++;
-        if (lockstep_offset[lane] == lockstep_sequences)
-          lockstep_done[lane] = 1'b1;
       end
     end
+    else begin
+      lockstep_rank[lane]++;
+      if (lockstep_rank[lane] == 32) begin
+        lockstep_rank[lane] = 0;
+        lockstep_group[lane]++;
+      end
+      if (lockstep_group[lane] == lockstep_groups) begin
+        lockstep_group[lane] = 0;
+        lockstep_offset[lane]++;
+      end
+    end
+    if (lockstep_offset[lane] == lockstep_sequences)
+      lockstep_done[lane] = 1'b1;
     return 1'b1;
   endfunction
 
-  // COUNTER READS: lane 0 serves even groups and lane 1 odd groups, so every response is exact
+  // COUNTER READS
+  // Lane 0 serves even groups and lane 1 odd groups, so every response is exact.
   function bit counters_packet(int lane, output bit [95:0] packet);
     int group;
     int rank;
