@@ -23,7 +23,7 @@ for both levels; clock trees, routing, GDS and a whole `signoff run` do not yet.
 | Sustained workload | at least 1.6 headers per cycle | 1.873 | bench `+test=workload`, commit 5065841 |
 | Lockstep pattern | (recorded) | 2.000 headers per cycle | bench `+test=lockstep`, commit 5065841 |
 | Bench, lock, design | pass | pass (16 of 16 bench items) | `signoff run --only lock,design,bench`, commit 16c84fc |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 7 survivors listed | `signoff run --only mutants`, commit 16c84fc |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, 5 survivors listed in the Verification notes | `signoff run --only mutants` on the bench of commit 02ba7f3 |
 | Bank size | about 27,000 cells | 27,098 synthesized at BANK_DEPTH 21 | runs/bank-depth-sizing.rst |
 | Top's own size | about 18,000 cells | 39,788 synthesized | runs/trial-placement.rst |
 | Placed setup WNS at SS, bank | within about 60 ps of 1.176 ns | +0.167 ns, with scan flops | runs/scan-placement.rst |
@@ -50,7 +50,7 @@ estimates.
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, and the level settings |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface, design review, models notes |
+| `doc/` | specification, interface, design review, models and verification notes |
 | `runs/` | records of the runs that decided something |
 | `scripts/` | own checks: floorplan and scan targets, CI steps |
 
