@@ -171,6 +171,10 @@ at which valid and ready are both high, and only then.
 - ``hdr0_ready``, ``hdr1_ready`` and ``cpl_valid`` are low in every cycle in which ``rst_n`` is low, from the
   moment it asserts. After ``rst_n`` is released they stay low until the sweep is over (Specification, section
   Resets). The first packet offered while a ready is high is taken like any other.
+- ``rst_n`` asserts asynchronously. A neighbour sees the ready fall at the first clock edge only if ``rst_n``
+  fell at least the ready's output budget (530 ps for the readies, 590 ps for ``cpl_valid``) plus the port path
+  before that edge. A transfer that the neighbour counts at that one edge is lost with the rest of the engine's
+  state, like every packet already accepted.
 
 Header packet
 -------------
