@@ -101,8 +101,9 @@ rounded up to eight sites (0.432 um). The bank height is ``2w - h_strip``, round
 die is ``4w`` by ``h + h_strip``. The top's utilization is then ``A_top / (4w (h_strip - 0.54))``, and it must
 not exceed 52%. With the planned estimates the bank comes out at 76.46 x 117.72 um, the die at
 305.86 x 153.36 um, and the top fills 47% of its strip. Should a measured top area need more than 52% of the strip,
-the strip is raised by pairs of rows and the bank solved again for the taller strip. The flow settings do not
-raise the strip on their own.
+the strip is raised by pairs of rows and the bank solved again for the taller strip. The outline script does
+this from the synthesized areas. The measured top needed 48.6 um of strip against 35.2 um for the upright
+macros, so the strip is 49.14 um.
 
 The measured figures are entered here from the run that produced them.
 
@@ -115,28 +116,28 @@ The measured figures are entered here from the run that produced them.
      - Measured
    * - Bank cells (scan flops included)
      - 27,000
-     - measured in run <name>
+     - 27,098 synthesized, 25,636 placed (Placement with scan flops and chains)
    * - Bank placed area
      - 4,634 um2
-     - measured in run <name>
+     - 4,591 um2 (3,467 of cells and 1,124 of macros, same run)
    * - Bank outline
      - 76.46 x 117.72 um
-     - measured in run <name>
+     - 80.352 x 111.78 um (same run)
    * - Top cells (own logic, scan flops included)
      - 18,000
-     - measured in run <name>
+     - 39,788 synthesized, 39,461 placed (same run)
    * - Top placed area (own logic and macros)
      - 5,055 um2
-     - measured in run <name>
+     - 8,183 um2 (5,468 of cells and 2,715 of macros, same run)
    * - Die
      - 305.86 x 153.36 um
-     - measured in run <name>
+     - 321.408 x 160.92 um (same run)
    * - Top utilization in the strip
      - 47%
-     - measured in run <name>
+     - 52.4% (same run)
    * - Area per cell
      - 0.13 um2
-     - measured in run <name>
+     - 0.135 um2 in the bank, 0.139 um2 at the top (same run)
 
 Clocks
 ~~~~~~
@@ -640,6 +641,9 @@ header returns its credit at H4 and holds it for four cycles.
    * - 16
      - 1.78
      - planned depth
+   * - 21
+     - 2.0
+     - chosen depth, nearest 27,000 cells per bank
    * - 24
      - 2.0
      - B0 limit reached at 18
@@ -758,7 +762,10 @@ Size
 We planned at 0.13 um2 per cell, scan flops included. A bank is 27,000 cells (3,510 um2) and the top's own logic
 18,000 cells (2,340 um2), 126,000 cells in all. ``BANK_DEPTH`` moves the size most. Each header buffer entry holds
 79 bits (group, slot, rank and mask), so the accepted range of 8 to 24 entries moves each bank by about 630 flops
-either way from the planned 16. The measured counts are entered in the table under Die and outlines.
+either way from the planned 16. Synthesis gave 23,259 cells per bank at 16 entries and 27,098 at 21, so
+``BANK_DEPTH`` is 21, the depth nearest the planned 27,000 cells. The top's own logic came out at 39,788 cells,
+mostly the 3,072 flops of the window bases and drop counters with their read multiplexers. The measured counts
+are entered in the table under Die and outlines.
 
 Models
 ------
