@@ -17,22 +17,26 @@ TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: all bank bank-views top synth outline floorplan pdn place check-floorplan check-floorplan-bank \
+.PHONY: all bank bank-views top synth outline floorplan pdn place cts global-route route final check-floorplan check-floorplan-bank \
   check-floorplan-top check-floorplan-case model bench ci pictures scan-sim clean FORCE
 
 all: bank top
 
 # LEVELS
-bank: $(BANK)/reports/place_summary.txt bank-views
+bank: $(BANK)/reports/place_summary.txt $(BANK)/final.odb bank-views
 bank-views: $(BANK)/window_bank.lef $(BANK)/window_bank_slow.lib $(BANK)/window_bank_typical.lib \
   $(BANK)/window_bank_fast.lib
-top: $(TOP)/reports/place_summary.txt
+top: $(TOP)/reports/place_summary.txt $(TOP)/final.odb
 
 synth: $(BUILD)/$(LEVEL)/synth.v
 outline: $(TOP)/outline.tcl
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 pdn: $(BUILD)/$(LEVEL)/pdn.odb
 place: $(BUILD)/$(LEVEL)/reports/place_summary.txt
+cts: $(BUILD)/$(LEVEL)/cts.odb
+global-route: $(BUILD)/$(LEVEL)/global_route.odb
+route: $(BUILD)/$(LEVEL)/route.odb
+final: $(BUILD)/$(LEVEL)/final.odb
 
 # STAGE RUNS
 # $(call run,LEVEL,STAGE,COMMAND) logs the tool to logs/STAGE.log and keeps the wall time.
@@ -47,6 +51,7 @@ endef
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) DESIGN_JSON=$(DESIGNS)/$(1).json \
   SDC_FILE=$(CONSTRAINTS)/$(1)_func.sdc
 settings = flow/platform.tcl flow/settings/die.tcl flow/settings/$(1).tcl
+late_settings = $(call settings,$(1)) flow/settings/$(1)_late.tcl
 sdc_files = $(CONSTRAINTS)/$(1)_func.sdc $(wildcard $(CONSTRAINTS)/$(1)_common.sdc)
 
 # STAMPS
@@ -71,17 +76,35 @@ $(BUILD)/%/stamps/place.hash: $(BUILD)/%/pdn.odb FORCE
 	@$(stamp) -value "threads $(THREADS)" flow/place.tcl flow/scan_stitch.tcl flow/open.tcl $(call settings,$*) \
 	  $(call sdc_files,$*) $(filter-out FORCE,$^)
 
+$(BUILD)/%/stamps/cts.hash: $(BUILD)/%/place.odb FORCE
+	@$(stamp) -value "threads $(THREADS)" flow/cts.tcl flow/trunk.tcl flow/open.tcl $(call late_settings,$*) \
+	  $(call sdc_files,$*) $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/global_route.hash: $(BUILD)/%/cts.odb FORCE
+	@$(stamp) -value "threads $(THREADS)" flow/global_route.tcl flow/open.tcl $(call late_settings,$*) \
+	  $(call sdc_files,$*) $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/route.hash: $(BUILD)/%/global_route.odb FORCE
+	@$(stamp) -value "threads $(THREADS)" flow/detail_route.tcl flow/open.tcl $(call late_settings,$*) \
+	  $(filter-out FORCE,$^)
+
+$(BUILD)/%/stamps/finish.hash: $(BUILD)/%/route.odb FORCE
+	@$(stamp) flow/finish.tcl flow/gds.sh flow/open.tcl $(call late_settings,$*) $(filter-out FORCE,$^)
+
 $(BUILD)/%/stamps/report.hash: $(BUILD)/%/place.odb FORCE
 	@$(stamp) flow/report.tcl flow/open.tcl $(call settings,$*) $(call sdc_files,$*) $(filter-out FORCE,$^)
 
-$(BANK)/stamps/abstract.hash: $(BANK)/place.odb FORCE
-	@$(stamp) flow/abstract.tcl flow/open.tcl $(call settings,window_bank) \
+$(BANK)/stamps/abstract.hash: $(BANK)/final.odb FORCE
+	@$(stamp) flow/abstract.tcl flow/open.tcl $(call late_settings,window_bank) \
 	  $(call sdc_files,window_bank) $(filter-out FORCE,$^)
 
-# The top reads the bank's abstract at its floorplan and the bank's timing views at placement.
+# The top reads the bank's abstract at its floorplan, the bank's timing views at placement and
+# the bank's layout when it is streamed.
 $(TOP)/stamps/floorplan.hash: $(BANK)/window_bank.lef
+$(TOP)/stamps/finish.hash: $(BANK)/final.gds $(BANK)/window_bank.lef
 $(TOP)/stamps/place.hash: $(BANK)/window_bank_slow.lib $(BANK)/window_bank_fast.lib
 $(TOP)/stamps/report.hash: $(BANK)/window_bank_slow.lib $(BANK)/window_bank_fast.lib
+$(TOP)/stamps/cts.hash $(TOP)/stamps/global_route.hash: $(BANK)/window_bank_slow.lib $(BANK)/window_bank_fast.lib
 
 # STAGES
 $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth.hash
@@ -99,6 +122,22 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/stamps/pdn.hash
 
 $(BUILD)/%/place.odb: $(BUILD)/%/stamps/place.hash
 	$(call run,$*,place,$(call level_env,$*) $(OPENROAD) flow/place.tcl)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts.hash
+	$(call run,$*,cts,$(call level_env,$*) $(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/stamps/global_route.hash
+	$(call run,$*,global_route,$(call level_env,$*) $(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.hash
+	$(call run,$*,route,$(call level_env,$*) $(OPENROAD) flow/detail_route.tcl)
+
+# The DEF and the GDS are streamed from the same database.
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/finish.hash
+	$(call run,$*,finish,$(call level_env,$*) $(OPENROAD) flow/finish.tcl)
+	$(call run,$*,gds,flow/gds.sh $* $(BUILD)/$*)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb ;
 
 $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/stamps/report.hash
 	$(call run,$*,report,$(call level_env,$*) STAGE=place $(OPENROAD) flow/report.tcl)
@@ -147,6 +186,9 @@ clean:
 
 FORCE:
 
+# MORE TARGETS
+-include mk/*.mk
+
 # PICTURES
 # Placement pictures, one colour per unit's registers, for the documents.
 pictures: $(BANK)/place.odb $(TOP)/place.odb
@@ -158,8 +200,10 @@ pictures: $(BANK)/place.odb $(TOP)/place.odb
 	done
 
 # SCAN SHIFT SIMULATION
-# Shifts a random pattern through every chain of the placed netlist (the top's through the banks).
-scan_blocks = $(if $(filter window_engine,$(LEVEL)),-block window_bank=$(BANK)/place.v)
+# Shifts a random pattern through every chain of a netlist (the top's through the banks), placed or
+# final (SCAN_STAGE=final).
+SCAN_STAGE ?= place
+scan_blocks = $(if $(filter window_engine,$(LEVEL)),-block window_bank=$(BANK)/$(SCAN_STAGE).v)
 
-scan-sim: $(BUILD)/$(LEVEL)/place.odb $(BANK)/place.odb
-	tclsh scripts/scan_shift_sim $(LEVEL) -build $(BUILD) -netlist $(BUILD)/$(LEVEL)/place.v $(scan_blocks)
+scan-sim: $(BUILD)/$(LEVEL)/$(SCAN_STAGE).odb $(BANK)/$(SCAN_STAGE).odb
+	tclsh scripts/scan_shift_sim $(LEVEL) -build $(BUILD) -netlist $(BUILD)/$(LEVEL)/$(SCAN_STAGE).v $(scan_blocks)

@@ -58,6 +58,11 @@ global_placement -timing_driven -density $place_density
 # Stitched in placement order once the flops have their global places.
 source flow/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own beside it, which also leaves room for hold
+# repair at the block's edge.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

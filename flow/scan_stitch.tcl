@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_gate_cell AND2x2_ASAP7_75t_L
 set chain_spread_limit 0.02
 
 proc pin_point {term} {
@@ -550,9 +551,19 @@ foreach chain $chains {
       }
     }
     if {$driver ne "" && [is_logic $driver] && [single_input $driver] ne ""} {
+      # The chain leaves through an AND with scan_en, so that the output is low, and known after
+      # reset, outside shift.
+      set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate_cell] "scan_out_gate_${chain}"]
+      lassign [$driver getLocation] x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      [$gate findITerm A] connect $net
+      [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+      set gated [odb::dbNet_create $block "scan_out_gated_${chain}"]
+      [$gate findITerm Y] connect $gated
       set input [single_input $driver]
       $input disconnect
-      $input connect $net
+      $input connect $gated
     } elseif {$driver eq ""} {
       $exit disconnect
       $exit connect $net

@@ -25,7 +25,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/window_engine.toml --only lock,design,bench,mutants -j "$jobs" \
+step function signoff run signoff/window_engine.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
   --out build/signoff/ci-function
 
 # BANK THROUGH PLACEMENT
@@ -44,6 +44,13 @@ step top-early signoff run signoff/window_engine.toml --early build/window_engin
 # FLOORPLAN AND SCAN TARGETS
 step floorplan-bank make check-floorplan-bank THREADS="$threads"
 step floorplan-bad-input make check-floorplan-case THREADS="$threads"
+
+# PROJECT CHECKS ON BAD INPUTS
+step checks-bad-inputs make checks-bad-inputs THREADS="$threads"
+
+# FOUR-STATE SIMULATION
+step xsim-bank make xsim LEVEL=window_bank XSIM_NETLIST=build/window_bank/place.v
+step xsim-bad-input make xsim-bad-input
 
 echo "$passed passed, $failed failed"
 exit $((failed > 0))

@@ -90,15 +90,28 @@ reason = "the status fields are held while done is high and captured by the TAP 
 
 # POWER
 # Bump sites lie on a 50 um grid centred on the die, 6 by 3. The south-west site carries the clock, and
-# the other 17 alternate VDD and VSS like a checkerboard.
+# the other 17 alternate VDD and VSS like a checkerboard. Each bump feeds the nearest M9 strap of its
+# net at three points across its pad. The lists below are written by scripts/bump_sources.tcl
+# (make bump-sources) from the top's database.
 [power]
 sources.VDD = [
-  ["M9", 74.5, 25.0], ["M9", 174.5, 25.0], ["M9", 274.5, 25.0],
-  ["M9", 24.5, 75.0], ["M9", 124.5, 75.0], ["M9", 224.5, 75.0],
-  ["M9", 74.5, 125.0], ["M9", 174.5, 125.0], ["M9", 274.5, 125.0],
+  ["M9", 82.400, 24.460], ["M9", 82.400, 30.460], ["M9", 82.400, 36.460],
+  ["M9", 182.400, 24.460], ["M9", 182.400, 30.460], ["M9", 182.400, 36.460],
+  ["M9", 282.400, 24.460], ["M9", 282.400, 30.460], ["M9", 282.400, 36.460],
+  ["M9", 32.400, 74.460], ["M9", 32.400, 80.460], ["M9", 32.400, 86.460],
+  ["M9", 132.400, 74.460], ["M9", 132.400, 80.460], ["M9", 132.400, 86.460],
+  ["M9", 232.400, 74.460], ["M9", 232.400, 80.460], ["M9", 232.400, 86.460],
+  ["M9", 82.400, 124.460], ["M9", 82.400, 130.460], ["M9", 82.400, 136.460],
+  ["M9", 182.400, 124.460], ["M9", 182.400, 130.460], ["M9", 182.400, 136.460],
+  ["M9", 282.400, 124.460], ["M9", 282.400, 130.460], ["M9", 282.400, 136.460],
 ]
 sources.VSS = [
-  ["M9", 124.5, 25.0], ["M9", 224.5, 25.0],
-  ["M9", 74.5, 75.0], ["M9", 174.5, 75.0], ["M9", 274.5, 75.0],
-  ["M9", 24.5, 125.0], ["M9", 124.5, 125.0], ["M9", 224.5, 125.0],
+  ["M9", 130.000, 24.460], ["M9", 130.000, 30.460], ["M9", 130.000, 36.460],
+  ["M9", 230.000, 24.460], ["M9", 230.000, 30.460], ["M9", 230.000, 36.460],
+  ["M9", 80.000, 74.460], ["M9", 80.000, 80.460], ["M9", 80.000, 86.460],
+  ["M9", 180.000, 74.460], ["M9", 180.000, 80.460], ["M9", 180.000, 86.460],
+  ["M9", 280.000, 74.460], ["M9", 280.000, 80.460], ["M9", 280.000, 86.460],
+  ["M9", 30.000, 124.460], ["M9", 30.000, 130.460], ["M9", 30.000, 136.460],
+  ["M9", 130.000, 124.460], ["M9", 130.000, 130.460], ["M9", 130.000, 136.460],
+  ["M9", 230.000, 124.460], ["M9", 230.000, 130.460], ["M9", 230.000, 136.460],
 ]

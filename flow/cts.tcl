@@ -1,0 +1,161 @@
+source flow/open.tcl
+source flow/settings/${level}_late.tcl
+read_timing
+read_db $build/place.odb
+set block [ord::get_db_block]
+
+read_sdc $::env(SDC_FILE)
+
+# TEST ENABLES
+# The enables are left free so that shift paths get hold repair, but each mode holds them constant
+# at sign-off, so their own paths are not timed at the functional clock.
+unset_case_analysis [get_ports $test_enables]
+set_false_path -from [get_ports $test_enables]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_rc_layer
+set_dont_use $repair_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own, which clocks them well ahead of the flops.
+# Their clock pins are taken off the net here and hung on the register tree's leaves afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch -exact $hard_blocks [$master getName]] >= 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_names} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# BANK CLOCK PINS
+# The banks hang on a trunk of their own, built from the clock port once the top's registers have
+# their tree, and the two are then balanced.
+set bank_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $hard_blocks [[$inst getMaster] getName]] >= 0} {
+    set iterm [$inst findITerm $block_clock_pin]
+    lappend bank_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Each macro gets a clock buffer of its own beside its clock pins, driven from a net above the
+# nearest leaf buffer that drives flops. Its own buffer and wire then bring the macro about level
+# with the flops. Leaves that drive clock gates sit a gate and a subtree earlier.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {[$sink isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+if {$macro_clock_pins ne {} && $leaves eq {}} {
+  error "the tree has no leaf buffers for the macro clock pins"
+}
+
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_pins_by_inst [dict create]
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins_by_inst [[$iterm getInst] getName] $iterm
+}
+set count 0
+dict for {name iterms} $macro_pins_by_inst {
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+
+  # The buffer stands outside the halo, on the side of the macro that holds the pins.
+  set offset [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $offset - [$macro_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $offset}]
+  }
+
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set parent [[$best findITerm A] getNet]
+  for {set level 1} {$level < $macro_clock_levels_up} {incr level} {
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$count]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_macro_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts "$name clocked by clkbuf_macro_$count from [$parent getName],\
+    [format %.1f [microns $best_distance]] um from [$best getName]"
+  incr count
+}
+global_connect
+detailed_placement
+
+if {$bank_clock_pins ne {}} {
+  source flow/trunk.tcl
+}
+
+# PROPAGATED CLOCKS
+# The port budgets follow the tree, so the constraints are read again now that it is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $test_enables]
+set_false_path -from [get_ports $test_enables]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+write_db $build/cts_tree.odb
+
+# TIMING REPAIR
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -format full_clock_expanded
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# The kit's hold buffers (HB*xp67) give more delay for their area than plain buffers.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+write_db $build/cts.odb

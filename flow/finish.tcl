@@ -1,0 +1,11 @@
+source flow/open.tcl
+source flow/settings/${level}_late.tcl
+read_db $build/route.odb
+set block [ord::get_db_block]
+
+# FINAL VIEWS
+# The database and DEF are written before any extraction, which would drop the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v

@@ -1,0 +1,44 @@
+source flow/open.tcl
+source flow/settings/${level}_late.tcl
+read_timing
+read_db $build/cts.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $test_enables]
+set_false_path -from [get_ports $test_enables]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_rc_layer
+set_dont_use $repair_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 100 -verbose
+
+# TIMING REPAIR
+# Wire parasitics from the global routes replace the placement estimate. The repaired nets are
+# routed again incrementally.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# The kit's hold buffers (HB*xp67) give more delay for their area than plain buffers.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db $build/global_route.odb
+write_guides $build/route.guide

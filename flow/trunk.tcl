@@ -1,0 +1,151 @@
+# TRUNK
+# The banks' clock pins lie on one line along the strip. A root buffer beside the clock port feeds
+# a wire to the middle of that line, which splits into two branches, each between a pair of bank
+# pins, so that every bank sees the same buffers and wire lengths. Few and strong stages keep the
+# banks' insertion delay low.
+set port [$block findBTerm $block_clock_pin]
+set port_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set trunk_gap [ord::microns_to_dbu $trunk_pin_gap]
+set trunk_reach [ord::microns_to_dbu $trunk_repeater_distance]
+
+proc trunk_buffer {name x y input} {
+  global block trunk_master
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set pins {}
+foreach iterm $bank_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend pins [list $x $y $iterm]
+}
+set pins [lsort -integer -index 0 $pins]
+if {[llength $pins] != 4} {
+  error "the trunk expects four bank clock pins, found [llength $pins]"
+}
+set line_y [expr {[lindex $pins 0 1] - $trunk_gap}]
+set middle_x [expr {([lindex $pins 1 0] + [lindex $pins 2 0]) / 2}]
+
+# Root and repeaters along the strip
+set root_x [expr {[$port_box xMax] + $trunk_gap}]
+set root_y [expr {max([$port_box yMax], [ord::microns_to_dbu 2.0])}]
+set trunk_root [odb::dbInst_create $block $trunk_master clkbuf_trunk]
+$trunk_root setLocation $root_x $root_y
+$trunk_root setPlacementStatus PLACED
+set net [odb::dbNet_create $block clk_trunk]
+$net setSigType CLOCK
+[$trunk_root findITerm A] connect $port_net
+[$trunk_root findITerm Y] connect $net
+set length [expr {abs($middle_x - $root_x) + abs($line_y - $root_y)}]
+set repeaters [expr {int(ceil(double($length) / $trunk_reach)) - 1}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set net [trunk_buffer clkbuf_trunk_repeater_$index [expr {round($root_x + $fraction * ($middle_x - $root_x))}] \
+    [expr {round($root_y + $fraction * ($line_y - $root_y))}] $net]
+}
+set middle [trunk_buffer clkbuf_trunk_middle $middle_x $line_y $net]
+
+# Branches
+foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+  set branch_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
+  set branch [trunk_buffer clkbuf_trunk_$side $branch_x $line_y $middle]
+  foreach pin $pair {
+    [lindex $pin 2] connect $branch
+  }
+}
+global_connect
+detailed_placement
+
+# BALANCE
+# A bank's registers see its pin's arrival plus the bank's own insertion delay, which its slow
+# timing view gives as the clock tree path. Delay buffers go ahead of whichever side is early
+# until the top's registers and the banks' registers meet at the slow corner.
+set view [open [lindex [dict get $block_libs slow] 0]]
+set text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+  $text -> bank_insertion]} {
+  error "the bank's slow timing view gives no clock tree path"
+}
+set bank_insertion [expr {$bank_insertion * 1e-12}]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set bank_pins [lmap iterm $bank_clock_pins {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+
+proc clock_means {} {
+  global hard_blocks bank_insertion bank_pins
+  estimate_parasitics -placement
+  set top {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $hard_blocks] clk] {
+    lappend top [dict get $corners slow]
+  }
+  set banks {}
+  foreach pin $bank_pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend banks [expr {[dict get $arrival clk slow] + $bank_insertion}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] \
+    [expr {[tcl::mathop::+ {*}$banks] / [llength $banks]}]]
+}
+
+proc delay_buffer {name x y input} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# The top's delay goes between the port and every root of the top's trees, the banks' between the
+# port and the trunk's root.
+set top_net $port_net
+set trunk_input [$trunk_root findITerm A]
+lassign [$trunk_root getLocation] trunk_x trunk_y
+for {set step 0} {$step < $clock_balance_steps} {incr step} {
+  lassign [clock_means] top_mean bank_mean
+  set gap [expr {1e12 * ($bank_mean - $top_mean)}]
+  puts [format "balance %d: top %.1f ps, banks %.1f ps" $step [expr {1e12 * $top_mean}] [expr {1e12 * $bank_mean}]]
+  if {abs($gap) <= $clock_balance_tolerance} {
+    break
+  }
+  if {$gap > 0} {
+    set loads {}
+    foreach iterm [$top_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_root} {
+        lappend loads $iterm
+      }
+    }
+    set delayed [delay_buffer clkbuf_delay_top_$step $trunk_x $trunk_y $top_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    set top_net $delayed
+  } else {
+    set input [$trunk_input getNet]
+    $trunk_input disconnect
+    $trunk_input connect [delay_buffer clkbuf_delay_trunk_$step $trunk_x $trunk_y $input]
+  }
+}
+if {abs($gap) > $clock_balance_tolerance} {
+  error [format "the top's registers and the banks' stay %.1f ps apart" $gap]
+}
+global_connect
+detailed_placement

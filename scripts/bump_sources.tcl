@@ -1,0 +1,58 @@
+# Prints the [power] sources of the top: the bump sites on a 50 um grid centred on the die, 6 by 3,
+# with the south-west site for the clock and the rest alternating VDD and VSS. Each bump feeds its
+# net's nearest M9 strap at three points across the pad's width.
+read_db $::env(BUMP_DB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set pitch 50.0
+set columns 6
+set rows 3
+set pad_points {-6.0 0.0 6.0}
+set centre_x [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]
+set centre_y [expr {[ord::dbu_to_microns [$die yMax]] / 2.0}]
+
+proc straps {net_name} {
+  global block
+  set found {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      lappend found [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  if {![llength $found]} {
+    error "$net_name has no M9 straps"
+  }
+  return $found
+}
+
+set sources [dict create VDD {} VSS {}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    if {$row == 0 && $column == 0} {
+      continue
+    }
+    set net [expr {($row + $column) % 2 ? "VDD" : "VSS"}]
+    set x [expr {$centre_x + ($column - ($columns - 1) / 2.0) * $pitch}]
+    set y [expr {$centre_y + ($row - ($rows - 1) / 2.0) * $pitch}]
+    set best {}
+    foreach strap [straps $net] {
+      if {$best eq {} || abs([lindex $strap 0] - $x) < abs([lindex $best 0] - $x)} {
+        set best $strap
+      }
+    }
+    foreach offset $pad_points {
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} [lindex $best 0] [expr {$y + $offset}]]
+    }
+  }
+}
+dict for {net points} $sources {
+  puts "sources.$net = \["
+  foreach chunk [lmap {a b c} $points {list $a $b $c}] {
+    puts "  [join [lsearch -all -inline -not $chunk {}] {, }],"
+  }
+  puts "\]"
+}
