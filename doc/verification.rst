@@ -10,75 +10,281 @@ Bench runs
 ----------
 
 Each run is selected by ``+test=NAME`` and ends with BENCH PASS. All twelve pass on the RTL in
-``signoff run --only lock,design,bench``.
+``signoff run --only bench`` and in ``flow/bench.tcl``. The cycle counts are those the runs print as
+``FIGURE cycles``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 72 14
 
    * - Run
      - What it drives and checks
+     - Cycles
    * - ``random``
      - random two-lane traffic over many groups, with opens, stale and skipped sequences, resends and counter reads
+     - 12,497
    * - ``lockstep``
-     - every rank of a group on one sequence; prints ``FIGURE lockstep_headers_per_cycle``
+     - every rank of a group on one sequence; prints ``FIGURE lockstep_headers_per_cycle``. Then, in each bank,
+       eight filler groups fill the header buffer at two headers a cycle until the bank's credits run out, while
+       headers for a second bitmap macro are picked from buffer positions 1 to 7. Two pairs of head and second
+       macro, (3, 1) and (0, 2), leave every macro once as the spare one. Every slot is completed afterwards, so
+       a header that is lost, doubled or written through a wrong pipe leaves a release missing or early.
+     - 13,940
    * - ``repeats``
      - one rank and ranks of one pointer row repeated 1 to 4 cycles apart on one lane and across lanes, same-row
-       bitmap pairs, resends after a drop and after a lost header, the idle latencies
+       bitmap pairs, resends after a drop and after a lost header, the idle latencies. A counter read, an open and
+       a counter read back to back must answer exactly 12 cycles apart, because the open waits until H2 to H4
+       have been empty for ``DRAIN_WAIT`` cycles behind the first read. Under a steady clash of both lanes on one
+       pointer macro each lane must take a packet at least every other cycle.
+     - 1,857
    * - ``drops``
      - bursts of stale and out-of-window headers to one bank, then traffic and an open (credits return)
+     - 923
    * - ``open``
      - opens under full two-lane traffic, an open right behind the header that completes a slot, an open while
        release records wait behind ``cpl_ready`` low
+     - 7,753
    * - ``counters``
      - counter reads every cycle with ``cpl_ready`` low and random, saturation
+     - 7,440
    * - ``edges``
-     - sequence wrap at 2^16 and the window edges (base - 1, base, base + 31, base + 32)
+     - sequence wrap at 2^16 and the window edges (base - 1, base, base + 31, base + 32). With ``cpl_ready`` low,
+       groups 40 to 51 complete one at a time until the release queue and the port are full, then the other 52
+       complete at once. The 64 release records must follow the round-robin pick, each of the group after that
+       of the record before.
+     - 12,420
    * - ``resets``
      - each reset alone in mid-traffic, ``rst_n`` at every phase of a transfer, an access in the first cycle
        after the sweep, resets at their minimum length, alone and together, from a random start state
+     - 16,031
    * - ``crossings``
-     - resets in each cycle of a BIST request and status transfer between ``tck`` and ``clk``
+     - resets in each cycle of a BIST request and status transfer between ``tck`` and ``clk``. Each of the six
+       finished runs has a fault on the last row of one engine's macros (pointer, mask, banks 0 to 3) that only
+       the final read of March C- sees, and the result must name that engine's lowest macro.
+     - 30,489
    * - ``tap``
      - IR capture, IDCODE, BYPASS on every unused code
+     - 12,332
    * - ``bist``
      - March C- on all 26 macros passing, one macro failing at one row through the model's fault hook, ``trst_n``
-       and ``rst_n`` alone in mid-BIST
+       and ``rst_n`` alone in mid-BIST. In a pointer, a mask and a bitmap macro the fault moves to a second row
+       after element 1 has read the first, and the result must still name the first failing row in March order.
+     - 35,069
    * - ``workload``
-     - the sustained workload of the specification; prints ``FIGURE headers_per_cycle``
+     - the sustained workload of the specification; prints ``FIGURE headers_per_cycle`` (1.873)
+     - 12,595
+
+The fault windows of the ``crossings`` runs count ``clk`` cycles from the fall of the readies. A 128-row engine
+reads its last row in element 4 about 520 cycles after that fall and in element 5 about 775 cycles after it, and
+a 64-row engine about 260 and 390 cycles after it. The fault is on from 650 to 850 cycles (330 to 430 for the
+mask copies). With the windows cut to end at 760 (380) cycles, every one of the six runs reported no failure,
+which shows that only the final read falls inside them.
+
+The second picks, the cases around an open and a clash, the round-robin step and the moving and final-read faults
+add 4,011 cycles to the twelve runs, 163,346 against 159,335 with the bench of commit 02ba7f3 (2.5%). In the
+sign-off bench the twelve runs took 4.4 to 6.4 s of Verilator time together on one thread in our runs, and 6.8 s
+in the one run with that bench. These times follow the load of the shared machine. The longest runs are ``bist``
+and ``crossings``, about a second each on a quiet machine.
 
 Mutants
 -------
 
-``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic. With the
-default draw the bench meets both bars (28 of 30 and 17 of 20 caught with the bench of commit 02ba7f3). Of
-two other draws, ``--seed 2`` passes and ``--seed 1`` misses the control bar with 13 of 20. The mutants below
-survived the default draw and are open: each needs a better test, and none is answered by a change of the
-design.
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic, and the bars are
+26 of 30 and 14 of 20. We ran the default draw and the draws of ``--seed 1`` and ``--seed 2``, each with
+``signoff run signoff/window_engine.toml --only bench,mutants -j 4``.
 
 .. list-table::
    :header-rows: 1
 
+   * - Draw
+     - Bench
+     - All modules
+     - Control logic
+     - Mutant step
+   * - default
+     - commit 02ba7f3
+     - 28 of 30
+     - 17 of 20
+     - 532 s
+   * - default
+     - with the cases above
+     - 30 of 30
+     - 18 of 20
+     - 352 s
+   * - ``--seed 1``
+     - commit 02ba7f3
+     - 27 of 30
+     - 13 of 20 (fails the bar)
+     - 653 s
+   * - ``--seed 1``
+     - with the cases above
+     - 28 of 30
+     - 14 of 20
+     - 490 s
+   * - ``--seed 2``
+     - without the moving fault of ``bist``
+     - 27 of 30
+     - 17 of 20
+     - 496 s
+
+The sign-off bench step took 60 to 78 s in these runs, most of it the Verilator build. The mutant step's time
+varies with the load of the shared machine, and it fell because fewer survivors run all twelve runs.
+
+A single mutant is tried by running the bench binary that the mutant step builds (``mutants/bench0``) with
+``+signoff_mutant=N``. ``mutants/runs/N.log.cmd`` holds that command for the run the step last made, and the
+verdict of each mutant is in ``mutants/mutants.csv``.
+
+Survivors of the default draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five mutants survived the default draw with the bench of commit 02ba7f3. Three now fail a run, and two change
+nothing at any port of the engine in legal use. Those two stay listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
    * - Mutant
      - What it changes
-     - Why the bench misses it
-   * - ``rtl/bank/header_buffer.sv:165``, ``macro_of[48]`` stuck at 1
-     - one entry's macro field reads wrong for the second pick
-     - the second pick from that entry position with another macro is not reached
+     - Fate
+   * - ``rtl/bank/header_buffer.sv:165``, ``macro_of[48]`` of bank 3 stuck at 1
+     - entry 6 also counts as a header for bitmap macro 2, so a second pick from entry 6 is also written
+       through pipe 2
+     - caught by ``lockstep`` (second picks). A second pick of macro 1 from entry 6 also completes the word of
+       macro 2 that rank C has filled, the two done bits of that cycle merge into the one of macro 3, and the
+       group never releases its base slot.
    * - ``rtl/top/header_path.sv:216``, ``|pipe_busy`` stuck at 0 in ``lanes_idle``
-     - an open no longer waits for H2 to H4 to empty
-     - the other drain conditions (credits home, the wait after them, an empty completion port) cover the
-       packets in flight in every case the bench builds; a counter read in H2 to H4 with its response entry not
-       yet filled may show it
-   * - ``rtl/bank/done_store.sv:96``, the bank's registered ``rst_n`` stuck at 1
-     - the done bits lose their reset
-     - the reset sweep clears every done bit anyway, so no output can differ after a reset; this is redundant
-       logic
-   * - ``rtl/top/issue_arbiter.sv:58``, ``turn`` stuck at 1
-     - one lane always yields on a pointer macro clash
-     - no run checks that both lanes progress under a steady clash
+     - an open no longer waits for H2 to H4 to empty. Data headers still hold their credits there, and a
+       counter read holds its response entry, so the only effect is timing. The wait of ``DRAIN_WAIT`` starts
+       while a read is still in H2 to H4.
+     - caught by ``repeats``. The responses around the open leave 10 cycles apart instead of 12.
+   * - ``rtl/top/issue_arbiter.sv:58``, ``turn`` stuck at 1 in ``clash && turn``
+     - lane 0 yields at every clash, and both lanes yield while the turn is low, so lane 0 never wins one
+     - caught by ``repeats``. Under the steady clash lane 0 waits 49 cycles for its fourth packet.
+   * - ``rtl/bank/done_store.sv:96``, the registered ``rst_n`` of bank 2 stuck at 1 in the clock-gate enable of
+       group 12
+     - the group's eight done bits keep their values through a reset
+     - equivalent at the engine's ports, kept as a survivor. See below.
    * - ``rtl/bank/done_store.sv:92``, the group compare of a clear inverted for group 57 in bank 3
-     - a clear of group 57 hits every other group instead
-     - group 57 is never cleared in bank 3 while other groups hold done bits there
+     - a group clear of any other group clears group 57's done bits of that half, and a clear of group 57
+       leaves them
+     - equivalent at the engine's ports, kept as a survivor. See below.
+
+The two done-store mutants rest on two facts about the done bits.
+
+- After every release of ``rst_n`` the configuration unit sweeps all 64 groups before either ready rises, and
+  each sweep step clears both halves of a group's done bits in every bank. Between the reset and that clear no
+  done bit is set, since the bank's buffer and pipes are reset and no header is taken, and none is read, since
+  the advance unit reads only groups with a done event. A done bit that keeps its value through the reset is
+  therefore cleared before anything can see it.
+- Whenever a group clear arrives, every done bit of every bank is already 0. A done bit is set only for a
+  complete slot, and a header is accepted only at ``highest + 1``, so a rank reaches a slot only after every
+  earlier slot of the window. Complete slots therefore always run without a gap from the base. An open writes,
+  and a BIST run starts, only once the credits have been home for ``DRAIN_WAIT`` cycles, the advance unit is
+  idle and the completion port is empty, so every such slot has been released and its bit cleared by the
+  release clear. The run itself sets no done bit, and after ``rst_n`` the bits are reset before the sweep
+  clears them.
+
+By the first fact the lost reset of mutant ``done_store.sv:96`` is covered by the sweep. By the second, a clear
+never changes a done bit, whichever group it names, so the inverted compare of ``done_store.sv:92`` changes
+nothing. A simulation probe that we kept out of the repository, because the bench may not reach inside the
+design, found no done bit set at any of the 47,872 group clears that the four banks take in the twelve runs. At the
+bank's own pins the two mutants would show only if the top read a done vector before the group's first clear
+after reset, or cleared a group while done bits were set. The top does neither. The same facts mean that
+the Interface document's case of done slots beyond a gap, which an open would clear, cannot occur under the
+acceptance rule.
+
+Survivors of the ``--seed 1`` draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``--seed 1`` draw missed the control bar with 13 of 20 because seven control mutants survived. One was a
+missing test, an engine that takes its March result a cycle early. ``crossings`` now catches it. The other six
+change no port in legal use, so 14 of 20 is the most this draw can give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Mutant
+     - What it changes
+     - Fate
+   * - ``rtl/common/march_engine.sv:72``, bank 2's flush count starts at 1
+     - the engine finishes one cycle early and takes its result before the mismatch of its final read
+     - caught by ``crossings``. Bank 2's run reports no failure although its fail map is set.
+   * - ``rtl/top/config_unit.sv:112``, ``cfg_group[4]`` held at 0 while ``SWEEP_WAIT`` counts
+     - the group register while the sweep waits
+     - equivalent. ``cfg_group`` is used only with a store write or a bank clear, none of which happens in
+       ``SWEEP_WAIT``, and it is set to 0 before the first sweep write. Elsewhere it only drives the write
+       address of the mask macros while their write enable is low.
+   * - ``rtl/top/config_unit.sv:208``, ``cfg_group`` reset to 1
+     - as above
+     - equivalent, for the same reason
+   * - ``rtl/top/config_unit.sv:136``, a sweep started from ``IDLE`` waits 2 cycles instead of 4
+     - the start of a sweep requested in ``IDLE``
+     - unreachable. Sweep requests come only from the BIST controller after a run that set ``bist_mode``, and
+       ``drain_request`` stays high through the run and its stop, so the configuration unit is in
+       ``TEST_HOLD`` and starts the sweep from there. After ``rst_n`` it starts in ``SWEEP_WAIT``. A BIST run
+       took 981 cycles from the fall of the readies to their rise with and without the mutant.
+   * - ``rtl/top/issue_arbiter.sv:71``, one lane checks ``credit_one`` of bank ``b | 2`` instead of bank ``b``
+     - which bank's one-credit flag a lane reads
+     - equivalent. ``credit_one`` is high for every bank in every cycle. A bank's count falls to 2 or below only
+       while more headers are out than the nine-cycle credit loop carries at two a cycle, so headers wait in the
+       buffer and B0 returns a credit every cycle, while the two-credit rule lets the lanes take at most two at
+       a count of 2 and one below it. The lowest count seen in any run is 1 (probe, ``lockstep``).
+   * - ``rtl/bank/header_buffer.sv:144``, entry 16 of bank 0 stays valid after a single issue
+     - entry 16
+     - unreachable. The buffer never holds more than about 13 headers, because the bank's 21 credits also cover
+       the headers between H1 and the buffer (six cycles) and the credits on their way back (three cycles), while
+       B0 issues the head every cycle. The most seen in any run is 13 (probe), in the second-pick fills that
+       exhaust each bank's credits.
+   * - ``rtl/bank/header_buffer.sv:129``, entry 20 of bank 0 keeps its contents when a header is appended there
+     - entry 20
+     - unreachable, as above
+
+Three mutants of the 30 over all modules survived this draw. ``rtl/top/advance_unit.sv:72`` (group 32 always
+counted above the last pick of A0) is now caught by the round-robin step of ``edges``. The other two change no
+port.
+
+- ``rtl/common/march_engine.sv:111``, the compare valid of bank 1's engine no longer cleared by ``rst_n`` or an
+  abort. The one extra compare after an abort goes into a fail map that the report ignores after an abort and
+  that the next start clears. During ``rst_n`` the read enable clears one cycle later and the compare result
+  is held in reset.
+- ``rtl/common/regfile_64x64.sv:27``, the read enable of mask copy 1 stuck at 1. The lane uses the read word
+  only in the cycle after an issue, when the address was that of the issued packet, and the BIST engine
+  compares only its own reads.
+
+Survivors of the ``--seed 2`` draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``--seed 2`` draw passes both bars and was not worked through in the same depth. Its control survivors are
+the lost done-bit reset of another group (``done_store.sv:96``, equivalent as above), a write enable of one
+bitmap macro stuck at 1 (``regfile_128x64.sv:29``) and a response queue threshold one entry stricter
+(``completion_port.sv:92``). By reading the RTL, not by a run, the second only repeats the pipe's last write to
+the same row and the third can only hold a counter read at H1 for a cycle. Its survivors
+over all modules are a release-clear bit of slot 28 (``advance_unit.sv:107``), mask bit 1 of a lane 1 header at
+one buffer entry of bank 2 (``header_buffer.sv:129``) and another term of the round-robin search
+(``advance_unit.sv:73``). These three are open. The first two need a done bit that outlives its release at one
+position and a group whose mask holds rank 1 reaching that entry, and the third a pick order that the
+round-robin step of ``edges`` does not produce.
+
+The partition's own draw
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/window_bank.toml --only bench,mutants`` draws its mutants inside ``window_bank`` and judges
+them through this bench, with the mutated bank in all four places. Its default draw misses the bar over all
+modules with 25 of 30, with the bench of commit 02ba7f3 as with this one, and passes the control bar with
+16 of 20 (288 s). The run is not part of CI. The five survivors over all modules are out of reach of any test:
+
+- ``done_store.sv:96`` for group 58 and ``done_store.sv:95`` (slot index 0 left out of a clear of group 5),
+  equivalent by the two facts above
+- ``header_buffer.sv:129`` at entries 15 and 19 and ``header_buffer.sv:143`` at entry 15, which are never
+  filled
+
+Of the four control survivors, the group compare of a clear stuck at 0 and at 1 (``done_store.sv:92``, groups 46
+and 40) is equivalent by the second fact. The other two take the first failing row of bitmap macros 0 and 3 from
+every mismatch, or only once the macro has failed (``march_engine.sv:138``). They are open, because the moving
+fault of ``bist`` is in macro 2 of bank 2 only. The failure of the bar over all modules is not listed in
+``signoff/pending``.
 
 Other weaknesses
 ----------------
@@ -89,6 +295,14 @@ Other weaknesses
   scoreboard keeps traffic out of that region or accepts both outcomes.
 - Coverage is not yet run in CI. A trial of the coverage check on an earlier version of the bench reached 98.8%
   of lines and 98.3% of branches.
-- Counter saturation at 0xFFFF, ``cpl_data`` while ``cpl_valid`` is low, and which lane wins a clash at H1 are
-  not checked by the scoreboard.
+- Counter saturation at 0xFFFF and ``cpl_data`` while ``cpl_valid`` is low are not checked by the scoreboard.
+  Under a clash the bench checks that the turn passes, but not that lane 0 wins the first clash after reset.
+- The checks of 12 cycles around an open, of the steady clash and of the final-read faults are exact timings of
+  an idle engine. A change to the drain, the arbiter or the March timing moves them, and the fault windows must
+  then be derived again.
+- The equivalence of the survivors above rests on the reasoning given and on simulation probes, not on a
+  proof. The probes are not part of the repository.
+- Header buffer entries above about 13 are never filled, so no mutant there can be caught.
+- The moving fault checks the first-row capture of three macros only (pointer macro 5, mask copy 1 and macro 2
+  of bank 2). The same capture for another macro is reported only when that macro is the lowest failing one.
 - The scan shift simulation runs on placed netlists with zero-delay cell models, not yet after a clock tree.

@@ -103,6 +103,8 @@ module window_engine_tb;
   int last_data_cycle;
   int readies_low;
   int readies_low_max;
+  bit log_releases;
+  int release_log[$];
 
   // TAP
   localparam int TEST_LOGIC_RESET = 0;
@@ -283,6 +285,8 @@ module window_engine_tb;
       if (cpl_valid && cpl_ready) begin
         model.record(cpl_data);
         record_transfers++;
+        if (log_releases && cpl_data[KIND_HI:KIND_LO] == RECORD_RELEASE)
+          release_log.push_back(int'(cpl_data[GROUP_HI:GROUP_LO]));
         last_record_cycle = cycle;
         last_progress = cycle;
       end
@@ -401,6 +405,17 @@ module window_engine_tb;
         model.finish_check();
         timeout("every expected release record and counter response");
       end
+    end
+  endtask
+
+  task automatic wait_records(int count, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (record_transfers < count) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        timeout($sformatf("completion record %0d", count));
     end
   endtask
 
@@ -740,6 +755,93 @@ module window_engine_tb;
     finish_run();
   endtask
 
+  // SECOND PICKS IN A FILLING BUFFER
+  // Fillers of eight groups, all for bitmap macro head_macro of one bank and each for a word of its own, fill
+  // the bank's buffer at two headers a cycle until its credits run out, because B0 can pair none of them.
+  // Headers for second_macro of seven more groups arrive between them and are picked from buffer positions 1
+  // to 7. Every filler slot is then completed, so a header that is lost or doubled leaves a release missing.
+  // A second header also sent to another pipe either moves its own done bit or, where the slot index merges
+  // back into its own, clears a word that rank C has filled ahead. Rank B therefore runs up to offset reach,
+  // past every word that a wrong pipe of this pair of macros can reach.
+  function automatic int filler_rank(int index, int count);
+    return 8 * (count / 4) + 4 * (index % 2) + count % 4;
+  endfunction
+
+  task automatic second_picks(int bank, int head_macro, int second_macro, int reach);
+    int second_at[7];
+    int filler_index[2][$];
+    int filler_use[2][$];
+    int uses[8];
+    bit [15:0] filler_start[8];
+    bit [15:0] second_start[7];
+    second_at = '{0, 2, 4, 6, 8, 10, 30};
+    for (int index = 0; index < 8; index++)
+      uses[index] = 0;
+    for (int step = 0; step < 48; step++)
+      for (int lane = 0; lane < 2; lane++) begin
+        int index;
+        index = lane == 1 && step inside {second_at} ? -1 : 2 * (step % 4) + lane;
+        filler_index[lane].push_back(index);
+        filler_use[lane].push_back(index < 0 ? 0 : uses[index]);
+        if (index >= 0)
+          uses[index]++;
+      end
+
+    // Fillers are groups 48 to 55 on lane index % 2 with a closing rank held back. Seconds are groups 56 to 62,
+    // with rank B on lane 1 and rank C, which runs ahead, on lane index % 2.
+    sync_lane(1);
+    for (int index = 0; index < 8; index++) begin
+      bit [63:0] ranks;
+      ranks = 64'd1 << filler_rank(index, 31);
+      for (int count = 0; count < uses[index]; count++)
+        ranks[filler_rank(index, count)] = 1'b1;
+      for (int rank = 0; rank < 64; rank++)
+        if (ranks[rank])
+          model.plan_lane[48 + index][rank] = index % 2;
+      filler_start[index] = {11'(random.word()), 1'b0, 2'(head_macro), 2'(bank)};
+      void'(push(0, open_packet(48 + index, filler_start[index], ranks)));
+    end
+    for (int index = 0; index < 7; index++) begin
+      model.plan_lane[56 + index][8 * index + 5] = 1;
+      model.plan_lane[56 + index][8 * index + 4 * (index % 2) + 2] = index % 2;
+      second_start[index] = {11'(random.word()), 1'b0, 2'(second_macro), 2'(bank)};
+      void'(push(0, open_packet(56 + index, second_start[index],
+                                (64'd1 << (8 * index + 5)) | (64'd1 << (8 * index + 4 * (index % 2) + 2)))));
+    end
+    sync_lane(0);
+    for (int offset = 0; offset <= reach; offset++)
+      for (int index = 0; index < 7; index++)
+        void'(push(index % 2, data_packet(56 + index, 8 * index + 4 * (index % 2) + 2,
+                                          second_start[index] + 16'(offset))));
+    wait_quiet();
+    tick(20);
+
+    // Filling
+    for (int step = 0; step < 48; step++)
+      for (int lane = 0; lane < 2; lane++) begin
+        int index;
+        index = filler_index[lane][step];
+        if (index < 0) begin
+          for (int pick = 0; pick < 7; pick++)
+            if (second_at[pick] == step)
+              void'(push(1, data_packet(56 + pick, 8 * pick + 5, second_start[pick])));
+        end
+        else
+          void'(push(lane, data_packet(48 + index, filler_rank(index, filler_use[lane][step]), filler_start[index])));
+      end
+
+    // Completion of every slot
+    for (int index = 0; index < 8; index++)
+      void'(push(index % 2, data_packet(48 + index, filler_rank(index, 31), filler_start[index])));
+    for (int offset = 1; offset <= reach; offset++)
+      for (int index = 0; index < 7; index++)
+        void'(push(1, data_packet(56 + index, 8 * index + 5, second_start[index] + 16'(offset))));
+    for (int index = 0; index < 8; index++)
+      wait_seen(48 + index, 1, 1000);
+    for (int index = 0; index < 7; index++)
+      wait_seen(56 + index, reach + 1, 1000);
+  endtask
+
   // LOCKSTEP TEST
   task automatic test_lockstep();
     real rate;
@@ -797,6 +899,14 @@ module window_engine_tb;
         void'(push(0, data_packet(group, trial, model.start[group] + 16'(offset))));
       wait_seen(group, 4);
     end
+
+    // Second picks from every buffer position in every bank. A wrong pipe 0 behind macro 1 hits offset 28, and
+    // every other wrong pipe of the two pairs moves the done bit.
+    wait_quiet();
+    for (int bank = 0; bank < 4; bank++) begin
+      second_picks(bank, 3, 1, 28);
+      second_picks(bank, 0, 2, 0);
+    end
     finish_run();
   endtask
 
@@ -823,6 +933,47 @@ module window_engine_tb;
       $display("slot released %0d cycles after the transfer of its last header", last_record_cycle - taken_cycle[0][ticket]);
       if (last_record_cycle - taken_cycle[0][ticket] != 22)
         fail("an idle engine must release a slot at its base 22 cycles after the transfer of its last header");
+    end
+
+    // Read, open and read back to back on an idle engine. The open writes once H2 to H4 have stayed empty for
+    // DRAIN_WAIT cycles behind the first read, so the two responses leave 12 cycles apart.
+    begin
+      int records;
+      int first_response;
+      records = record_transfers;
+      void'(push(0, read_packet(29)));
+      void'(push(0, open_packet(29, 16'h0040, 64'h1)));
+      void'(push(0, read_packet(29)));
+      wait_records(records + 1);
+      first_response = last_record_cycle;
+      wait_records(records + 2);
+      $display("responses around an open %0d cycles apart", last_record_cycle - first_response);
+      if (last_record_cycle - first_response != 12)
+        fail("a read, an open and a read on an idle engine must answer 12 cycles apart");
+      wait_quiet();
+    end
+
+    // Steady clash on one pointer macro. The turn passes at every clash, so each lane takes a packet at least
+    // every other cycle.
+    begin
+      int rank;
+      int tickets[2][$];
+      rank = random.below(24);
+      model.plan_lane[28][rank] = 0;
+      model.plan_lane[28][rank + 8] = 1;
+      open_window(0, 28, 16'h0100, (64'd1 << rank) | (64'd1 << (rank + 8)));
+      for (int offset = 0; offset < 24; offset++)
+        for (int lane = 0; lane < 2; lane++)
+          tickets[lane].push_back(push(lane, data_packet(28, rank + 8 * lane, 16'h0100 + 16'(offset))));
+      wait_lanes();
+      for (int lane = 0; lane < 2; lane++)
+        for (int index = 1; index < 24; index++) begin
+          int waited;
+          waited = taken_cycle[lane][tickets[lane][index]] - taken_cycle[lane][tickets[lane][index - 1]];
+          if (waited > 2)
+            fail($sformatf("lane %0d waited %0d cycles for packet %0d of a steady clash", lane, waited, index));
+        end
+      wait_seen(28, 24);
     end
 
     // One rank, and ranks sharing its pointer row, at spacings of 1 to 4 cycles
@@ -1172,6 +1323,36 @@ module window_engine_tb;
     for (int group = 0; group < 64; group++)
       wait_seen(group, 70);
 
+    // Round-robin order of the A0 pick. With cpl_ready low, groups 40 to 51 complete one at a time until the
+    // release queue and the port are full, and the other 52 groups then complete while A0 can pick none. Once
+    // cpl_ready is high again, A0 takes the pending groups upward from its last pick and wraps at 63, so every
+    // release record is of the group after that of the record before.
+    cpl_mode = CPL_LOW;
+    release_log.delete();
+    log_releases = 1'b1;
+    for (int step = 0; step < 64; step++) begin
+      int group;
+      group = (40 + step) % 64;
+      for (int rank = group; rank < group + 64; rank += 32)
+        void'(push(group % 2, data_packet(group, rank % 64, firsts[group] + 16'd70)));
+      if (step < 12) begin
+        wait_lanes();
+        tick(20);
+      end
+    end
+    wait_lanes();
+    tick(40);
+    cpl_mode = CPL_HIGH;
+    for (int group = 0; group < 64; group++)
+      wait_seen(group, 71);
+    log_releases = 1'b0;
+    if (release_log.size() != 64)
+      fail($sformatf("%0d release records in the round-robin step, expected 64", release_log.size()));
+    for (int index = 1; index < release_log.size(); index++)
+      if (release_log[index] != (release_log[index - 1] + 1) % 64)
+        fail($sformatf("release of group %0d after group %0d breaks the round-robin order", release_log[index],
+                       release_log[index - 1]));
+
     // One drop of each kind per group
     for (int group = 0; group < 64; group++) begin
       void'(push(group % 2, data_packet(group, group, firsts[group] + 16'd69)));
@@ -1352,6 +1533,33 @@ module window_engine_tb;
     finish_run();
   endtask
 
+  // FAULTS FOR THE FINAL READS OF MARCH C-
+  // Engine 0 tests the pointer macros, 1 the mask copies and 2 to 5 the bitmap macros of banks 0 to 3. The fault
+  // is on the engine's last row from after the last read of element 4, which ends at row 0, until the run is
+  // over, so only the final up(r0) sees it. An engine that takes its result before that read has come back
+  // reports no failure. Counted from the cycle the readies fall, a 128-row engine reads its last row in element 4
+  // about 520 cycles later and in element 5 about 775 cycles later, a 64-row engine about 260 and 390 cycles later.
+  task automatic final_read_fault(int engine);
+    macro_fault_pkg::fault_instance = engine == 0 ? "u_pointer_store." : engine == 1 ? "u_mask_store." :
+                                      $sformatf("u_bank%0d.", engine - 2);
+    macro_fault_pkg::fault_row = engine == 1 ? 63 : 127;
+    macro_fault_pkg::fault_bit = random.below(64);
+    macro_fault_pkg::fault_value = 1'b1;
+    tick(engine == 1 ? 330 : 650);
+    macro_fault_pkg::fault_enable = 1'b1;
+    tick(engine == 1 ? 100 : 200);
+    macro_fault_pkg::fault_enable = 1'b0;
+  endtask
+
+  task automatic check_final_read(string where, bit [40:0] status, int engine);
+    case (engine)
+      0: check_status(where, status, 1, 0, 1, 0, 127, 26'hff);
+      1: check_status(where, status, 1, 0, 1, MACRO_MASK0, 63, 26'd3 << MACRO_MASK0);
+      default: check_status(where, status, 1, 0, 1, MACRO_BITMAP0 + 4 * (engine - 2), 127,
+                            26'hf << (MACRO_BITMAP0 + 4 * (engine - 2)));
+    endcase
+  endtask
+
   // CROSSING RESET TEST
   task automatic test_crossings();
     bit [40:0] status;
@@ -1362,16 +1570,20 @@ module window_engine_tb;
     tck_half = 2.5;
     tap_reset_tms();
 
-    // Reference run, which also gives the length of a run
+    // Reference run, which also gives the length of a run. Each finished run carries a fault that only the final
+    // read of one engine sees.
     bist_write(1'b1);
     wait_accept_off(200);
+    fork
+      final_read_fault(0);
+    join_none
     model.close_all();
     start_cycle = cycle;
     wait_ready(5000);
     duration = cycle - start_cycle;
     $display("BIST run with its sweep took %0d cycles", duration);
     bist_read(status);
-    check_status("reference run", status, 1, 0, 0, 0, 0, '0);
+    check_final_read("reference run", status, 0);
     bist_write(1'b0);
     tick(20);
 
@@ -1405,11 +1617,14 @@ module window_engine_tb;
     // Before the update no run starts, and well after it a run starts and aborts. In between either is legal.
     bist_write(1'b1);
     wait_accept_off(200);
+    fork
+      final_read_fault(1);
+    join_none
     model.close_all();
     wait_ready(5000);
     bist_write(1'b0);
     bist_read(previous);
-    check_status("second reference run", previous, 1, 0, 0, 0, 0, '0);
+    check_final_read("second reference run", previous, 1);
     for (int offset = -1; offset <= 3; offset++) begin
       bit fell;
       int waited;
@@ -1454,6 +1669,9 @@ module window_engine_tb;
     for (int offset = 0; offset < 4; offset++) begin
       bist_write(1'b1);
       wait_accept_off(200);
+      fork
+        final_read_fault(2 + offset);
+      join_none
       model.close_all();
       wait_ready(5000);
       repeat (offset)
@@ -1461,7 +1679,7 @@ module window_engine_tb;
       pulse_trst(2);
       tap_reset_tms();
       bist_read(status);
-      check_status($sformatf("trst_n %0d tck cycles after done", offset), status, 1, 0, 0, 0, 0, '0);
+      check_final_read($sformatf("trst_n %0d tck cycles after done", offset), status, 2 + offset);
     end
 
     // rst_n around done with the request still high, reported aborted
@@ -1577,18 +1795,28 @@ module window_engine_tb;
     finish_run();
   endtask
 
-  // BIST run with a fault in one macro, or none
-  task automatic bist_fault_run(string where, string target, int macro, int row, bit [25:0] map);
+  // BIST run with a fault in one macro, or none. With later_row, the fault moves there switch_cycles after the
+  // readies fall, once element 1 has read row and before element 2 reads later_row, so row stays the first
+  // failing row although later_row fails more often.
+  task automatic bist_fault_run(string where, string target, int macro, int row, bit [25:0] map, int later_row = -1,
+                                int switch_cycles = 0);
     bit [40:0] status;
     macro_fault_pkg::fault_enable = target != "";
     macro_fault_pkg::fault_instance = target;
     macro_fault_pkg::fault_row = row;
     macro_fault_pkg::fault_bit = random.below(64);
-    macro_fault_pkg::fault_value = random.below(2);
+    macro_fault_pkg::fault_value = later_row >= 0 ? 1'b1 : 1'(random.below(2));
     traffic.kind = window_traffic::NONE;
     wait_quiet();
     bist_write(1'b1);
     wait_accept_off(1000);
+    if (later_row >= 0)
+      fork
+        begin
+          tick(switch_cycles);
+          macro_fault_pkg::fault_row = later_row;
+        end
+      join_none
     model.close_all();
     wait_ready(5000);
     macro_fault_pkg::fault_enable = 1'b0;
@@ -1633,11 +1861,12 @@ module window_engine_tb;
     traffic.kind = window_traffic::RANDOM;
     traffic.reset_phases();
 
-    // One failing row in a pointer, a mask and a bitmap macro
-    bist_fault_run("pointer macro 5 row 77", "u_pointer_store.u_regfile5.", 5, 77, 26'd1 << 5);
-    bist_fault_run("mask macro 9 row 40", "u_mask_store.u_regfile1.", MACRO_MASK1, 40, 26'd1 << MACRO_MASK1);
-    bist_fault_run("bitmap macro 2 of bank 2 row 100", "u_bank2.u_pipe2.", MACRO_BITMAP0 + 4 * 2 + 2, 100,
-                   26'd1 << (MACRO_BITMAP0 + 4 * 2 + 2));
+    // One failing row in a pointer, a mask and a bitmap macro, then another row later in the run
+    bist_fault_run("pointer macro 5 row 77, then row 10", "u_pointer_store.u_regfile5.", 5, 77, 26'd1 << 5, 10, 300);
+    bist_fault_run("mask macro 9 row 40, then row 2", "u_mask_store.u_regfile1.", MACRO_MASK1, 40,
+                   26'd1 << MACRO_MASK1, 2, 150);
+    bist_fault_run("bitmap macro 2 of bank 2 row 100, then row 20", "u_bank2.u_pipe2.", MACRO_BITMAP0 + 4 * 2 + 2, 100,
+                   26'd1 << (MACRO_BITMAP0 + 4 * 2 + 2), 20, 300);
 
     // First and last rows of every macro, the mask copies having 64 rows
     bist_fault_run("every macro row 0", "u_macro", 0, 0, '1);
@@ -1775,6 +2004,7 @@ module window_engine_tb;
     last_data_cycle = -1;
     readies_low = 0;
     readies_low_max = 0;
+    log_releases = 1'b0;
     tap_state = TEST_LOGIC_RESET;
     tap_disturbed = 1'b0;
     trst_edges = 0;
