@@ -7,11 +7,30 @@ package macro_fault_pkg;
   int fault_bit = 0;
   bit fault_value = 0;
 
+  // A gate-level netlist keeps the hierarchy below a hardened block in escaped names, which a
+  // flattening step may prefix as well. The path is compared without backslashes and spaces, and
+  // each dot-ended name of the part must follow the one before it somewhere in the path.
   function automatic bit path_contains(string path, string part);
-    for (int i = 0; i + part.len() <= path.len(); i++)
-      if (path.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return part.len() == 0;
+    string plain = "";
+    string name = "";
+    int from = 0;
+    foreach (path[i])
+      if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, path[i]};
+    foreach (part[i]) begin
+      name = {name, part[i]};
+      if (part[i] == "." || i == part.len() - 1) begin
+        int found = -1;
+        for (int j = from; j + name.len() <= plain.len() && found < 0; j++)
+          if (plain.substr(j, j + name.len() - 1) == name)
+            found = j;
+        if (found < 0)
+          return 1'b0;
+        from = found + name.len();
+        name = "";
+      end
+    end
+    return 1'b1;
   endfunction
 
 endpackage
