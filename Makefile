@@ -1,5 +1,8 @@
 LEVEL ?= window_bank
 THREADS ?= 4
+ROUTE_THREADS ?= $(THREADS)
+# The bank's views come from its final database, or from place or cts to start the top early.
+ABSTRACT_STAGE ?= final
 BUILD ?= build
 DESIGNS ?= designs
 CONSTRAINTS ?= constraints
@@ -18,7 +21,7 @@ TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .PHONY: all bank bank-views top synth outline floorplan pdn place cts global-route route final check-floorplan check-floorplan-bank \
-  check-floorplan-top check-floorplan-case model bench ci pictures scan-sim clean FORCE
+  check-floorplan-top check-floorplan-case model bench ci pictures layout-pictures scan-sim clean FORCE
 
 all: bank top
 
@@ -77,7 +80,7 @@ $(BUILD)/%/stamps/place.hash: $(BUILD)/%/pdn.odb FORCE
 	  $(call sdc_files,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/cts.hash: $(BUILD)/%/place.odb FORCE
-	@$(stamp) -value "threads $(THREADS)" flow/cts.tcl flow/trunk.tcl flow/open.tcl $(call late_settings,$*) \
+	@$(stamp) -value "threads $(THREADS)" flow/cts.tcl $(if $(filter window_engine,$*),flow/trunk.tcl) flow/open.tcl $(call late_settings,$*) \
 	  $(call sdc_files,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/global_route.hash: $(BUILD)/%/cts.odb FORCE
@@ -85,7 +88,7 @@ $(BUILD)/%/stamps/global_route.hash: $(BUILD)/%/cts.odb FORCE
 	  $(call sdc_files,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/route.hash: $(BUILD)/%/global_route.odb FORCE
-	@$(stamp) -value "threads $(THREADS)" flow/detail_route.tcl flow/open.tcl $(call late_settings,$*) \
+	@$(stamp) -value "threads $(ROUTE_THREADS)" flow/detail_route.tcl flow/open.tcl $(call late_settings,$*) \
 	  $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/finish.hash: $(BUILD)/%/route.odb FORCE
@@ -94,8 +97,8 @@ $(BUILD)/%/stamps/finish.hash: $(BUILD)/%/route.odb FORCE
 $(BUILD)/%/stamps/report.hash: $(BUILD)/%/place.odb FORCE
 	@$(stamp) flow/report.tcl flow/open.tcl $(call settings,$*) $(call sdc_files,$*) $(filter-out FORCE,$^)
 
-$(BANK)/stamps/abstract.hash: $(BANK)/final.odb FORCE
-	@$(stamp) flow/abstract.tcl flow/open.tcl $(call late_settings,window_bank) \
+$(BANK)/stamps/abstract.hash: $(BANK)/$(ABSTRACT_STAGE).odb FORCE
+	@$(stamp) -value "stage $(ABSTRACT_STAGE)" flow/abstract.tcl flow/open.tcl $(call late_settings,window_bank) \
 	  $(call sdc_files,window_bank) $(filter-out FORCE,$^)
 
 # The top reads the bank's abstract at its floorplan, the bank's timing views at placement and
@@ -130,7 +133,8 @@ $(BUILD)/%/global_route.odb: $(BUILD)/%/stamps/global_route.hash
 	$(call run,$*,global_route,$(call level_env,$*) $(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.hash
-	$(call run,$*,route,$(call level_env,$*) $(OPENROAD) flow/detail_route.tcl)
+	$(call run,$*,route,$(call level_env,$*) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  flow/detail_route.tcl)
 
 # The DEF and the GDS are streamed from the same database.
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/finish.hash
@@ -144,10 +148,12 @@ $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/stamps/report.hash
 
 # BANK ABSTRACTS
 $(BANK)/window_bank.lef: $(BANK)/stamps/abstract.hash
-	$(call run,window_bank,abstract_lef,$(call level_env,window_bank) VIEW=lef $(OPENROAD) flow/abstract.tcl)
+	$(call run,window_bank,abstract_lef,$(call level_env,window_bank) VIEW=lef ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	  $(OPENROAD) flow/abstract.tcl)
 
 $(BANK)/window_bank_%.lib: $(BANK)/stamps/abstract.hash
-	$(call run,window_bank,abstract_$*,$(call level_env,window_bank) VIEW=$* $(OPENROAD) flow/abstract.tcl)
+	$(call run,window_bank,abstract_$*,$(call level_env,window_bank) VIEW=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	  $(OPENROAD) flow/abstract.tcl)
 
 # CHECKS
 check-floorplan: $(BANK)/place.odb $(TOP)/place.odb
@@ -197,6 +203,14 @@ pictures: $(BANK)/place.odb $(TOP)/place.odb
 	  PICTURE_DB=$(BUILD)/$$level/place.odb PICTURE_DUMP=$(BUILD)/pictures/$$level.txt \
 	    $(OPENROAD) flow/picture_dump.tcl > $(BUILD)/pictures/$$level.log 2>&1 || exit 1; \
 	  $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/pictures/$$level.txt doc/images/$${level}_place.png 900 || exit 1; \
+	done
+
+# Routed pictures, metal layers M3 to M7, from each level's GDS.
+layout-pictures: $(BANK)/final.gds $(TOP)/final.gds
+	@mkdir -p doc/images
+	for level in window_bank window_engine; do \
+	  klayout -zz -rd gds=$(BUILD)/$$level/final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    -rd png=doc/images/$${level}_routed.png -rd width=900 -r flow/layout_picture.py || exit 1; \
 	done
 
 # SCAN SHIFT SIMULATION

@@ -147,6 +147,17 @@ bank has its own tree behind its pin. The top's registers are balanced to the me
 so that paths between the top and a bank see little skew. Insertion delay and skew are measured flat, from the
 ``clk`` pin to every register of both levels.
 
+The trunk is built by the flow, not by the tree builder. A root buffer beside the ``clk`` pin drives a repeated
+wire to the middle of the row of bank pins, which splits into a west and an east branch, each between a pair of
+bank pins. The bank's slow timing view gives its own insertion delay, and delay buffers go ahead of the top's
+trees until the top's mean arrival meets the banks'. The lockup latch in front of each bank's scan input is
+clocked from its bank's branch, since on a leaf of the top's tree it would open too late in the half cycle
+before the bank's capture edge.
+
+Every register file has a clock buffer of its own beside its clock pins (two pins of 25 fF), fed from two
+levels above the nearest register leaf, which sets the macro about level with the registers around it. The tree
+builder would otherwise put the macros on a separate tree that clocks them well ahead of the flops.
+
 ``tck`` drives the TAP controller only. Every crossing between ``tck`` and ``clk`` uses a 2-flop synchronizer
 (see Resets and BIST below). In the scan shift mode the tester drives ``tck`` with the same 5 ns waveform as
 ``clk``.

@@ -1,9 +1,13 @@
 source flow/open.tcl
 source flow/settings/${level}_late.tcl
 set view $::env(VIEW)
+set stage final
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+  set stage $::env(ABSTRACT_STAGE)
+}
 
 if {$view eq "lef"} {
-  read_db $build/final.odb
+  read_db $build/$stage.odb
   write_abstract_lef -bloat_occupied_layers $build/$top_module.lef
   exit
 }
@@ -13,11 +17,25 @@ if {$view eq "lef"} {
 # The constraints are read with set_driving_cell ignored, because write_timing_model would count
 # the input driver into every arc.
 read_timing $view
-read_db $build/final.odb
+read_db $build/$stage.odb
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# The top times the bank through this one view in every mode, so the scan paths must be in it:
+# the test enables are left free, as in the flow.
+unset_case_analysis [get_ports $test_enables]
+
+# Views from an unrouted stage let the top start early, and rest on estimated wires.
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_rc_layer
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${top_module}_$view -cell_name $top_module $build/${top_module}_$view.lib

@@ -8,10 +8,4 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
-
-# FILLER CELLS
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-
 write_db $build/route.odb

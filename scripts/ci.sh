@@ -32,7 +32,7 @@ step function signoff run signoff/window_engine.toml --only lock,design,bench,mu
 # The placement stage stops on warnings while the constraints are read, on unconstrained
 # endpoints, on illegal placement and on supply pins that reach no grid.
 step bank-place make place LEVEL=window_bank THREADS="$threads"
-step bank-views make bank-views THREADS="$threads"
+step bank-views make bank-views ABSTRACT_STAGE=place THREADS="$threads"
 step bank-early signoff run signoff/window_bank.toml --early build/window_bank/place.odb -j "$jobs" \
   --out build/signoff/ci-early-bank
 

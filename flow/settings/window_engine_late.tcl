@@ -19,7 +19,7 @@ set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_
 # ROUTING
 # The kit has no antenna rules, so no antenna repair runs.
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # BANK TRUNK
 set block_clock_pin clk
