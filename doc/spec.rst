@@ -168,7 +168,9 @@ Power
 Bumps lie on a 50 um grid over the die, six by three sites. The south-west site carries the clock, and the other 17
 alternate VDD and VSS (nine VDD, eight VSS). M9 and M8 straps carry power from the bumps, M7 straps cross the banks
 and drop onto each bank's M6 grid pins, and the bank uses M1 and M2 rails with M5 and M6 straps. Bank signals route
-on M1 to M6, and top signals reach M7.
+on M1 to M5, and the bank's abstract leaves M6 open between its straps, so that top signals can cross the banks
+east to west on M6 as well as north to south on M7. With M6 blocked over the banks, the strip alone carried the
+top's east-west wiring and its first global route left 22,984 overflows (see the run records).
 
 Units and pipelines
 -------------------

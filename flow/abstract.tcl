@@ -9,6 +9,32 @@ if {[info exists ::env(ABSTRACT_STAGE)]} {
 if {$view eq "lef"} {
   read_db $build/$stage.odb
   write_abstract_lef -bloat_occupied_layers $build/$top_module.lef
+
+  # OPEN LAYERS
+  # The obstructions of the open layers are dropped; their supply shapes stay in the pins.
+  set channel [open $build/$top_module.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set layer {}
+  set in_obstruction 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    }
+    if {$in_obstruction} {
+      regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    }
+    if {$in_obstruction && $layer in $abstract_open_layers} {
+      continue
+    }
+    lappend kept $line
+  }
+  set channel [open $build/$top_module.lef w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
   exit
 }
 

@@ -18,7 +18,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 100 -verbose
+# The top's strip may keep some overflow, which detailed routing takes up.
+global_route -congestion_report_file $build/reports/congestion.rpt \
+  -congestion_iterations $route_congestion_iterations {*}$route_congestion_options -verbose
 
 # TIMING REPAIR
 # Wire parasitics from the global routes replace the placement estimate. The repaired nets are
@@ -33,7 +35,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt \
+  {*}$route_congestion_options
 check_placement -verbose
 global_connect
 

@@ -25,4 +25,4 @@ set tap_distance 25
 set test_enables {scan_en}                 ;# left free in the flow, held by case analysis at sign-off
 set place_density 0.62
 set min_routing_layer M2
-set max_routing_layer M6
+set max_routing_layer M5                 ;# M6 carries only the grid, so the top may route over the bank there

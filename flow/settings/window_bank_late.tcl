@@ -17,6 +17,13 @@ set hold_buffer_percent 12                ;# of instances; the area bar (8% of c
 set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # ROUTING
+set route_congestion_iterations 100
+set route_congestion_options {}
 # The kit has no antenna rules, so no antenna repair runs.
-set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2}
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ABSTRACT
+# The abstract blocks every layer that the bank uses but M6, where the grid's straps stand as the
+# supply pins and the top routes between them.
+set abstract_open_layers {M6}

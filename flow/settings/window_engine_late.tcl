@@ -17,6 +17,8 @@ set hold_buffer_percent 12                ;# of instances; the area bar (8% of c
 set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # ROUTING
+set route_congestion_iterations 3
+set route_congestion_options {-allow_congestion}
 # The kit has no antenna rules, so no antenna repair runs.
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -29,3 +31,6 @@ set clock_balance_tolerance 15          ;# ps between the mean arrivals at the s
 set trunk_pin_gap 1.5                   ;# the trunk runs this far under the banks' clock pins
 set trunk_repeater_distance 200
 set trunk_buffer BUFx16f_ASAP7_75t_L
+
+# ABSTRACT
+set abstract_open_layers {}

@@ -14,30 +14,31 @@ datapath brown), other logic grey, macros and the four banks hatched.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, models, constraints and the flow through placement with scan chains exist
-for both levels; clock trees, routing, GDS and a whole `signoff run` do not yet. Every open item stands in
-`signoff/pending` with its reason.
+The design is not signed off. The bank is routed to GDS and has passed a whole `signoff run` but for its IR drop
+and its own mutant draw; the top is routed as recorded in runs/first-full-pass.rst. Every open item stands in
+`signoff/pending` with its figure.
+
+RTL freeze: the RTL is frozen at commit 8cf2f12. The runs of runs/first-full-pass.rst called for no RTL change,
+and a later change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload | at least 1.6 headers per cycle | 1.873 | bench `+test=workload`, commit 5065841 |
 | Lockstep pattern | (recorded) | 2.000 headers per cycle | bench `+test=lockstep`, commit 5065841 |
-| Bench, lock, design | pass | pass (16 of 16 bench items) | `signoff run --only lock,design,bench`, commit 16c84fc |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 5 survivors listed in the Verification notes | `signoff run --only mutants` on the bench of commit 02ba7f3 |
-| Bank size | about 27,000 cells | 27,098 synthesized at BANK_DEPTH 21 | runs/bank-depth-sizing.rst |
+| Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (`--seed 1`: 28 and 14) | doc/verification.rst, commit 1951fb3 |
+| Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 25 of 30 and 16 of 20, open | doc/verification.rst, commit 1951fb3 |
+| Line and branch coverage | 90% | bank 100% and 100% in its run; top 98.6% and 97.2% | `signoff run --only coverage` |
+| Bank size | about 27,000 cells | 27,098 synthesized, 24,150 logic cells routed | runs/first-full-pass.rst |
 | Top's own size | about 18,000 cells | 39,788 synthesized | runs/trial-placement.rst |
-| Placed setup WNS at SS, bank | within about 60 ps of 1.176 ns | +0.167 ns, with scan flops | runs/scan-placement.rst |
-| Placed setup WNS at SS, top | within about 60 ps of 1.176 ns | +0.027 ns, with scan flops | runs/scan-placement.rst |
-| Scan chains | within 2% of the longest | bank 937 to 938, top segments 376 to 377 | runs/scan-placement.rst |
-| Scan shift simulation | every chain | 4 of 4 bank chains, 16 of 16 flat top chains, on placed netlists | `make scan-sim`, runs/scan-placement.rst |
-| Utilization, bank / top strip | 53% / 52% at the start | 52.3% / 52.4% placed | runs/scan-placement.rst |
+| Bank setup and hold, every mode | met at SS and FF | +15.4 ps, +7.2 ps | bank sign-off, runs/first-full-pass.rst |
+| Bank clock latency, skew, slew | within the budget of the Specification | 240 ps at SS, 66 ps, 32.7 ps at TT | bank sign-off |
+| Bank utilization, die | 53% at the start | 57.2% routed, 80.352 x 111.78 um | bank sign-off |
+| Static IR drop, bank | 0.6% | 0.76% VDD, 0.72% VSS, open | bank sign-off |
+| SLVT share, hold buffers, bank | at most 32%, under 8% of area | 0%, 6.22% | `make checks LEVEL=window_bank` |
+| Scan chains, bank | within 2% of the longest | 937 to 938, 4 of 4 shift on the routed netlist | `make checks`, `scan_shift_sim` |
 | Die | 2:1 | 321.408 x 160.92 um | runs/trial-placement.rst |
-| Clock insertion and skew | 595 ps, 100 ps | not built yet | |
-| Static IR drop | 0.6% bank, 1.8% top | not run yet | |
-| SLVT share, hold buffers | at most 32%, under 8% of area | not run yet | |
 
-Figures at placement rest on ideal clocks and on the register files' typical-only Liberty, so they are
-estimates.
+Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
 
 ## Layout of the repository
 
@@ -52,23 +53,28 @@ estimates.
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, design review, models and verification notes |
 | `runs/` | records of the runs that decided something |
-| `scripts/` | own checks: floorplan and scan targets, CI steps |
+| `scripts/` | own checks (floorplan, utilization, channels, SLVT share, hold buffers, chains, flat timing), scan and four-state simulation, CI and sign-off steps |
+| `mk/` | make fragments for the own checks, the four-state simulation and sign-off |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and Yosys (with read_slang),
-OpenROAD, Verilator, Icarus Verilog, Tcl with tcllib, Python 3 with the klayout module (`$PYTHON_EXE`) and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs Debian's `rumur` and runs outside CI.
+OpenROAD and its `sta`, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3 with the klayout module
+(`$PYTHON_EXE`) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs Debian's
+`rumur` and runs outside CI.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and lock through `signoff`, the bank through placement, early sign-off of both levels, floorplan checks |
-| `make bank`, `make top` | synthesis, floorplan, power grid and placement of each level, and the bank's abstracts |
+| `make ci` | the test command: bench, mutants, coverage and lock through `signoff`, the bank through placement, early sign-off of both levels, floorplan checks, the own checks on bad inputs, four-state simulation of the placed bank |
+| `make bank`, `make top` | each level from synthesis through floorplan, power grid, placement, clock tree, global and detailed routing to `final.odb` and `final.gds`, and the bank's abstracts |
+| `make signoff` | both levels from the committed files to GDS, `signoff run` on each, then the own checks, scan shift, four-state simulation and flat timing (scripts/signoff.sh) |
+| `make checks LEVEL=...`, `make flat-timing` | the own checks of a level's final database, and timing across the hierarchy from both levels' final netlists and parasitics |
+| `make xsim LEVEL=...`, `make scan-sim LEVEL=... SCAN_STAGE=final` | four-state reset simulation and scan shift simulation of a netlist |
 | `make bench` | the testbench in Verilator outside `signoff` |
 | `make model` | the Murphi models |
-| `make pictures` | the placement pictures in `doc/images/` |
+| `make pictures`, `make layout-pictures` | the placement pictures and the routed pictures in `doc/images/` |
 
 `build/` holds every result. Stages rerun when the content of their inputs changes, so a restored `build/` with
 a fresh checkout reruns only what changed, and an empty `build/` rebuilds everything from committed files.
