@@ -108,6 +108,50 @@ grid and placement of the bank. The partition's own mutant draw misses its bar (
 
 Figures that cross a register file rest on its typical-only view and are estimates.
 
+Bank on M1 to M5
+----------------
+
+To open M6 to the top (see the top's global routing below), the bank was placed and routed again with its
+signals on M1 to M5 (flow of commit abacf1c). Global routing had no overflow (M2 49%, M3 53%, M4 20%, M5 18%),
+detailed routing converged in seven passes in 2,327 s on 10 threads, and the whole sign-off run ended OPEN with
+25 checks passed and only the IR drop, the partition's mutant draw and the record open:
+
+::
+
+   SIGNOFF OPEN window_bank (not signed off): 25 passed; open: mutants, ir, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (bank, sign-off)
+     - M1 to M6
+     - M1 to M5
+   * - Setup slack, worst of func, capture and bist at SS
+     - +15.4 ps
+     - +34.4 ps
+   * - Hold slack at FF
+     - +7.2 ps
+     - +6.9 ps
+   * - Clock latency at SS, skew, slew at TT
+     - 240 ps, 66 ps, 32.7 ps
+     - 237 ps, 42 ps, 32.7 ps
+   * - Utilization, cell area
+     - 57.2%, 3,855 um2
+     - 56.8%, 3,822 um2
+   * - Signal wire on M6
+     - 605 um
+     - 0
+   * - IR drop
+     - 0.76%
+     - 0.76%
+   * - Hold buffers (own check)
+     - 6.22% of cell area
+     - 5.38% of cell area (2,014)
+
+Scan shift on the final netlist passed 4 of 4 chains, and the four-state simulation kept all 7 control outputs
+known. Its final timing view gives an insertion delay of 180 ps at SS, where the view from its clock-tree stage,
+which the top's last run read, gave 246 ps.
+
 Top clock tree
 --------------
 
@@ -156,3 +200,42 @@ repeater net at (122.0, 65.0 um) and bank command nets at (149.3, 69.5 um), and 
 The banks' abstract blocked M1 to M6, so every east-west wire of the top had to stay in the 49 um strip, while the
 bank itself had routed only 605 um of signal on M6. The bank now routes on M1 to M5, and its abstract leaves M6
 open between its straps. Detailed routing of the top was not started on the congested result.
+
+With the bank routed on M1 to M5 and M6 open over the banks (views from the bank's clock-tree stage, insertion
+246 ps at SS), the top was placed and its tree built again (setup +33.7 ps, hold +10.0 ps after 1,923 hold
+buffers; top and banks met at 458 ps at SS). Global routing with three iterations then left 9,618 overflows:
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        317091   180774      57.01%        5 /  0 / 1421
+   M3        462740   234577      50.69%        1 /  2 / 17
+   M4        362260   204828      56.54%       10 /  1 / 3558
+   M5        374355   118057      31.54%        2 /  2 / 70
+   M6        560867   184804      32.95%        9 /  0 / 4511
+   M7        970610    43177       4.45%        2 /  1 / 41
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top global route
+     - M6 blocked over the banks
+     - M6 open over the banks
+   * - Total overflow
+     - 22,984
+     - 9,618
+   * - over the banks
+     - 9,029
+     - 3,034 (1,942 of them at x 140 to 160 um, y 70 to 80 um)
+   * - in the strip
+     - 13,950
+     - 6,519
+   * - in cells of zero capacity
+     - 9,171
+     - 365
+
+Nearly all of what is left is horizontal, and it gathers where the wires from the ten macros and lanes in the
+west half of the strip meet the 64 groups' window state in its middle (see the placement picture). The top's own
+logic is 39,788 cells against the 18,000 planned, most of it the header path with its window state, and the
+strip that was sized for it is 49 um tall. Timing at this global route, before repair, read setup -187 ps and
+hold -45 ps on the detoured wires. The stage was stopped there, and detailed routing of the top was not started.

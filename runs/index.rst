@@ -61,5 +61,43 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      -
      -
      - 5,468
+   * - First full pass, bank on M1 to M6
+     - window_bank
+     - sign-off
+     - +0.015
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 3,855
+   * - First full pass, bank on M1 to M5
+     - window_bank
+     - sign-off
+     - +0.034
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 3,822
+   * - First full pass, top, M6 blocked over the banks
+     - window_engine
+     - global route (stopped)
+     - +0.014 at the tree
+     -
+     - +0.010 at the tree
+     - 22,984
+     -
+     -
+   * - First full pass, top, M6 open over the banks
+     - window_engine
+     - global route (stopped)
+     - -0.187 before repair
+     -
+     - -0.045 before repair
+     - 9,618
+     -
+     -
 
-The records: Bank depth sizing, Trial placement of both levels, Placement with scan flops and chains.
+The records: Bank depth sizing, Trial placement of both levels, Placement with scan flops and chains, First full
+pass. From the first full pass on, bank timing is sign-off's (every mode, SS for setup, FF for hold, extracted
+parasitics), and overflow is the global router's total.

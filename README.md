@@ -9,17 +9,21 @@ SRAM macros, ten at the top and four in each bank.
 
 ![Placement of window_engine: four banks along the north edge, the top's logic and ten macros in the south strip](doc/images/window_engine_place.png)
 
-The picture is the top's trial placement, drawn by `make pictures`: registers are coloured by unit (the header
-datapath brown), other logic grey, macros and the four banks hatched.
+![The routed bank, M3 to M7: the four register files on the west and east edges of the upper half](doc/images/window_bank_routed.png)
+
+The first picture is the top's placement, drawn by `make pictures`: registers are coloured by unit (the header
+datapath brown), other logic grey, macros and the four banks hatched. The second is the routed bank, drawn by
+`make layout-pictures` from its GDS (M3 blue, M4 red, M5 green, M6 purple).
 
 ## Status
 
-The design is not signed off. The bank is routed to GDS and has passed a whole `signoff run` but for its IR drop
-and its own mutant draw; the top is routed as recorded in runs/first-full-pass.rst. Every open item stands in
+The design is not signed off. The bank is routed to GDS, and its whole `signoff run` ends OPEN with 25 checks
+passed and three open: its IR drop, its own mutant draw and the run record. The top is placed with its clock tree
+but not routed: its global route leaves overflow (runs/first-full-pass.rst). Every open item stands in
 `signoff/pending` with its figure.
 
-RTL freeze: the RTL is frozen at commit 8cf2f12. The runs of runs/first-full-pass.rst called for no RTL change,
-and a later change needs a reason from a report, a review or a failing test.
+RTL freeze is not declared. The RTL last changed at commit 8cf2f12, and the bank's runs called for no change,
+but the top's routing is open and its congestion may still call for one (runs/first-full-pass.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,13 +34,16 @@ and a later change needs a reason from a report, a review or a failing test.
 | Line and branch coverage | 90% | bank 100% and 100% in its run; top 98.6% and 97.2% | `signoff run --only coverage` |
 | Bank size | about 27,000 cells | 27,098 synthesized, 24,150 logic cells routed | runs/first-full-pass.rst |
 | Top's own size | about 18,000 cells | 39,788 synthesized | runs/trial-placement.rst |
-| Bank setup and hold, every mode | met at SS and FF | +15.4 ps, +7.2 ps | bank sign-off, runs/first-full-pass.rst |
-| Bank clock latency, skew, slew | within the budget of the Specification | 240 ps at SS, 66 ps, 32.7 ps at TT | bank sign-off |
-| Bank utilization, die | 53% at the start | 57.2% routed, 80.352 x 111.78 um | bank sign-off |
+| Bank setup and hold, every mode | met at SS and FF | +34.4 ps, +6.9 ps | bank sign-off, runs/first-full-pass.rst |
+| Bank clock latency, skew, slew | within the budget of the Specification | 237 ps at SS, 42 ps, 32.7 ps at TT | bank sign-off |
+| Bank utilization, die | 53% at the start | 56.8% routed, 80.352 x 111.78 um | bank sign-off |
 | Static IR drop, bank | 0.6% | 0.76% VDD, 0.72% VSS, open | bank sign-off |
-| SLVT share, hold buffers, bank | at most 32%, under 8% of area | 0%, 6.22% | `make checks LEVEL=window_bank` |
+| SLVT share, hold buffers, bank | at most 32%, under 8% of area | 0%, 5.38% | `make checks LEVEL=window_bank` |
 | Scan chains, bank | within 2% of the longest | 937 to 938, 4 of 4 shift on the routed netlist | `make checks`, `scan_shift_sim` |
 | Die | 2:1 | 321.408 x 160.92 um | runs/trial-placement.rst |
+| Top global route | no overflow | 9,618 overflows with M6 open over the banks, not routed | runs/first-full-pass.rst |
+| Clock insertion and skew, flat | 595 ps, 100 ps | not measured: the top is not routed; top and banks balanced at 458 ps at SS at the tree stage | runs/first-full-pass.rst |
+| Static IR drop, top | 1.8% | not run | |
 
 Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
 
