@@ -286,6 +286,19 @@ every mismatch, or only once the macro has failed (``march_engine.sv:138``). The
 fault of ``bist`` is in macro 2 of bank 2 only. The failure of the bar over all modules is not listed in
 ``signoff/pending``.
 
+Gate-level simulation
+---------------------
+
+The sign-off ``gatesim`` check runs the bench on the bank's synthesized and final netlists. Its ``bist`` run first
+failed on both, because the macro models' fault hook did not match the escaped and prefixed names of a flattened
+gate-level bank. The hook now drops backslashes and spaces and matches each dot-ended name of the target in
+order, and the check passes all 24 items on the bank routed on M1 to M5.
+
+``make xsim`` starts each level's netlist from unknown flops in Icarus and checks that the control outputs are
+known after reset. The top's placed netlist had all 16 ``scan_out`` bits unknown, since every chain ended in an
+unreset flop, and each bank now gates its scan outputs with ``scan_en``. ``make xsim-bad-input`` removes a flop's
+reset in a copy of the bank's netlist and must fail.
+
 Other weaknesses
 ----------------
 
@@ -293,8 +306,9 @@ Other weaknesses
   are not tested.
 - Acceptance that depends on a moving base (out-of-window near the window's end) is timing dependent, so the
   scoreboard keeps traffic out of that region or accepts both outcomes.
-- Coverage is not yet run in CI. A trial of the coverage check on an earlier version of the bench reached 98.8%
-  of lines and 98.3% of branches.
+- Coverage runs in CI through ``signoff run --only coverage`` (98.6% of lines and 97.2% of branches on the top's
+  bench). The TAP never visits PAUSE-IR or EXIT2-IR, and the configuration unit's sweep request while idle is
+  never driven.
 - Counter saturation at 0xFFFF and ``cpl_data`` while ``cpl_valid`` is low are not checked by the scoreboard.
   Under a clash the bench checks that the turn passes, but not that lane 0 wins the first clash after reset.
 - The checks of 12 cycles around an open, of the steady clash and of the final-read faults are exact timings of
@@ -305,4 +319,7 @@ Other weaknesses
 - Header buffer entries above about 13 are never filled, so no mutant there can be caught.
 - The moving fault checks the first-row capture of three macros only (pointer macro 5, mask copy 1 and macro 2
   of bank 2). The same capture for another macro is reported only when that macro is the lowest failing one.
-- The scan shift simulation runs on placed netlists with zero-delay cell models, not yet after a clock tree.
+- The scan shift simulation and the four-state simulation run with zero-delay cell models. On the bank's final
+  netlist both pass (4 of 4 chains; 7 control outputs known for 400 cycles after reset); the top has no final
+  netlist yet.
+- The four-state simulation drives lane 0 only and checks 400 cycles.

@@ -239,3 +239,16 @@ west half of the strip meet the 64 groups' window state in its middle (see the p
 logic is 39,788 cells against the 18,000 planned, most of it the header path with its window state, and the
 strip that was sized for it is 49 um tall. Timing at this global route, before repair, read setup -187 ps and
 hold -45 ps on the detoured wires. The stage was stopped there, and detailed routing of the top was not started.
+
+A global route with every layer's adjustment at 0.1 instead of 0.2 to 0.3, on the same tree, left 3,035 overflows
+after three iterations (M2 250, M4 1,098, M6 1,681). More room on the horizontal layers helps, but does not close
+the strip on its own.
+
+What was not run
+----------------
+
+- The top was not detail-routed, so it has no GDS and no ``signoff run`` beyond lock, design and size, and flat
+  timing, the flat insertion delay and skew, the top's IR drop and the top's own checks were not run.
+- The bank's views that the top's last placement and tree read came from the bank's clock-tree stage (insertion
+  246 ps at SS), not from its final database (180 ps); the top must be balanced again on the final views.
+- RTL freeze is not declared: the top's congestion may call for an RTL change.

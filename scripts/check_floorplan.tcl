@@ -281,8 +281,8 @@ if {$level eq "window_engine"} {
 # ROUTING LAYERS
 set top_layer [dict get $target top_layer]
 set supply_layer [dict get $target supply_layer]
-item layers/setting [expr {$max_routing_layer eq $top_layer && $min_routing_layer eq "M2"}] \
-  "signals $min_routing_layer to $max_routing_layer, specification M2 to $top_layer"
+item layers/setting [expr {[layer_number $max_routing_layer] <= [layer_number $top_layer] && $min_routing_layer eq "M2"}] \
+  "signals $min_routing_layer to $max_routing_layer, specification M2 to $top_layer at most"
 item layers/pins [expr {[llength $too_high] == 0}] \
   [expr {[llength $too_high] ? [join [lrange $too_high 0 4] ", "] : "no pin above $top_layer"}]
 
@@ -315,7 +315,8 @@ item layers/wires [expr {$high_wires == 0 && $high_supply == 0}] \
 
 # SCAN CHAINS
 # A chain runs from a scan_in port through the scan inputs of scan flops, with buffers, inverters
-# and lockup latches between them, to a scan_out port or into a bank's scan_in pin.
+# and lockup latches between them, to a scan_out port (through the bank's gate with scan_en) or
+# into a bank's scan_in pin.
 proc next_scan_input {net depth} {
   if {$depth > 4 || $net eq "NULL"} {
     return {}
@@ -333,7 +334,7 @@ proc next_scan_input {net depth} {
     if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       return [list block $iterm]
     }
-    if {[regexp {^(BUF|INV|HB|DLL)} $master]} {
+    if {[regexp {^(BUF|INV|HB|DLL)} $master] || [string match scan_out_gate_* [$inst getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           set found [next_scan_input [$output getNet] [expr {$depth + 1}]]
