@@ -1080,6 +1080,73 @@ module window_engine_tb;
     finish_run();
   endtask
 
+  // BANK FILLED TO ITS CREDITS
+  // Both lanes send accepted headers of 48 groups, all for one bank and one bitmap macro and each for a word of its
+  // own, so B0 pairs none of them and the bank issues one a cycle while the lanes bring two. Lane 0 takes pointer
+  // macros 0 to 3 and lane 1 macros 4 to 7, so the only cause for H1 to hold is the bank's credits. A ready must
+  // therefore fall during the burst, and not before BANK_DEPTH headers have been taken, since that many always find
+  // a credit. A closing rank then completes every slot.
+  task automatic fill_bank(int bank, int macro);
+    int groups[48];
+    int ranks[48];
+    bit [15:0] firsts[48];
+    int count;
+    int transfers;
+    int accepted;
+    int dropped;
+    int taken;
+    int waited;
+    count = 0;
+    for (int group = 0; group < 63 && count < 48; group++)
+      if (!(group inside {20, 21}))
+        groups[count++] = group;
+
+    // Opens
+    sync_lane(1);
+    for (int index = 0; index < 48; index++) begin
+      int lane;
+      lane = index % 2;
+      ranks[index] = 4 * lane + (index / 2) % 4 + 8 * ((index / 8) % 4);
+      model.plan_lane[groups[index]][ranks[index]] = lane;
+      model.plan_lane[groups[index]][ranks[index] + 32] = lane;
+      firsts[index] = {11'(random.word()), 1'(random.below(2)), 2'(macro), 2'(bank)};
+      void'(push(0, open_packet(groups[index], firsts[index], (64'd1 << ranks[index]) | (64'd1 << (ranks[index] + 32)))));
+    end
+    sync_lane(0);
+    wait_quiet();
+    tick(20);
+
+    // Burst
+    transfers = data_transfers;
+    accepted = model.count_accepted;
+    dropped = model.count_stale + model.count_oow;
+    for (int index = 0; index < 48; index++)
+      void'(push(index % 2, data_packet(groups[index], ranks[index], firsts[index])));
+    taken = -1;
+    waited = 0;
+    while (taken < 0 && waited < 200) begin
+      tick();
+      waited++;
+      if (!sample_ready[0] || !sample_ready[1])
+        taken = data_transfers - transfers;
+    end
+    $display("bank %0d macro %0d: %0d headers taken before a ready fell", bank, macro, taken);
+    if (taken < 0)
+      fail($sformatf("no ready fell while both lanes filled bank %0d", bank));
+    else if (taken < BANK_DEPTH)
+      fail($sformatf("a ready fell after %0d headers for bank %0d, fewer than its %0d credits", taken, bank, BANK_DEPTH));
+    wait_lanes();
+
+    // Completion
+    for (int index = 0; index < 48; index++)
+      void'(push(index % 2, data_packet(groups[index], ranks[index] + 32, firsts[index])));
+    for (int index = 0; index < 48; index++)
+      wait_seen(groups[index], 1, 2000);
+    if (model.count_accepted - accepted != 96 || model.count_stale + model.count_oow != dropped)
+      fail($sformatf("bank %0d fill: %0d of 96 headers accepted, %0d dropped", bank, model.count_accepted - accepted,
+                     model.count_stale + model.count_oow - dropped));
+  endtask
+
   // DROP BURST TEST
   task automatic test_drops();
     int group;
@@ -1147,6 +1214,10 @@ module window_engine_tb;
       for (int rank = 2; rank < 4; rank++)
         void'(push(rank % 2, data_packet(group, rank, first + 16'(offset))));
     wait_seen(group, 8);
+
+    // Accepted headers up to the credits of one bank
+    fill_bank(random.below(4), random.below(4));
+    fill_bank(random.below(4), random.below(4));
     finish_run();
   endtask
 
@@ -1799,7 +1870,7 @@ module window_engine_tb;
   // readies fall, once element 1 has read row and before element 2 reads later_row, so row stays the first
   // failing row although later_row fails more often.
   task automatic bist_fault_run(string where, string target, int macro, int row, bit [25:0] map, int later_row = -1,
-                                int switch_cycles = 0);
+                                int switch_cycles = 0, int traffic_cycles = 600);
     bit [40:0] status;
     macro_fault_pkg::fault_enable = target != "";
     macro_fault_pkg::fault_instance = target;
@@ -1828,7 +1899,7 @@ module window_engine_tb;
     bist_write(1'b0);
     traffic.kind = window_traffic::RANDOM;
     traffic.reset_phases();
-    tick(600);
+    tick(traffic_cycles);
   endtask
 
   // BIST TEST
@@ -1867,6 +1938,15 @@ module window_engine_tb;
                    26'd1 << MACRO_MASK1, 2, 150);
     bist_fault_run("bitmap macro 2 of bank 2 row 100, then row 20", "u_bank2.u_pipe2.", MACRO_BITMAP0 + 4 * 2 + 2, 100,
                    26'd1 << (MACRO_BITMAP0 + 4 * 2 + 2), 20, 300);
+
+    // The same for the lowest and highest bitmap macro of a bank, each engine keeping a first row per macro. The
+    // TAP runs at 5 ns here only to keep the run short.
+    tck_half = 2.5;
+    bist_fault_run("bitmap macro 0 of bank 1 row 90, then row 15", "u_bank1.u_pipe0.", MACRO_BITMAP0 + 4 * 1 + 0, 90,
+                   26'd1 << (MACRO_BITMAP0 + 4 * 1 + 0), 15, 300, 100);
+    bist_fault_run("bitmap macro 3 of bank 3 row 70, then row 40", "u_bank3.u_pipe3.", MACRO_BITMAP0 + 4 * 3 + 3, 70,
+                   26'd1 << (MACRO_BITMAP0 + 4 * 3 + 3), 40, 300, 100);
+    tck_half = 10.0;
 
     // First and last rows of every macro, the mask copies having 64 rows
     bist_fault_run("every macro row 0", "u_macro", 0, 0, '1);
