@@ -38,11 +38,14 @@ if {$level eq "window_engine"} {
 }
 
 # MACRO GRID
-# The register files' supply pins run on M4 across the whole macro and are joined by the core's
-# M5 straps passing over them.
+# The register files' supply pins run on M4 across the whole macro. The core's 5.4 um M5 pitch met
+# each pin at one or two vias and left 0.76% of drop under a register file, so the macros carry
+# their own denser M5 straps up to the core's M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names \
   -halo [lrepeat 4 $macro_halo]
+add_straps macros M5 $macro_m5_strap
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 # BANK BLOCKAGES
 # Blockages over the banks on their own layers keep the strip's straps off them while the grid

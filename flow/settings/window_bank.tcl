@@ -18,6 +18,7 @@ set pdn_pin_layer M6
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 
 # PLACEMENT
 set unconstrained_allowed {}

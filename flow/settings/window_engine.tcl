@@ -5,7 +5,7 @@ set abc_target_ps 800                   ;# logic depth for ABC, two thirds of th
 
 # FLOORPLAN
 set macro_halo 1.08                     ;# keep-out around macros and banks, no rows inside
-set utilization 0.52
+set utilization 0.40
 set lane_margin 10.8                    ;# west of the first macro pair, for the lanes' ingress
 set pair_channel 10.8                   ;# between the pin edges of a facing pair
 set pair_gap 2.16                       ;# between the back edges of two pairs
@@ -21,6 +21,7 @@ set pdn_pin_layer M9
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 set m7_strap {width 0.544 spacing 0.128 pitch 10.8 offset 2.7}
 set m8_strap {width 1.6 spacing 0.8 pitch 25.0 offset 5.0}
 set m9_strap {width 1.6 spacing 0.8 pitch 25.0 offset 5.0}
@@ -33,6 +34,6 @@ set m8_m9_cut_pitch 0.114
 set unconstrained_allowed {}
 set tap_distance 25
 set test_enables {scan_en test_mode}                 ;# left free in the flow, held by case analysis at sign-off
-set place_density 0.60
+set place_density 0.50
 set min_routing_layer M2
 set max_routing_layer M7

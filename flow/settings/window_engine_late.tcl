@@ -17,10 +17,12 @@ set hold_buffer_percent 12                ;# of instances; the area bar (8% of c
 set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # ROUTING
-set route_congestion_iterations 3
+# Over the register files only M6 runs east to west, and the strip's M6 and M7 hold few pins, so
+# those two layers keep less in reserve for detailed routing.
+set route_congestion_iterations 30
 set route_congestion_options {-allow_congestion}
 # The kit has no antenna rules, so no antenna repair runs.
-set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # BANK TRUNK
