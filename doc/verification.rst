@@ -3,8 +3,9 @@ Verification
 
 The engine is verified at the top by one self-checking testbench, written from the specification, whose
 scoreboard runs a transaction-level reference model. The Murphi models check the window protocol and the two
-read-modify-write pipelines (see the Models notes). The bank has no bench of its own: every bank copy is
-exercised where it stands, through the top's bench.
+read-modify-write pipelines (see the Models notes). Every bank copy is exercised where it stands, through the top's
+bench. A short bench of the bank alone, ``tb/window_bank_tb.sv``, drives the bank's pins to fill its header buffer
+deeper than the top can (see The partition's own draw).
 
 Bench runs
 ----------
@@ -38,8 +39,11 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS. All twelve pass
        pointer macro each lane must take a packet at least every other cycle.
      - 1,857
    * - ``drops``
-     - bursts of stale and out-of-window headers to one bank, then traffic and an open (credits return)
-     - 923
+     - bursts of stale and out-of-window headers to one bank, then traffic and an open (credits return). Then,
+       twice, both lanes send accepted headers of 48 groups to one bank and bitmap macro, each for a word of its
+       own and on pointer macros that never clash. A ready must fall during the burst, and only after
+       ``BANK_DEPTH`` headers were taken. A closing rank completes every slot, and all 96 headers must be accepted.
+     - 2,101
    * - ``open``
      - opens under full two-lane traffic, an open right behind the header that completes a slot, an open while
        release records wait behind ``cpl_ready`` low
@@ -67,9 +71,10 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS. All twelve pass
      - 12,332
    * - ``bist``
      - March C- on all 26 macros passing, one macro failing at one row through the model's fault hook, ``trst_n``
-       and ``rst_n`` alone in mid-BIST. In a pointer, a mask and a bitmap macro the fault moves to a second row
-       after element 1 has read the first, and the result must still name the first failing row in March order.
-     - 35,069
+       and ``rst_n`` alone in mid-BIST. In a pointer, a mask and three bitmap macros (macro 2 of bank 2, macro 0
+       of bank 1, macro 3 of bank 3) the fault moves to a second row after element 1 has read the first, and the
+       result must still name the first failing row in March order. The last two runs drive the TAP at 5 ns.
+     - 38,065
    * - ``workload``
      - the sustained workload of the specification; prints ``FIGURE headers_per_cycle`` (1.873)
      - 12,595
@@ -85,6 +90,11 @@ add 4,011 cycles to the twelve runs, 163,346 against 159,335 with the bench of c
 sign-off bench the twelve runs took 4.4 to 6.4 s of Verilator time together on one thread in our runs, and 6.8 s
 in the one run with that bench. These times follow the load of the shared machine. The longest runs are ``bist``
 and ``crossings``, about a second each on a quiet machine.
+
+The bank fills of ``drops`` and the two moving faults of ``bist`` add another 4,174 cycles, 167,520 in all with
+the bench of commit 2d2a5b8. All twelve runs pass with that bench in ``flow/bench.tcl`` and in
+``signoff run signoff/window_engine.toml --only bench -j 4``, which took 11.8 s of Verilator time on a loaded
+machine.
 
 Mutants
 -------
@@ -111,6 +121,11 @@ Mutants
      - 30 of 30
      - 18 of 20
      - 352 s
+   * - default
+     - commit 2d2a5b8 (``--only mutants``)
+     - 30 of 30
+     - 18 of 20
+     - 536 s
    * - ``--seed 1``
      - commit 02ba7f3
      - 27 of 30
@@ -233,10 +248,10 @@ change no port in legal use, so 14 of 20 is the most this draw can give.
        a count of 2 and one below it. The lowest count seen in any run is 1 (probe, ``lockstep``).
    * - ``rtl/bank/header_buffer.sv:144``, entry 16 of bank 0 stays valid after a single issue
      - entry 16
-     - unreachable. The buffer never holds more than about 13 headers, because the bank's 21 credits also cover
-       the headers between H1 and the buffer (six cycles) and the credits on their way back (three cycles), while
-       B0 issues the head every cycle. The most seen in any run is 13 (probe), in the second-pick fills that
-       exhaust each bank's credits.
+     - unreachable from the engine's ports. The buffer never holds more than 13 headers there, because the
+       bank's 21 credits also cover the headers between H1 and the buffer and the credits on their way back, while
+       B0 issues the head every cycle (see The partition's own draw). The most seen in any run is 13 (probe), in
+       the fills that exhaust a bank's credits.
    * - ``rtl/bank/header_buffer.sv:129``, entry 20 of bank 0 keeps its contents when a header is appended there
      - entry 20
      - unreachable, as above
@@ -271,20 +286,74 @@ The partition's own draw
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/window_bank.toml --only bench,mutants`` draws its mutants inside ``window_bank`` and judges
-them through this bench, with the mutated bank in all four places. Its default draw misses the bar over all
-modules with 25 of 30, with the bench of commit 02ba7f3 as with this one, and passes the control bar with
-16 of 20 (288 s). The run is not part of CI. The five survivors over all modules are out of reach of any test:
+them through the top's bench, with the mutated bank in all four places. The run is not part of CI. We ran its
+default draw with ``-j 4`` on the bench of commit 86663e9 and on that of commit 2d2a5b8. For the last row we added
+the bank bench as an extra bench, through a configuration outside the repository that includes
+``signoff/window_bank.toml``.
 
-- ``done_store.sv:96`` for group 58 and ``done_store.sv:95`` (slot index 0 left out of a clear of group 5),
-  equivalent by the two facts above
-- ``header_buffer.sv:129`` at entries 15 and 19 and ``header_buffer.sv:143`` at entry 15, which are never
-  filled
+.. list-table::
+   :header-rows: 1
 
-Of the four control survivors, the group compare of a clear stuck at 0 and at 1 (``done_store.sv:92``, groups 46
-and 40) is equivalent by the second fact. The other two take the first failing row of bitmap macros 0 and 3 from
-every mismatch, or only once the macro has failed (``march_engine.sv:138``). They are open, because the moving
-fault of ``bist`` is in macro 2 of bank 2 only. The failure of the bar over all modules is not listed in
-``signoff/pending``.
+   * - Bench
+     - All modules
+     - Control logic
+     - Mutant step
+   * - top bench, commit 86663e9
+     - 25 of 30 (fails the bar)
+     - 16 of 20
+     - 486 s
+   * - top bench, commit 2d2a5b8
+     - 25 of 30 (fails the bar)
+     - 18 of 20
+     - 422 s
+   * - top bench and bank bench, commit 2d2a5b8
+     - 28 of 30
+     - 18 of 20
+     - 422 s
+
+The moving faults in bitmap macros 0 and 3 of ``bist`` catch the two survivors of ``march_engine.sv:138``, which
+took the first failing row of those macros from every mismatch, or only once the macro had failed.
+
+Three survivors over all modules sit in the header buffer. At ``header_buffer.sv:129`` the lane select of a header
+appended at entry 19 is inverted, and mask bit 29 of a header appended at entry 15 is stuck at 1. At
+``header_buffer.sv:143`` mask bit 45 is inverted in the collapse at entry 15. No run of the top's bench reaches
+these entries, and the bank fills of ``drops`` do not change that.
+
+- A header holds its bank credit from H1 until the top counts its return, two cycles after B0 issues it. It
+  spends five of those cycles between H1 and the bank's input registers, and B0 issues the oldest entry in every
+  cycle in which the buffer holds one. The buffer therefore holds BANK_DEPTH less the headers in flight and the
+  credits on their way back.
+- We enumerated every pattern of zero, one or two issues a cycle against this loop in a small model outside the
+  repository. The deepest buffer is 13 entries, with a 14th header appended in that cycle. A probe, also kept
+  out of the repository, saw exactly 13 in every bank that ``lockstep`` and ``drops`` fill.
+
+At the bank's pins the loop is shorter. The bank bench ``tb/window_bank_tb.sv`` (one run, ``+test=fill``) clears
+every bitmap row and done bit as the top's sweep does. Then, for each bitmap macro in turn, it sends two headers a
+cycle, each for a word of its own, and spends each returned credit in the cycle it shows on ``credit_return``. All
+21 credits are in use for 29 cycles of each fill, and the buffer reaches 19 entries with a 20th appended. Closing
+ranks then complete every word. The bench checks each done event against its own bitmap model, each group's done
+vector exactly two cycles after its read, and that every credit comes back once. It runs 1,534 cycles and catches
+all three header-buffer survivors. We have run it on the RTL only, not on a netlist. Entry 20 never takes a new
+header, even at the pins, because the entry that B0 issues in the cycle the last header is sent still holds its
+credit.
+
+The bank bench counts in this draw only once ``signoff/window_bank.toml`` lists it:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top = "window_bank_tb"
+   files = ["tb/models/macro_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv", "tb/window_bank_tb.sv"]
+   plusargs = ["+test=fill"]
+
+Until then the repository's configuration gives 25 of 30, and the miss stands in ``signoff/pending``. With the
+bank bench listed, that row must go. The run of the last row failed only on it, as a pending row under which
+nothing fails. Note that an extra bench does not count at a release. Sign-off reports 83.3% over all modules "by
+the design's own bench alone, which is what binds at a release", so this draw still misses its release bar.
+
+The other two survivors over all modules, ``done_store.sv:96`` for group 58 and ``done_store.sv:95`` (slot index 0 left out
+of a clear of group 5), are equivalent by the two facts above. So are both control survivors, the group compare of
+a clear stuck at 0 and at 1 (``done_store.sv:92``, groups 46 and 40), by the second fact.
 
 Gate-level simulation
 ---------------------
@@ -316,9 +385,11 @@ Other weaknesses
   then be derived again.
 - The equivalence of the survivors above rests on the reasoning given and on simulation probes, not on a
   proof. The probes are not part of the repository.
-- Header buffer entries above about 13 are never filled, so no mutant there can be caught.
-- The moving fault checks the first-row capture of three macros only (pointer macro 5, mask copy 1 and macro 2
-  of bank 2). The same capture for another macro is reported only when that macro is the lowest failing one.
+- Through the engine's ports no header buffer holds more than 13 entries. Deeper entries are filled only by the
+  bank bench, which sign-off does not run yet, and entry 20 never takes a new header.
+- The moving fault checks the first-row capture of five macros only (pointer macro 5, mask copy 1, and bitmap
+  macro 2 of bank 2, 0 of bank 1 and 3 of bank 3). The same capture for another macro is reported only when that
+  macro is the lowest failing one.
 - The scan shift simulation and the four-state simulation run with zero-delay cell models. On the bank's final
   netlist both pass (4 of 4 chains; 7 control outputs known for 400 cycles after reset); the top has no final
   netlist yet.
