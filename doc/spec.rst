@@ -79,7 +79,7 @@ Die and outlines
 
 The die and both outlines are derived again from the measured synthesis area of each level whenever it changes.
 The placed area ``A`` of a level is its standard-cell area, plus the growth of every flop to its scan twin, plus
-its macros (280.9 um2 for a 128x64 macro, 234.1 um2 for a 64x64 macro). The sizing rule is 53% utilization in
+its macros (280.9 um2 for a 128x64 macro, 234.1 um2 for a 64x64 macro). The starting rule is 53% utilization in
 the bank, 52% at the top in the area outside the banks, and a 2:1 die:
 
 .. math::
@@ -99,11 +99,18 @@ over the strip make the 2:1 die (``4w = 2(h + h_strip)``). The bank width ``w`` 
 
 rounded up to eight sites (0.432 um). The bank height is ``2w - h_strip``, rounded up to a pair of rows, and the
 die is ``4w`` by ``h + h_strip``. The top's utilization is then ``A_top / (4w (h_strip - 0.54))``, and it must
-not exceed 52%. With the planned estimates the bank comes out at 76.46 x 117.72 um, the die at
-305.86 x 153.36 um, and the top fills 47% of its strip. Should a measured top area need more than 52% of the strip,
-the strip is raised by pairs of rows and the bank solved again for the taller strip. The outline script does
-this from the synthesized areas. The measured top needed 48.6 um of strip against 35.2 um for the upright
-macros, so the strip is 49.14 um.
+not exceed the top's target. With the planned estimates the bank comes out at 76.46 x 117.72 um, the die at
+305.86 x 153.36 um, and the top fills 47% of its strip. Should a measured top area need more than its target
+share of the strip, the strip is raised by pairs of rows and the bank solved again for the taller strip. The
+outline script does this from the synthesized areas.
+
+At 52% the measured top needed a 49.14 um strip, and that strip did not route. The top's own logic is about
+twice the planned cell count, and over the ten register files, which stand 33.6 um tall along the strip's south
+edge, only M6 runs east to west. The 14 um left above them carried every wire between the lanes, the pointer
+macros and the window state, and the global route kept 9,618 overflows. The top is therefore sized at 40% of
+its strip. The strip becomes 60.48 um with 25 um above the register files, the bank 83.808 x 107.46 um (its
+cells keep 52.4% of its core) and the die 335.232 x 167.94 um. This is below the starting 52% at the top and is
+listed as an open item.
 
 The measured figures are entered here from the run that produced them.
 

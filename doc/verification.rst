@@ -288,8 +288,7 @@ The partition's own draw
 ``signoff run signoff/window_bank.toml --only bench,mutants`` draws its mutants inside ``window_bank`` and judges
 them through the top's bench, with the mutated bank in all four places. The run is not part of CI. We ran its
 default draw with ``-j 4`` on the bench of commit 86663e9 and on that of commit 2d2a5b8. For the last row we added
-the bank bench as an extra bench, through a configuration outside the repository that includes
-``signoff/window_bank.toml``.
+the bank bench as an extra bench, as ``signoff/window_bank.toml`` now does.
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +336,9 @@ all three header-buffer survivors. We have run it on the RTL only, not on a netl
 header, even at the pins, because the entry that B0 issues in the cycle the last header is sent still holds its
 credit.
 
-The bank bench counts in this draw only once ``signoff/window_bank.toml`` lists it:
-
-.. code-block:: toml
-
-   [[extra_bench]]
-   top = "window_bank_tb"
-   files = ["tb/models/macro_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv", "tb/window_bank_tb.sv"]
-   plusargs = ["+test=fill"]
-
-Until then the repository's configuration gives 25 of 30, and the miss stands in ``signoff/pending``. With the
-bank bench listed, that row must go. The run of the last row failed only on it, as a pending row under which
-nothing fails. Note that an extra bench does not count at a release. Sign-off reports 83.3% over all modules "by
-the design's own bench alone, which is what binds at a release", so this draw still misses its release bar.
+``signoff/window_bank.toml`` lists the bank bench as an extra bench, so the draw gives 28 of 30. Note that an
+extra bench does not count at a release. Sign-off reports 83.3% over all modules "by the design's own bench
+alone, which is what binds at a release", so this draw still misses its release bar.
 
 The other two survivors over all modules, ``done_store.sv:96`` for group 58 and ``done_store.sv:95`` (slot index 0 left out
 of a clear of group 5), are equivalent by the two facts above. So are both control survivors, the group compare of
@@ -385,8 +374,9 @@ Other weaknesses
   then be derived again.
 - The equivalence of the survivors above rests on the reasoning given and on simulation probes, not on a
   proof. The probes are not part of the repository.
-- Through the engine's ports no header buffer holds more than 13 entries. Deeper entries are filled only by the
-  bank bench, which sign-off does not run yet, and entry 20 never takes a new header.
+- Through the engine's ports no header buffer holds more than 13 entries, since at least seven of the bank's 21
+  credits are always in flight. Deeper entries are filled only by the bank bench, and entry 20 never takes a new
+  header. The buffer could hold seven entries fewer for the same credits and throughput.
 - The moving fault checks the first-row capture of five macros only (pointer macro 5, mask copy 1, and bitmap
   macro 2 of bank 2, 0 of bank 1 and 3 of bank 3). The same capture for another macro is reported only when that
   macro is the lowest failing one.

@@ -35,6 +35,14 @@ output_pct = [0.0, 65.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# BENCHES
+# The engine's ports keep at most 13 entries in a bank's header buffer, so a bench on the bank's own
+# pins fills it further.
+[[extra_bench]]
+top = "window_bank_tb"
+files = ["tb/models/macro_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv", "tb/window_bank_tb.sv"]
+plusargs = ["+test=fill"]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

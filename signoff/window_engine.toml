@@ -95,23 +95,23 @@ reason = "the status fields are held while done is high and captured by the TAP 
 # (make bump-sources) from the top's database.
 [power]
 sources.VDD = [
-  ["M9", 82.400, 24.460], ["M9", 82.400, 30.460], ["M9", 82.400, 36.460],
-  ["M9", 182.400, 24.460], ["M9", 182.400, 30.460], ["M9", 182.400, 36.460],
-  ["M9", 282.400, 24.460], ["M9", 282.400, 30.460], ["M9", 282.400, 36.460],
-  ["M9", 32.400, 74.460], ["M9", 32.400, 80.460], ["M9", 32.400, 86.460],
-  ["M9", 132.400, 74.460], ["M9", 132.400, 80.460], ["M9", 132.400, 86.460],
-  ["M9", 232.400, 74.460], ["M9", 232.400, 80.460], ["M9", 232.400, 86.460],
-  ["M9", 82.400, 124.460], ["M9", 82.400, 130.460], ["M9", 82.400, 136.460],
-  ["M9", 182.400, 124.460], ["M9", 182.400, 130.460], ["M9", 182.400, 136.460],
-  ["M9", 282.400, 124.460], ["M9", 282.400, 130.460], ["M9", 282.400, 136.460],
+  ["M9", 82.400, 27.970], ["M9", 82.400, 33.970], ["M9", 82.400, 39.970],
+  ["M9", 182.400, 27.970], ["M9", 182.400, 33.970], ["M9", 182.400, 39.970],
+  ["M9", 282.400, 27.970], ["M9", 282.400, 33.970], ["M9", 282.400, 39.970],
+  ["M9", 32.400, 77.970], ["M9", 32.400, 83.970], ["M9", 32.400, 89.970],
+  ["M9", 132.400, 77.970], ["M9", 132.400, 83.970], ["M9", 132.400, 89.970],
+  ["M9", 232.400, 77.970], ["M9", 232.400, 83.970], ["M9", 232.400, 89.970],
+  ["M9", 82.400, 127.970], ["M9", 82.400, 133.970], ["M9", 82.400, 139.970],
+  ["M9", 182.400, 127.970], ["M9", 182.400, 133.970], ["M9", 182.400, 139.970],
+  ["M9", 282.400, 127.970], ["M9", 282.400, 133.970], ["M9", 282.400, 139.970],
 ]
 sources.VSS = [
-  ["M9", 130.000, 24.460], ["M9", 130.000, 30.460], ["M9", 130.000, 36.460],
-  ["M9", 230.000, 24.460], ["M9", 230.000, 30.460], ["M9", 230.000, 36.460],
-  ["M9", 80.000, 74.460], ["M9", 80.000, 80.460], ["M9", 80.000, 86.460],
-  ["M9", 180.000, 74.460], ["M9", 180.000, 80.460], ["M9", 180.000, 86.460],
-  ["M9", 280.000, 74.460], ["M9", 280.000, 80.460], ["M9", 280.000, 86.460],
-  ["M9", 30.000, 124.460], ["M9", 30.000, 130.460], ["M9", 30.000, 136.460],
-  ["M9", 130.000, 124.460], ["M9", 130.000, 130.460], ["M9", 130.000, 136.460],
-  ["M9", 230.000, 124.460], ["M9", 230.000, 130.460], ["M9", 230.000, 136.460],
+  ["M9", 155.000, 27.970], ["M9", 155.000, 33.970], ["M9", 155.000, 39.970],
+  ["M9", 255.000, 27.970], ["M9", 255.000, 33.970], ["M9", 255.000, 39.970],
+  ["M9", 105.000, 77.970], ["M9", 105.000, 83.970], ["M9", 105.000, 89.970],
+  ["M9", 205.000, 77.970], ["M9", 205.000, 83.970], ["M9", 205.000, 89.970],
+  ["M9", 305.000, 77.970], ["M9", 305.000, 83.970], ["M9", 305.000, 89.970],
+  ["M9", 55.000, 127.970], ["M9", 55.000, 133.970], ["M9", 55.000, 139.970],
+  ["M9", 155.000, 127.970], ["M9", 155.000, 133.970], ["M9", 155.000, 139.970],
+  ["M9", 255.000, 127.970], ["M9", 255.000, 133.970], ["M9", 255.000, 139.970],
 ]
