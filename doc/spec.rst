@@ -129,7 +129,7 @@ The measured figures are entered here from the run that produced them.
      - 4,591 um2 (3,467 of cells and 1,124 of macros, same run)
    * - Bank outline
      - 76.46 x 117.72 um
-     - 80.352 x 111.78 um (same run)
+     - 83.808 x 107.46 um (Second full pass, top at 40%)
    * - Top cells (own logic, scan flops included)
      - 18,000
      - 39,788 synthesized, 39,461 placed (same run)
@@ -138,10 +138,10 @@ The measured figures are entered here from the run that produced them.
      - 8,183 um2 (5,468 of cells and 2,715 of macros, same run)
    * - Die
      - 305.86 x 153.36 um
-     - 321.408 x 160.92 um (same run)
+     - 335.232 x 167.94 um (Second full pass)
    * - Top utilization in the strip
      - 47%
-     - 52.4% (same run)
+     - 40.0% (Second full pass)
    * - Area per cell
      - 0.13 um2
      - 0.135 um2 in the bank, 0.139 um2 at the top (same run)

@@ -97,7 +97,35 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      - 9,618
      -
      -
+   * - Strip utilization, top at 40%, placed (bank views from its placement)
+     - window_engine
+     - global route (no tree, no repair)
+     - +0.000
+     -
+     -
+     - 786 after 3 iterations, 0 after 20
+     -
+     -
+   * - Second full pass
+     - window_bank
+     - sign-off
+     - +0.059
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 3,827
+   * - Second full pass
+     - window_engine
+     - global route
+     - -0.035 after repair
+     -
+     - +0.004 after repair
+     - 0
+     -
+     -
 
 The records: Bank depth sizing, Trial placement of both levels, Placement with scan flops and chains, First full
-pass. From the first full pass on, bank timing is sign-off's (every mode, SS for setup, FF for hold, extracted
-parasitics), and overflow is the global router's total.
+pass, Strip utilization and the register files' grid, Second full pass. From the first full pass on, bank timing
+is sign-off's (every mode, SS for setup, FF for hold, extracted parasitics), and overflow is the global router's
+total.

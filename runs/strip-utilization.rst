@@ -76,5 +76,5 @@ Register-file grid
 
 The bank's IR drop peaked under the west register file, whose M4 supply pins run across the macro every
 0.768 um and met the core's 5.4 um M5 straps at one or two vias each. Each register file now has a grid of its
-own with M5 straps every 2.16 um (four of each net over a macro), joined to the core's M6 straps. The IR drop of
-the rebuilt bank is given with its sign-off run.
+own with M5 straps every 2.16 um (four of each net over a macro), joined to the core's M6 straps. The bank's
+static IR drop fell from 0.76% to 0.30% of VDD (Second full pass).
