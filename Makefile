@@ -1,6 +1,11 @@
 LEVEL ?= window_bank
 THREADS ?= 4
-ROUTE_THREADS ?= $(THREADS)
+# The flow's stages run at a pinned thread count for each level, since a run repeats exactly only
+# at the same count and the count is part of each stage's stamp. THREADS serves the checks.
+STAGE_THREADS_window_bank ?= 8
+STAGE_THREADS_window_engine ?= 8
+ROUTE_THREADS_window_bank ?= 8
+ROUTE_THREADS_window_engine ?= 12
 # The bank's views come from its final database, or from place or cts to start the top early.
 ABSTRACT_STAGE ?= final
 BUILD ?= build
@@ -15,6 +20,7 @@ export TMPDIR := /tmp
 BANK := $(BUILD)/window_bank
 TOP := $(BUILD)/window_engine
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+stage_openroad = openroad -no_init -no_splash -exit -threads $(STAGE_THREADS_$(1))
 TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 
 .DEFAULT_GOAL := all
@@ -76,19 +82,19 @@ $(BUILD)/%/stamps/pdn.hash: $(BUILD)/%/floorplan.odb FORCE
 	@$(stamp) flow/pdn.tcl flow/open.tcl $(call settings,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/place.hash: $(BUILD)/%/pdn.odb FORCE
-	@$(stamp) -value "threads $(THREADS)" flow/place.tcl flow/scan_stitch.tcl flow/open.tcl $(call settings,$*) \
+	@$(stamp) -value "threads $(STAGE_THREADS_$*)" flow/place.tcl flow/scan_stitch.tcl flow/open.tcl $(call settings,$*) \
 	  $(call sdc_files,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/cts.hash: $(BUILD)/%/place.odb FORCE
-	@$(stamp) -value "threads $(THREADS)" flow/cts.tcl $(if $(filter window_engine,$*),flow/trunk.tcl) flow/open.tcl $(call late_settings,$*) \
+	@$(stamp) -value "threads $(STAGE_THREADS_$*)" flow/cts.tcl $(if $(filter window_engine,$*),flow/trunk.tcl) flow/open.tcl $(call late_settings,$*) \
 	  $(call sdc_files,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/global_route.hash: $(BUILD)/%/cts.odb FORCE
-	@$(stamp) -value "threads $(THREADS)" flow/global_route.tcl flow/open.tcl $(call late_settings,$*) \
+	@$(stamp) -value "threads $(STAGE_THREADS_$*)" flow/global_route.tcl flow/open.tcl $(call late_settings,$*) \
 	  $(call sdc_files,$*) $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/route.hash: $(BUILD)/%/global_route.odb FORCE
-	@$(stamp) -value "threads $(ROUTE_THREADS)" flow/detail_route.tcl flow/open.tcl $(call late_settings,$*) \
+	@$(stamp) -value "threads $(ROUTE_THREADS_$*)" flow/detail_route.tcl flow/open.tcl $(call late_settings,$*) \
 	  $(filter-out FORCE,$^)
 
 $(BUILD)/%/stamps/finish.hash: $(BUILD)/%/route.odb FORCE
@@ -118,33 +124,33 @@ $(TOP)/outline.tcl: $(TOP)/stamps/outline.hash
 	$(call run,window_engine,outline,tclsh flow/outline.tcl)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/stamps/floorplan.hash
-	$(call run,$*,floorplan,$(call level_env,$*) $(OPENROAD) flow/floorplan.tcl)
+	$(call run,$*,floorplan,$(call level_env,$*) $(call stage_openroad,$*) flow/floorplan.tcl)
 
 $(BUILD)/%/pdn.odb: $(BUILD)/%/stamps/pdn.hash
-	$(call run,$*,pdn,$(call level_env,$*) $(OPENROAD) flow/pdn.tcl)
+	$(call run,$*,pdn,$(call level_env,$*) $(call stage_openroad,$*) flow/pdn.tcl)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/stamps/place.hash
-	$(call run,$*,place,$(call level_env,$*) $(OPENROAD) flow/place.tcl)
+	$(call run,$*,place,$(call level_env,$*) $(call stage_openroad,$*) flow/place.tcl)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts.hash
-	$(call run,$*,cts,$(call level_env,$*) $(OPENROAD) flow/cts.tcl)
+	$(call run,$*,cts,$(call level_env,$*) $(call stage_openroad,$*) flow/cts.tcl)
 
 $(BUILD)/%/global_route.odb: $(BUILD)/%/stamps/global_route.hash
-	$(call run,$*,global_route,$(call level_env,$*) $(OPENROAD) flow/global_route.tcl)
+	$(call run,$*,global_route,$(call level_env,$*) $(call stage_openroad,$*) flow/global_route.tcl)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.hash
-	$(call run,$*,route,$(call level_env,$*) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	$(call run,$*,route,$(call level_env,$*) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS_$*) \
 	  flow/detail_route.tcl)
 
 # The DEF and the GDS are streamed from the same database.
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/finish.hash
-	$(call run,$*,finish,$(call level_env,$*) $(OPENROAD) flow/finish.tcl)
+	$(call run,$*,finish,$(call level_env,$*) $(call stage_openroad,$*) flow/finish.tcl)
 	$(call run,$*,gds,flow/gds.sh $* $(BUILD)/$*)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb ;
 
 $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/stamps/report.hash
-	$(call run,$*,report,$(call level_env,$*) STAGE=place $(OPENROAD) flow/report.tcl)
+	$(call run,$*,report,$(call level_env,$*) STAGE=place $(call stage_openroad,$*) flow/report.tcl)
 
 # BANK ABSTRACTS
 $(BANK)/window_bank.lef: $(BANK)/stamps/abstract.hash
