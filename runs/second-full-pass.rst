@@ -101,3 +101,31 @@ hold buffers. The stage took 2,322 s.
 
 A first run of this stage was lost at its last command (``invalid command name "heck_placement"``), because its
 script was edited on disk while it ran. It was run again unchanged.
+
+The top's own checks on its global-route database passed but for utilization: channels 2.17 to 10.81 um, SLVT
+0%, hold buffers 4.10% of cell area (2,330), and 16 chains of 1,313 to 1,315 flops (0.15% below the longest).
+Utilization reads 42.79% of the core outside the banks and fails against the starting 52%, as listed.
+
+Detailed routing of the top, on 12 threads, converged slowly:
+
+::
+
+   Number of violations = 35797, 15891, 14595, 3826, 2116, 1500, 1095, 821, 526
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   1234     96    709     17    728     19    115      4     88      2      2
+   eolKeepOut           0   3780      0   1270      0   1938      0    408      0    129      0      9
+
+(the second pass's table). The first three passes took about 20 minutes each and the later ones 7 to 10. After
+nine passes and 2 h 15 min the run still lost about a third of its markers a pass (526 left, about 400 in the
+tenth), and it was stopped there, short of convergence, because the session had reached its time. The last
+table had most of them on M2 to M4 (shorts 61, 25 and 18, ``eolKeepOut`` 87, 51 and 60), and M6 and M7, which
+global routing had given 10% more tracks, held 33 and 6. Where the markers lie was not recorded, since the
+router writes its marker file only at its end.
+
+What was not run
+----------------
+
+- The top has no routed database this pass, so it has no GDS, no ``signoff run`` beyond what CI runs early, and
+  flat timing, the flat insertion delay and skew, the top's IR drop and the top's scan shift and four-state
+  simulations on a final netlist were not run.
+- The bank's slew miss was not repaired, and its run record waits for a run without misses.

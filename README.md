@@ -17,34 +17,40 @@ datapath brown), other logic grey, macros and the four banks hatched. The second
 
 ## Status
 
-The design is not signed off. The bank is routed to GDS, and its whole `signoff run` ends OPEN with 25 checks
-passed and three open: its IR drop, its own mutant draw and the run record. The top is placed with its clock tree
-but not routed: its global route leaves overflow (runs/first-full-pass.rst). Every open item stands in
-`signoff/pending` with its figure.
+The design is not signed off. The bank is routed to GDS, and its whole `signoff run` ends OPEN with 26 checks
+passed and two open: 16 load pins of one net over the slew limit by up to 6.4 ps, and the run record, which
+waits for a run without misses. The top is placed, its tree built and its global route free of overflow. Its
+detailed routing was stopped after nine passes with 526 markers left and falling, so the top has no GDS and no
+sign-off run yet (runs/second-full-pass.rst). Every open item stands in `signoff/pending` with its figure.
 
-RTL freeze is not declared. The RTL last changed at commit 8cf2f12, and the bank's runs called for no change,
-but the top's routing is open and its congestion may still call for one (runs/first-full-pass.rst).
+The top's strip is sized at 40% utilization, below the starting 52%, because at 52% it did not route
+(runs/strip-utilization.rst). RTL freeze is not declared. The top is not routed, and seven of the bank's 21
+header-buffer entries are never filled through the engine's ports (doc/verification.rst), so the buffer depth
+is still open. The RTL last changed at commit 8cf2f12.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload | at least 1.6 headers per cycle | 1.873 | bench `+test=workload`, commit 5065841 |
 | Lockstep pattern | (recorded) | 2.000 headers per cycle | bench `+test=lockstep`, commit 5065841 |
-| Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (`--seed 1`: 28 and 14) | doc/verification.rst, commit 1951fb3 |
-| Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 25 of 30 and 16 of 20, open | doc/verification.rst, commit 1951fb3 |
+| Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (`--seed 1`: 28 and 14) | doc/verification.rst, commit 2d2a5b8 |
+| Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 with the bank bench (25 of 30 by the design's own bench) | bank sign-off, runs/second-full-pass.rst |
 | Line and branch coverage | 90% | bank 100% and 100% in its run; top 98.6% and 97.2% | `signoff run --only coverage` |
-| Bank size | about 27,000 cells | 27,098 synthesized, 24,150 logic cells routed | runs/first-full-pass.rst |
+| Bank size | about 27,000 cells | 27,098 synthesized, 24,150 logic cells routed | runs/second-full-pass.rst |
 | Top's own size | about 18,000 cells | 39,788 synthesized | runs/trial-placement.rst |
-| Bank setup and hold, every mode | met at SS and FF | +34.4 ps, +6.9 ps | bank sign-off, runs/first-full-pass.rst |
-| Bank clock latency, skew, slew | within the budget of the Specification | 237 ps at SS, 42 ps, 32.7 ps at TT | bank sign-off |
-| Bank utilization, die | 53% at the start | 56.8% routed, 80.352 x 111.78 um | bank sign-off |
-| Static IR drop, bank | 0.6% | 0.76% VDD, 0.72% VSS, open | bank sign-off |
-| SLVT share, hold buffers, bank | at most 32%, under 8% of area | 0%, 5.38% | `make checks LEVEL=window_bank` |
+| Bank setup and hold, every mode | met at SS and FF | +59.2 ps, +6.1 ps | bank sign-off, runs/second-full-pass.rst |
+| Bank clock latency, skew, slew | within the budget of the Specification | 237 ps at SS, 62 ps, 31.6 ps at TT | bank sign-off |
+| Bank slew at signal pins | 320 ps | 326.4 ps at 16 pins of one net, open | bank sign-off |
+| Bank utilization, die | 53% at the start | 56.7% routed, 83.808 x 107.46 um | bank sign-off |
+| Static IR drop, bank | 0.6% | 0.30% | bank sign-off |
+| SLVT share, hold buffers, bank | at most 32%, under 8% of area | 0%, 5.54% | `make checks LEVEL=window_bank` |
 | Scan chains, bank | within 2% of the longest | 937 to 938, 4 of 4 shift on the routed netlist | `make checks`, `scan_shift_sim` |
-| Die | 2:1 | 321.408 x 160.92 um | runs/trial-placement.rst |
-| Top global route | no overflow | 9,618 overflows with M6 open over the banks, not routed | runs/first-full-pass.rst |
-| Clock insertion and skew, flat | 595 ps, 100 ps | not measured: the top is not routed; top and banks balanced at 458 ps at SS at the tree stage | runs/first-full-pass.rst |
+| Die | 2:1 | 335.232 x 167.94 um | runs/strip-utilization.rst |
+| Top utilization | 52% at the start | 40% planned, open | runs/strip-utilization.rst |
+| Top global route | no overflow | 0 overflows; setup -35.4 ps, hold +3.7 ps at its estimate | runs/second-full-pass.rst |
+| Top detailed route | no markers | 526 after nine passes, stopped | runs/second-full-pass.rst |
+| Own checks, top | as for the bank | at global route: SLVT 0%, hold buffers 4.10%, chains 1,313 to 1,315, utilization 42.8% | runs/second-full-pass.rst |
+| Clock insertion and skew, flat | 595 ps, 100 ps | not measured: the top is not routed; top and banks met at 388 and 391 ps at SS at the tree stage | runs/second-full-pass.rst |
 | Static IR drop, top | 1.8% | not run | |
-
 Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
 
 ## Layout of the repository
@@ -84,4 +90,6 @@ OpenROAD and its `sta`, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Pyt
 | `make pictures`, `make layout-pictures` | the placement pictures and the routed pictures in `doc/images/` |
 
 `build/` holds every result. Stages rerun when the content of their inputs changes, so a restored `build/` with
-a fresh checkout reruns only what changed, and an empty `build/` rebuilds everything from committed files.
+a fresh checkout reruns only what changed, and an empty `build/` rebuilds everything from committed files. The
+flow's stages run at thread counts pinned for each level in the Makefile (8, and 12 for the top's detailed
+routing), since a run repeats exactly only at the same count. `THREADS` sets the checks' threads alone.
