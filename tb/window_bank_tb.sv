@@ -303,6 +303,43 @@ module window_bank_tb;
       fail($sformatf("%0d words left incomplete after the closers", filled));
   endtask
 
+  // DONE BITS ACROSS CLEARS AND RESET
+  // With one expected rank per group every header completes its word, so every done bit of every group is set and
+  // stays set until a clear, a release or rst_n.
+  task automatic set_every_done();
+    for (int group = 0; group < GROUPS; group++) begin
+      group_mask[group] = RANKS'(1) << group;
+      for (int slot = 0; slot < BANK_SLOTS; slot++) begin
+        header_t header;
+        header.group = group;
+        header.slot = slot;
+        header.rank = group;
+        queue.push_back(header);
+      end
+    end
+    wait_idle();
+    check_events();
+  endtask
+
+  // Even groups lose one half and odd groups the other, so a clear that reaches another group, or misses a bit of
+  // its own, leaves a done vector that differs from the expected half
+  task automatic clear_halves(int flip);
+    for (int group = 0; group < GROUPS; group++) begin
+      int half;
+      half = (group + flip) % 2;
+      @(negedge clk);
+      clear_valid = 1'b1;
+      clear_group = GROUP_BITS'(group);
+      clear_half = 1'(half);
+      for (int slot = 0; slot < BANK_SLOTS; slot++)
+        if (slot / 4 == half)
+          done[group][slot] = 1'b0;
+    end
+    @(negedge clk);
+    clear_valid = 1'b0;
+    tick(4);
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -376,6 +413,26 @@ module window_bank_tb;
     for (int group = 0; group < GROUPS; group++)
       read_done(group);
     check_events();
+
+    // Group clears of one half with done bits in both halves of every group
+    for (int flip = 0; flip < 2; flip++) begin
+      set_every_done();
+      clear_halves(flip);
+      for (int group = 0; group < GROUPS; group++)
+        read_done(group);
+    end
+
+    // rst_n alone clears every done bit, with no group clear behind it
+    set_every_done();
+    @(negedge clk);
+    rst_n = 1'b0;
+    tick(8);
+    rst_n = 1'b1;
+    for (int group = 0; group < GROUPS; group++)
+      done[group] = '0;
+    tick(4);
+    for (int group = 0; group < GROUPS; group++)
+      read_done(group);
 
     $display("headers %0d, credits returned %0d", sent, returned);
     $display("FIGURE cycles %0d", cycle);

@@ -713,6 +713,62 @@ module window_engine_tb;
     final_counters();
   endtask
 
+  // EVERY SLOT OF EVERY GROUP REUSED
+  // Rank A of each group (the group's number) runs through its whole window and rank B (32 above it) completes the
+  // first 24 slots. Starts of 20 mod 32 put those 24 slots and the eight that only rank A has reached on both sides
+  // of the half boundary in every bank, so the rows of both halves hold done bits and partial bitmaps when an open
+  // or a reset comes behind them.
+  bit [15:0] reuse_first[64];
+
+  function automatic bit [63:0] reuse_ranks(int group);
+    return (64'd1 << group) | (64'd1 << ((group + 32) % 64));
+  endfunction
+
+  task automatic fill_every_window(bit reopen);
+    sync_lane(0);
+    sync_lane(1);
+    for (int group = 0; group < 64; group++) begin
+      model.plan_lane[group][group] = group % 2;
+      model.plan_lane[group][(group + 32) % 64] = group % 2;
+      reuse_first[group] = {11'(random.word()), 5'd20};
+      void'(push(0, open_packet(group, reuse_first[group], reuse_ranks(group))));
+    end
+    sync_lane(0);
+    for (int group = 0; group < 64; group++) begin
+      for (int offset = 0; offset < 32; offset++)
+        void'(push(group % 2, data_packet(group, group, reuse_first[group] + 16'(offset))));
+      for (int offset = 0; offset < 24; offset++)
+        void'(push(group % 2, data_packet(group, (group + 32) % 64, reuse_first[group] + 16'(offset))));
+      if (reopen) begin
+        reuse_first[group] = 16'(random.word());
+        void'(push(group % 2, open_packet(group, reuse_first[group], reuse_ranks(group))));
+      end
+    end
+  endtask
+
+  // Rank B sends the whole new window first, so a bitmap bit or a done bit left from before completes or releases
+  // a slot that rank A has not reached. Rank A then goes one slot per group in turn, with two idle cycles before
+  // each header. The completion port releases one slot a cycle, so at that pace it keeps up, and a slot released
+  // early leaves about 25 cycles after the header before it, long before rank A's next header of that group.
+  task automatic reuse_every_window(bit reopen);
+    if (reopen) begin
+      sync_lane(1);
+      for (int group = 0; group < 64; group++) begin
+        reuse_first[group] = 16'(random.word());
+        void'(push(0, open_packet(group, reuse_first[group], reuse_ranks(group))));
+      end
+      sync_lane(0);
+    end
+    for (int group = 0; group < 64; group++)
+      for (int offset = 0; offset < 32; offset++)
+        void'(push(group % 2, data_packet(group, (group + 32) % 64, reuse_first[group] + 16'(offset))));
+    for (int offset = 0; offset < 32; offset++)
+      for (int group = 0; group < 64; group++)
+        void'(push(group % 2, data_packet(group, group, reuse_first[group] + 16'(offset)), 2));
+    for (int group = 0; group < 64; group++)
+      wait_seen(group, 32);
+  endtask
+
   // RUN STEPS
   task automatic final_counters();
     for (int lane = 0; lane < 2; lane++) begin
@@ -1085,8 +1141,11 @@ module window_engine_tb;
   // own, so B0 pairs none of them and the bank issues one a cycle while the lanes bring two. Lane 0 takes pointer
   // macros 0 to 3 and lane 1 macros 4 to 7, so the only cause for H1 to hold is the bank's credits. A ready must
   // therefore fall during the burst, and not before BANK_DEPTH headers have been taken, since that many always find
-  // a credit. A closing rank then completes every slot.
-  task automatic fill_bank(int bank, int macro);
+  // a credit. A closing rank then completes every slot. With cut, rst_n asserts instead right after the ready falls,
+  // while the bank's buffer is at its deepest, and the headers still queued are stale after the sweep.
+  int fill_taken;
+
+  task automatic fill_bank(int bank, int macro, bit cut = 1'b0);
     int groups[48];
     int ranks[48];
     bit [15:0] firsts[48];
@@ -1135,6 +1194,12 @@ module window_engine_tb;
       fail($sformatf("no ready fell while both lanes filled bank %0d", bank));
     else if (taken < BANK_DEPTH)
       fail($sformatf("a ready fell after %0d headers for bank %0d, fewer than its %0d credits", taken, bank, BANK_DEPTH));
+    fill_taken = taken;
+    if (cut) begin
+      pulse_rst(8, random.below(1000) * period_ns / 1000.0);
+      wait_ready(1000);
+      return;
+    end
     wait_lanes();
 
     // Completion
@@ -1314,6 +1379,12 @@ module window_engine_tb;
       tick(500);
     end
     tick(2000);
+
+    // Every group opened again right behind the header that completes its 24th slot, then every slot reused
+    traffic.kind = window_traffic::NONE;
+    wait_quiet();
+    fill_every_window(1'b1);
+    reuse_every_window(1'b0);
     finish_run();
   endtask
 
@@ -1596,6 +1667,41 @@ module window_engine_tb;
       end
       wait_quiet();
     end
+
+    // rst_n while every bank holds done bits of both halves behind cpl_ready low, partial bitmaps and busy header
+    // buffers. After 2,400 of the 3,584 data headers most groups have done bits on both sides of the half boundary.
+    // The headers still queued are stale once the sweep has closed every group. Then every slot is reused.
+    begin
+      int transfers;
+      transfers = data_transfers;
+      fill_every_window(1'b0);
+      cpl_mode = CPL_LOW;
+      while (data_transfers - transfers < 2400)
+        tick();
+      $display("rst_n with done bits held, cycle %0d", cycle);
+      pulse_rst(8, random.below(1000) * period_ns / 1000.0);
+      cpl_mode = CPL_HIGH;
+      wait_ready(1000);
+      reuse_every_window(1'b1);
+    end
+
+    // rst_n while one bank's buffer is at its deepest. The same fill after the sweep must take exactly as many
+    // headers before a ready falls as it did before the reset.
+    begin
+      int bank;
+      int macro;
+      int first_taken;
+      bank = random.below(4);
+      macro = random.below(4);
+      fill_bank(bank, macro);
+      first_taken = fill_taken;
+      fill_bank(bank, macro, 1'b1);
+      fill_bank(bank, macro);
+      if (fill_taken != first_taken)
+        fail($sformatf("bank %0d took %0d headers before a ready fell after rst_n, %0d before it", bank, fill_taken,
+                       first_taken));
+    end
+
     for (int rank = 0; rank < 64; rank++)
       model.plan_lane[6][rank] = random.below(2);
     traffic.kind = window_traffic::RANDOM;
