@@ -46,8 +46,11 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS. All twelve pass
      - 2,101
    * - ``open``
      - opens under full two-lane traffic, an open right behind the header that completes a slot, an open while
-       release records wait behind ``cpl_ready`` low
-     - 7,753
+       release records wait behind ``cpl_ready`` low. Then every group is opened again right behind the header
+       that completes its 24th slot, from a start of 20 mod 32, so that both halves of every bank hold done bits
+       and partly filled bitmaps. All 32 slots are reused afterwards, and an early completion or release shows
+       as a release that was not earned.
+     - 16,092
    * - ``counters``
      - counter reads every cycle with ``cpl_ready`` low and random, saturation
      - 7,440
@@ -59,8 +62,11 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS. All twelve pass
      - 12,420
    * - ``resets``
      - each reset alone in mid-traffic, ``rst_n`` at every phase of a transfer, an access in the first cycle
-       after the sweep, resets at their minimum length, alone and together, from a random start state
-     - 16,031
+       after the sweep, resets at their minimum length, alone and together, from a random start state. Then
+       ``rst_n`` while every bank holds done bits in both halves with ``cpl_ready`` low, after which every group
+       is opened and every slot reused. Last, ``rst_n`` while one bank's header buffer is at its deepest, after
+       which a second fill of that bank must take as many headers before a ready falls as the first.
+     - 25,101
    * - ``crossings``
      - resets in each cycle of a BIST request and status transfer between ``tck`` and ``clk``. Each of the six
        finished runs has a fault on the last row of one engine's macros (pointer, mask, banks 0 to 3) that only
@@ -309,6 +315,14 @@ the bank bench as an extra bench, as ``signoff/window_bank.toml`` now does.
      - 28 of 30
      - 18 of 20
      - 422 s
+   * - top bench, commit 98a0e53
+     - 25 of 30 (fails the bar)
+     - 18 of 20
+     - 623 s (``-j 2``)
+   * - top bench and bank bench, commit 98a0e53
+     - 30 of 30
+     - 20 of 20
+     - 623 s (``-j 2``)
 
 The moving faults in bitmap macros 0 and 3 of ``bist`` catch the two survivors of ``march_engine.sv:138``, which
 took the first failing row of those macros from every mismatch, or only once the macro had failed.
@@ -331,18 +345,31 @@ every bitmap row and done bit as the top's sweep does. Then, for each bitmap mac
 cycle, each for a word of its own, and spends each returned credit in the cycle it shows on ``credit_return``. All
 21 credits are in use for 29 cycles of each fill, and the buffer reaches 19 entries with a 20th appended. Closing
 ranks then complete every word. The bench checks each done event against its own bitmap model, each group's done
-vector exactly two cycles after its read, and that every credit comes back once. It runs 1,534 cycles and catches
-all three header-buffer survivors. We have run it on the RTL only, not on a netlist. Entry 20 never takes a new
-header, even at the pins, because the entry that B0 issues in the cycle the last header is sent still holds its
-credit.
+vector exactly two cycles after its read, and that every credit comes back once. It then sets every done bit of
+every group, clears one half of each group with a group clear (even and odd groups opposite, then swapped) and
+checks every done vector. Last, ``rst_n`` alone must clear every done bit, with no group clear after it. The run
+takes 3,260 cycles. It catches the three header-buffer survivors, the lost reset of ``done_store.sv:96`` (group 58),
+the clear of group 5 that leaves out slot 0 (``done_store.sv:95``) and both group compares of a clear stuck at 0
+and at 1 (``done_store.sv:92``, groups 46 and 40). We have run it on the RTL only, not on a netlist. Entry 20 never
+takes a new header, even at the pins, because the entry that B0 issues in the cycle the last header is sent still
+holds its credit.
 
-``signoff/window_bank.toml`` lists the bank bench as an extra bench, so the draw gives 28 of 30. Note that an
-extra bench does not count at a release. Sign-off reports 83.3% over all modules "by the design's own bench
-alone, which is what binds at a release", so this draw still misses its release bar.
+``signoff/window_bank.toml`` lists the bank bench as an extra bench, so the draw gives 30 of 30 and 20 of 20. Note
+that an extra bench does not count at a release. Sign-off reports 83.3% over all modules "by the design's own bench
+alone, which is what binds at a release", so this draw still misses its release bar. The five mutants that only the
+bank bench catches cannot be seen at the engine's ports:
 
-The other two survivors over all modules, ``done_store.sv:96`` for group 58 and ``done_store.sv:95`` (slot index 0 left out
-of a clear of group 5), are equivalent by the two facts above. So are both control survivors, the group compare of
-a clear stuck at 0 and at 1 (``done_store.sv:92``, groups 46 and 40), by the second fact.
+- The three header-buffer mutants sit at entries 15 and 19, which the engine's credit loop never fills (above).
+  A probe saw at most 13 entries again in the new ``open`` and ``resets`` runs.
+- The lost reset of group 58 is covered by the sweep after every ``rst_n`` (first fact above).
+- The three clear mutants change only bits that are already 0 when a clear arrives (second fact above). A probe
+  saw no done bit set at any of the 3,746 group clears per bank in the new ``resets`` run, although 240 bits per
+  bank were set just before its ``rst_n``.
+
+We also tried making the bank bench the partition's own bench, with the top's bench as the extra one. The bank
+bench alone then caught 17 of 30 and 12 of 20, and reached 83.9% of lines and 74.0% of branches, so the top's bench
+stays the partition's own bench and the release bar stays missed (``signoff/pending``). That trial ran on a copy
+with ``BANK_DEPTH`` 16 and is not committed.
 
 Gate-level simulation
 ---------------------
