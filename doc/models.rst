@@ -51,7 +51,7 @@ interleaving of the lanes, the banks, the advance unit, the completion port and 
      - 3 (skid and H1)
      - 1
    * - Header buffer per bank
-     - ``BANK_DEPTH`` (21)
+     - ``BANK_DEPTH`` (16)
      - 1
    * - Release queue
      - 8 entries

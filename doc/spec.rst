@@ -660,13 +660,13 @@ header returns its credit at H4 and holds it for four cycles.
      - lowest accepted depth
    * - 16
      - 1.78
-     - planned depth
-   * - 21
+     - planned and chosen depth
+   * - 18
      - 2.0
-     - chosen depth, nearest 27,000 cells per bank
+     - B0 limit reached
    * - 24
      - 2.0
-     - B0 limit reached at 18
+     - highest accepted depth
 
 This single-bank rate matters when both lanes feed one bank, as when every rank of a group sends the same
 sequence at once. Traffic spread over the four banks is held by the lanes instead.
@@ -782,8 +782,10 @@ Size
 We planned at 0.13 um2 per cell, scan flops included. A bank is 27,000 cells (3,510 um2) and the top's own logic
 18,000 cells (2,340 um2), 126,000 cells in all. ``BANK_DEPTH`` moves the size most. Each header buffer entry holds
 79 bits (group, slot, rank and mask), so the accepted range of 8 to 24 entries moves each bank by about 630 flops
-either way from the planned 16. Synthesis gave 23,259 cells per bank at 16 entries and 27,098 at 21, so
-``BANK_DEPTH`` is 21, the depth nearest the planned 27,000 cells. The top's own logic came out at 39,788 cells,
+either way from the planned 16. ``BANK_DEPTH`` is the planned 16. The sustained workload reaches 1.873 headers per
+cycle at 16 entries, as at 21, and only the lockstep burst into one bank gains from more (1.780 headers per cycle
+at 16, 2.000 at 21). Synthesis gave 23,577 cells per bank at 16 entries, below the estimate, which is not a
+target. The top's own logic came out at 39,788 cells,
 mostly the 3,072 flops of the window bases and drop counters with their read multiplexers. The measured counts
 are entered in the table under Die and outlines.
 

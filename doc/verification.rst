@@ -354,6 +354,8 @@ and at 1 (``done_store.sv:92``, groups 46 and 40). We have run it on the RTL onl
 takes a new header, even at the pins, because the entry that B0 issues in the cycle the last header is sent still
 holds its credit.
 
+At ``BANK_DEPTH`` 16 the same bench keeps all 16 credits in use for 39 cycles of each fill.
+
 ``signoff/window_bank.toml`` lists the bank bench as an extra bench, so the draw gives 30 of 30 and 20 of 20. Note
 that an extra bench does not count at a release. Sign-off reports 83.3% over all modules "by the design's own bench
 alone, which is what binds at a release", so this draw still misses its release bar. The five mutants that only the
@@ -368,8 +370,12 @@ bank bench catches cannot be seen at the engine's ports:
 
 We also tried making the bank bench the partition's own bench, with the top's bench as the extra one. The bank
 bench alone then caught 17 of 30 and 12 of 20, and reached 83.9% of lines and 74.0% of branches, so the top's bench
-stays the partition's own bench and the release bar stays missed (``signoff/pending``). That trial ran on a copy
-with ``BANK_DEPTH`` 16 and is not committed.
+stays the partition's own bench. That trial ran with ``BANK_DEPTH`` 16.
+
+With ``BANK_DEPTH`` 16 the default draw changes. The top's bench alone catches 26 of 30 (86.7%) and 18 of 20,
+which meets the release bar. With the bank bench the draw gives 28 of 30. Its two survivors sit in the header
+buffer (``header_buffer.sv:143``, bit 45 of the collapse into entry 1, and ``header_buffer.sv:129``, mask bit 29
+of an appended header stuck at 1) and have not been worked through yet.
 
 Gate-level simulation
 ---------------------
@@ -401,9 +407,9 @@ Other weaknesses
   then be derived again.
 - The equivalence of the survivors above rests on the reasoning given and on simulation probes, not on a
   proof. The probes are not part of the repository.
-- Through the engine's ports no header buffer holds more than 13 entries, since at least seven of the bank's 21
-  credits are always in flight. Deeper entries are filled only by the bank bench, and entry 20 never takes a new
-  header. The buffer could hold seven entries fewer for the same credits and throughput.
+- At least seven of a bank's credits are always in flight, so through the engine's ports the header buffer never
+  holds more than ``BANK_DEPTH`` less seven entries (13 at the earlier depth of 21, seen by a probe). Deeper
+  entries are filled only by the bank bench.
 - The moving fault checks the first-row capture of five macros only (pointer macro 5, mask copy 1, and bitmap
   macro 2 of bank 2, 0 of bank 1 and 3 of bank 3). The same capture for another macro is reported only when that
   macro is the lowest failing one.
