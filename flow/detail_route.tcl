@@ -7,5 +7,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+# The router writes its marker file only at its end, so a marker file every five passes shows
+# where a slow run is stuck.
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 write_db $build/route.odb

@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # The kit's hold buffers (HB*xp67) give more delay for their area than plain buffers.
 unset_dont_use [get_lib_cells $hold_cells]

@@ -64,8 +64,12 @@ source flow/scan_stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # ELECTRICAL REPAIR
+# The placement estimate reads wires at about half their routed resistance, and nets near the slew
+# limit missed it once routed. The flow therefore splits every net wider than the fanout limit and
+# repairs slew with a margin.
 estimate_parasitics -placement
-repair_design
+set_max_fanout $repair_max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin
 
 # DETAILED PLACEMENT
 # No optimize_mirroring: its ties between equal flips fall differently from run to run.

@@ -24,6 +24,8 @@ set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 set unconstrained_allowed {}
 set tap_distance 25
 set test_enables {scan_en}                 ;# left free in the flow, held by case analysis at sign-off
+set repair_max_fanout 32                ;# wider nets' routed wires took far loads over the slew limit
+set repair_slew_margin 20               ;# percent; a fanout buffer at 319 ps passed the plain repair
 set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M5                 ;# M6 carries only the grid, so the top may route over the bank there

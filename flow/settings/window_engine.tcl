@@ -34,6 +34,8 @@ set m8_m9_cut_pitch 0.114
 set unconstrained_allowed {}
 set tap_distance 25
 set test_enables {scan_en test_mode}                 ;# left free in the flow, held by case analysis at sign-off
+set repair_max_fanout 32                ;# wider nets' routed wires took far loads over the slew limit
+set repair_slew_margin 20               ;# percent; a fanout buffer at 319 ps passed the plain repair
 set place_density 0.50
 set min_routing_layer M2
 set max_routing_layer M7
