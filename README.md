@@ -17,39 +17,45 @@ datapath brown), other logic grey, macros and the four banks hatched. The second
 
 ## Status
 
-The design is not signed off. The bank is routed to GDS, and its whole `signoff run` ends OPEN with 26 checks
-passed and two open: 16 load pins of one net over the slew limit by up to 6.4 ps, and the run record, which
-waits for a run without misses. The top is placed, its tree built and its global route free of overflow. Its
-detailed routing was stopped after nine passes with 526 markers left and falling, so the top has no GDS and no
-sign-off run yet (runs/second-full-pass.rst). Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the planned 16,
+the last RTL change that the first two full passes called for (runs/depth-16-and-top-route.rst). Later RTL
+changes need a reason from a report, a review or a failing test.
+
+The bank was rebuilt at depth 16 and routed to GDS, 81.216 x 99.9 um. Its whole `signoff run` ends OPEN with
+25 checks passed and two open: 22 load pins of one fanout buffer over the slew limit by up to 2.9 ps at SS, and
+the run record. The flow's repairs now keep a 20% slew margin for that miss, and the bank built with it had not
+finished its sign-off run when these figures were written (runs/depth-16-and-top-route.rst).
+
+The top has not been built at depth 16. At depth 21 its detailed routing was run again from the global route of
+Second full pass and stalled at 69 markers for its last three of 18 passes, most of each pass spent in one crowded window, so
+the top has no GDS, no sign-off run and no flat timing yet. The router now writes its marker file every five
+passes, to show where such a run is stuck. Every open item stands in `signoff/pending` with its figure.
 
 The top's strip is sized at 40% utilization, below the starting 52%, because at 52% it did not route
-(runs/strip-utilization.rst). RTL freeze is not declared. The top is not routed, and seven of the bank's 21
-header-buffer entries are never filled through the engine's ports (doc/verification.rst), so the buffer depth
-is still open. The RTL last changed at commit 8cf2f12.
+(runs/strip-utilization.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload | at least 1.6 headers per cycle | 1.873 | bench `+test=workload`, commit 5065841 |
-| Lockstep pattern | (recorded) | 2.000 headers per cycle | bench `+test=lockstep`, commit 5065841 |
-| Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (`--seed 1`: 28 and 14) | doc/verification.rst, commit 2d2a5b8 |
-| Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 with the bank bench (25 of 30 by the design's own bench) | bank sign-off, runs/second-full-pass.rst |
-| Line and branch coverage | 90% | bank 100% and 100% in its run; top 98.6% and 97.2% | `signoff run --only coverage` |
-| Bank size | about 27,000 cells | 27,098 synthesized, 24,150 logic cells routed | runs/second-full-pass.rst |
-| Top's own size | about 18,000 cells | 39,788 synthesized | runs/trial-placement.rst |
-| Bank setup and hold, every mode | met at SS and FF | +59.2 ps, +6.1 ps | bank sign-off, runs/second-full-pass.rst |
-| Bank clock latency, skew, slew | within the budget of the Specification | 237 ps at SS, 62 ps, 31.6 ps at TT | bank sign-off |
-| Bank slew at signal pins | 320 ps | 326.4 ps at 16 pins of one net, open | bank sign-off |
-| Bank utilization, die | 53% at the start | 56.7% routed, 83.808 x 107.46 um | bank sign-off |
-| Static IR drop, bank | 0.6% | 0.30% | bank sign-off |
-| SLVT share, hold buffers, bank | at most 32%, under 8% of area | 0%, 5.54% | `make checks LEVEL=window_bank` |
-| Scan chains, bank | within 2% of the longest | 937 to 938, 4 of 4 shift on the routed netlist | `make checks`, `scan_shift_sim` |
-| Die | 2:1 | 335.232 x 167.94 um | runs/strip-utilization.rst |
+| Sustained workload | at least 1.6 headers per cycle | 1.873 | bench `+test=workload`, depth 16 |
+| Lockstep pattern | (recorded) | 1.780 headers per cycle (2.000 at depth 21) | bench `+test=lockstep`, depth 16 |
+| Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (`--seed 1`: 28 and 14) at depth 21 | doc/verification.rst, commit 2d2a5b8 |
+| Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 26 of 30 and 18 of 20 by the design's own bench, 28 of 30 and 20 of 20 with the bank bench | bank sign-off, runs/depth-16-and-top-route.rst |
+| Line and branch coverage | 90% | bank 100% and 100%; top 98.6% and 97.2% at depth 21 | `signoff run --only coverage` |
+| Bank size | about 27,000 cells | 23,577 synthesized, 25,383 placed with taps and buffers | bank sign-off |
+| Top's own size | about 18,000 cells | 39,803 synthesized | `make synth LEVEL=window_engine` |
+| Bank setup and hold, every mode | met at SS and FF | +14.9 ps, +6.4 ps | bank sign-off |
+| Bank clock latency, skew, slew | within the budget of the Specification | 230 ps at SS, 55 ps, 28.0 ps at TT | bank sign-off |
+| Bank slew at signal pins | 320 ps | 22 pins of one net over, worst 322.9 ps at _32506_/B2, open | bank sign-off |
+| Bank utilization, die | 53% at the start | 57.2% routed, 81.216 x 99.9 um | bank sign-off |
+| Static IR drop, bank | 0.6% | 0.57% | bank sign-off |
+| SLVT share, hold buffers, bank | at most 32%, under 8% of area | 0%, 5.08% | `make checks LEVEL=window_bank` |
+| Scan chains, bank | within 2% of the longest | 837 to 838, 4 of 4 shift on the routed netlist | `make checks`, `scan_shift_sim` |
+| Die | 2:1 | 335.232 x 167.94 um at depth 21 | runs/strip-utilization.rst |
 | Top utilization | 52% at the start | 40% planned, open | runs/strip-utilization.rst |
-| Top global route | no overflow | 0 overflows; setup -35.4 ps, hold +3.7 ps at its estimate | runs/second-full-pass.rst |
-| Top detailed route | no markers | 526 after nine passes, stopped | runs/second-full-pass.rst |
-| Own checks, top | as for the bank | at global route: SLVT 0%, hold buffers 4.10%, chains 1,313 to 1,315, utilization 42.8% | runs/second-full-pass.rst |
-| Clock insertion and skew, flat | 595 ps, 100 ps | not measured: the top is not routed; top and banks met at 388 and 391 ps at SS at the tree stage | runs/second-full-pass.rst |
+| Top global route | no overflow | 0 overflows; setup -35.4 ps, hold +3.7 ps at its estimate, depth 21 | runs/second-full-pass.rst |
+| Top detailed route | no markers | 69 after 18 passes at depth 21, stopped | runs/depth-16-and-top-route.rst |
+| Own checks, top | as for the bank | at global route, depth 21: SLVT 0%, hold buffers 4.10%, chains 1,313 to 1,315, utilization 42.8% | runs/second-full-pass.rst |
+| Clock insertion and skew, flat | 595 ps, 100 ps | not measured: the top is not routed | |
 | Static IR drop, top | 1.8% | not run | |
 Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
 
