@@ -124,8 +124,26 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      - 0
      -
      -
+   * - Top's detailed routing again (depth 21)
+     - window_engine
+     - detailed route (stopped after 18 passes)
+     - -0.035 at global route
+     -
+     - +0.004 at global route
+     - 0
+     - 69 router markers
+     -
+   * - Bank at depth 16, fanout limit
+     - window_bank
+     - sign-off
+     - +0.015
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 3,375
 
 The records: Bank depth sizing, Trial placement of both levels, Placement with scan flops and chains, First full
-pass, Strip utilization and the register files' grid, Second full pass. From the first full pass on, bank timing
-is sign-off's (every mode, SS for setup, FF for hold, extracted parasitics), and overflow is the global router's
-total.
+pass, Strip utilization and the register files' grid, Second full pass, The top's detailed routing again and the
+bank at depth 16. From the first full pass on, bank timing is sign-off's (every mode, SS for setup, FF for hold,
+extracted parasitics), and overflow is the global router's total.
