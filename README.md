@@ -23,8 +23,9 @@ changes need a reason from a report, a review or a failing test.
 
 The bank was rebuilt at depth 16 and routed to GDS, 81.216 x 99.9 um. Its whole `signoff run` ends OPEN with
 25 checks passed and two open: 22 load pins of one fanout buffer over the slew limit by up to 2.9 ps at SS, and
-the run record. The flow's repairs now keep a 20% slew margin for that miss, and the bank built with it had not
-finished its sign-off run when these figures were written (runs/depth-16-and-top-route.rst).
+the run record. The flow's repairs now keep a 20% slew margin for that miss. The bank rebuilt with the margin was
+still in detailed routing when these figures were written, so the figures below are those of the build without
+it (runs/depth-16-and-top-route.rst).
 
 The top has not been built at depth 16. At depth 21 its detailed routing was run again from the global route of
 Second full pass and stalled at 69 markers for its last three of 18 passes, most of each pass spent in one crowded window, so
