@@ -17,9 +17,13 @@ if {$level eq "window_bank"} {
       abs([microns [$bank_master getHeight]] - $bank_height) > 1e-3} {
     error "the bank abstract is not of the outline's size"
   }
-  set width [expr {$bank_count * $bank_width}]
-  set height [expr {$strip_height + $bank_height}]
-  set core [list 0 $strip_south_margin $width $height]
+  # Two rows of banks with the top's band between them.
+  set bank_columns [expr {$bank_count / 2}]
+  set width [expr {$bank_columns * $bank_width}]
+  set height [expr {$band_height + 2 * $bank_height}]
+  set band_bottom $bank_height
+  set band_top [expr {$bank_height + $band_height}]
+  set core [list 0 0 $width $height]
 }
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
@@ -59,9 +63,9 @@ if {$level eq "window_bank"} {
     }
   }
 } else {
-  # The strip's macros stand in groups of facing pairs, the left one of a pair mirrored so that
-  # both face the channel between them. Each group starts at its own x, and the row stands on the
-  # strip's south edge or under the banks.
+  # The top's register files stand in groups of facing pairs, the left one of a pair mirrored so
+  # that both face the channel between them. Each group starts at its own x and stands on the
+  # band's south or north edge.
   set by_name [dict create]
   foreach inst $macros {
     set name [$inst getName]
@@ -71,21 +75,20 @@ if {$level eq "window_bank"} {
       dict set by_name mask$index $inst
     }
   }
-  if {[llength [concat {*}[lmap group $strip_macro_groups {lindex $group 1}]]] != [dict size $by_name]} {
-    error "the strip's macro groups do not name every macro"
+  if {[llength [concat {*}[lmap group $band_macro_groups {lindex $group 2}]]] != [dict size $by_name]} {
+    error "the macro groups do not name every register file"
   }
-  set macro_row_end 0
-  foreach group $strip_macro_groups {
-    lassign $group x names
+  foreach group $band_macro_groups {
+    lassign $group x edge names
     set slot 0
     foreach name $names {
       set inst [dict get $by_name $name]
       set macro_width [microns [[$inst getMaster] getWidth]]
       set macro_height [microns [[$inst getMaster] getHeight]]
-      if {$strip_macro_edge eq "south"} {
-        set y $strip_south_margin
+      if {$edge eq "south"} {
+        set y [expr {$band_bottom + $band_edge_gap}]
       } else {
-        set y [expr {$strip_height - $strip_north_gap - $macro_height}]
+        set y [expr {$band_top - $band_edge_gap - $macro_height}]
       }
       if {$slot % 2 == 0} {
         place_upright $inst $x $y MY
@@ -96,13 +99,19 @@ if {$level eq "window_bank"} {
       }
       incr slot
     }
-    set macro_row_end [expr {max($macro_row_end, $x)}]
   }
 
-  # Banks in one row along the north edge, u_bank0 at the west, abutting.
+  # Banks: u_bank0 and u_bank1 stand in the south row from the west, mirrored (MX) so that their
+  # pin edge faces north into the band, and u_bank2 and u_bank3 along the north edge, their pin
+  # edge facing south.
   foreach inst [$block getInsts] {
     if {[regexp {^u_bank([0-9])$} [$inst getName] -> index]} {
-      place_upright $inst [expr {$index * $bank_width}] $strip_height R0
+      set column [expr {$index % $bank_columns}]
+      if {$index >= $bank_columns} {
+        place_upright $inst [expr {$column * $bank_width}] [expr {$height - $bank_height}] R0
+      } else {
+        place_upright $inst [expr {$column * $bank_width}] 0 MX
+      }
     }
   }
 }
@@ -158,29 +167,35 @@ if {$level eq "window_bank"} {
   spread_pins $pins south $pin_layer [expr {$core_margin + $pin_edge_gap}] \
     [expr {$width - $core_margin - $pin_edge_gap}]
 } else {
-  set low [expr {$strip_south_margin + $pin_edge_gap}]
-  set high [expr {$strip_height - $pin_edge_gap}]
+  # Headers on the west edge and completions on the east edge, over the band's height.
+  set low [expr {$band_bottom + $pin_edge_gap}]
+  set high [expr {$band_top - $pin_edge_gap}]
   spread_pins [ports_matching {hdr0_valid hdr0_ready hdr0_data* hdr1_valid hdr1_ready hdr1_data*}] \
     west $edge_pin_layer $low $high
   spread_pins [ports_matching {cpl_valid cpl_ready cpl_data*}] east $edge_pin_layer $low $high
 
+  # The south edge is the south banks' edge, so its pins are on M7, which the banks leave open,
+  # and their wires run north over the banks into the band.
   # Clock and reset at the south-west corner, under the clock bump.
-  spread_pins {clk rst_n} south $pin_layer $corner_pin_offset [expr {$corner_pin_offset + $pin_pitch}]
+  spread_pins {clk rst_n} south $south_pin_layer $corner_pin_offset [expr {$corner_pin_offset + $pin_pitch}]
 
-  # TAP and scan inputs east of the macro row, where the test controllers can sit.
+  # TAP and scan inputs in the middle of the south edge, under the test controllers.
   set test_pins [ports_matching {tck tms tdi trst_n tdo tdo_en test_mode scan_en scan_in*}]
-  set test_start [expr {$macro_row_end + $pin_edge_gap}]
-  spread_pins $test_pins south $pin_layer $test_start \
-    [expr {$test_start + ([llength $test_pins] - 1) * $pin_pitch}]
+  set test_span [expr {([llength $test_pins] - 1) * $pin_pitch}]
+  set test_start [expr {($width - $test_span) / 2}]
+  spread_pins $test_pins south $south_pin_layer $test_start [expr {$test_start + $test_span}]
 
-  # Scan outputs under the bank whose chains end in them.
+  # Scan outputs under the column of the bank whose chains end in them, the south bank's to the
+  # west of the column's middle and the north bank's to the east.
   for {set bank 0} {$bank < $bank_count} {incr bank} {
     set names {}
     for {set chain 0} {$chain < 4} {incr chain} {
       lappend names "scan_out\[[expr {4 * $bank + $chain}]\]"
     }
-    set middle [expr {($bank + 0.5) * $bank_width}]
-    spread_pins $names south $pin_layer [expr {$middle - 1.5 * $pin_pitch}] [expr {$middle + 1.5 * $pin_pitch}]
+    set column [expr {$bank % $bank_columns}]
+    set row [expr {$bank / $bank_columns}]
+    set middle [expr {($column + 0.5) * $bank_width + ($row - 0.5) * 6 * $pin_pitch}]
+    spread_pins $names south $south_pin_layer [expr {$middle - 1.5 * $pin_pitch}] [expr {$middle + 1.5 * $pin_pitch}]
   }
 }
 

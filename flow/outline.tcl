@@ -45,27 +45,36 @@ lassign [level_area window_engine] top_placed top_utilization
 set bank_needed [expr {$bank_placed / $bank_utilization}]
 set top_needed [expr {$top_placed / $top_utilization}]
 
-# STRIP
-# The strip is at least as tall as its tallest macro standing upright, and at least as tall as
-# the top's area needs over the full die width.
+# ARRANGEMENT
+# The banks stand in two rows of two, and the top's band lies between the rows. The die stands
+# upright: its width is one row of banks, and its height is die_aspect times that.
+set bank_columns [expr {$bank_count / 2}]
+set ratio [expr {$bank_columns * $die_aspect}]
+
+# BAND
+# The band is at least as tall as two register files standing upright, one on each of its edges,
+# and at least as tall as the top's area needs over the die's width.
 set bank_settings [interp create]
 $bank_settings eval {source flow/settings/window_bank.tcl}
 set margin [$bank_settings eval {set core_margin}]
 interp delete $bank_settings
-set macro_strip [expr {$strip_south_margin + [lindex [macro_size $strip_macro] 1] + $strip_north_gap}]
+set band_settings [interp create]
+$band_settings eval {source flow/settings/window_engine.tcl}
+set band_edge_gap [$band_settings eval {set band_edge_gap}]
+interp delete $band_settings
+set macro_band [expr {2 * ([lindex [macro_size $strip_macro] 1] + $band_edge_gap)}]
 
-proc strip_height {bank_width} {
-  global macro_strip strip_south_margin top_needed bank_count
-  return [expr {max($macro_strip, $strip_south_margin + $top_needed / ($bank_count * $bank_width))}]
+proc band_height {bank_width} {
+  global macro_band top_needed bank_columns
+  return [expr {max($macro_band, $top_needed / ($bank_columns * $bank_width))}]
 }
 
 # BANK
-# The banks in one row over the strip make the die, so bank_count * width = die_aspect * (height +
-# strip), and the bank's core, inside its margin, must hold its area. Bisection on the width.
-set ratio [expr {double($bank_count) / $die_aspect}]
+# The die's height is two rows of banks and the band, and the bank's core, inside its margin,
+# must hold its area. Bisection on the width.
 proc bank_excess {width} {
   global ratio margin bank_needed
-  set height [expr {$ratio * $width - [strip_height $width]}]
+  set height [expr {($ratio * $width - [band_height $width]) / 2}]
   return [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $bank_needed}]
 }
 
@@ -87,27 +96,27 @@ set height_grid [expr {2 * $row_height}]
 source flow/settings/bank_outline.tcl
 if {[llength $bank_outline]} {
   lassign $bank_outline bank_width bank_height
-  set strip [expr {$ratio * $bank_width - $bank_height}]
-  if {$strip < $macro_strip || ($bank_width - 2 * $margin) * ($bank_height - 2 * $margin) < $bank_needed} {
-    error "the held bank outline leaves no room for the strip's macros or the bank's area"
+  set band [expr {$ratio * $bank_width - 2 * $bank_height}]
+  if {$band < $macro_band || ($bank_width - 2 * $margin) * ($bank_height - 2 * $margin) < $bank_needed} {
+    error "the held bank outline leaves no room for the band's macros or the bank's area"
   }
 } else {
   set bank_width [snap_up $high $width_grid]
-  set strip [snap_up [strip_height $bank_width] $height_grid]
-  set bank_height [snap_up [expr {$ratio * $bank_width - $strip}] $height_grid]
+  set band [snap_up [band_height $bank_width] $height_grid]
+  set bank_height [snap_up [expr {($ratio * $bank_width - $band) / 2}] $height_grid]
   while {($bank_width - 2 * $margin) * ($bank_height - 2 * $margin) < $bank_needed} {
     set bank_height [expr {$bank_height + $height_grid}]
   }
 }
-set die_width [expr {$bank_count * $bank_width}]
-set die_height [expr {$strip + $bank_height}]
+set die_width [expr {$bank_columns * $bank_width}]
+set die_height [expr {$band + 2 * $bank_height}]
 set bank_core [expr {($bank_width - 2 * $margin) * ($bank_height - 2 * $margin)}]
-set strip_area [expr {$die_width * ($strip - $strip_south_margin)}]
+set band_area [expr {$die_width * $band}]
 
 set outline [open $build_root/window_engine/outline.tcl w]
 puts $outline "set bank_width [format %.3f $bank_width]"
 puts $outline "set bank_height [format %.3f $bank_height]"
-puts $outline "set strip_height [format %.3f $strip]"
+puts $outline "set band_height [format %.3f $band]"
 close $outline
 
 file mkdir $build_root/window_engine/reports
@@ -116,17 +125,17 @@ foreach {label value} [list \
   "bank placed area um2" $bank_placed \
   "bank core needed um2" $bank_needed \
   "top placed area um2" $top_placed \
-  "top strip needed um2" $top_needed \
-  "strip for macros um" $macro_strip \
-  "strip for area um" [expr {$strip_south_margin + $top_needed / $die_width}] \
-  "strip height um" $strip \
+  "top band needed um2" $top_needed \
+  "band for macros um" $macro_band \
+  "band for area um" [expr {$top_needed / $die_width}] \
+  "band height um" $band \
   "bank width um" $bank_width \
   "bank height um" $bank_height \
   "die width um" $die_width \
   "die height um" $die_height \
-  "die aspect" [expr {$die_width / $die_height}] \
+  "die aspect" [expr {$die_height / $die_width}] \
   "bank utilization" [expr {$bank_placed / $bank_core}] \
-  "top utilization" [expr {$top_placed / $strip_area}]] {
+  "top utilization" [expr {$top_placed / $band_area}]] {
   puts $report [format "%-24s %10.3f" $label $value]
 }
 close $report

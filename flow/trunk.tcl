@@ -1,8 +1,8 @@
 # TRUNK
-# The banks' clock pins lie on one line along the strip. A root buffer beside the clock port feeds
-# a wire to the middle of that line, which splits into two branches, each between a pair of bank
-# pins, so that every bank sees the same buffers and wire lengths. Few and strong stages keep the
-# banks' insertion delay low.
+# The banks' clock pins face the band from its two edges, two on each. A root buffer in the band
+# beside the clock port feeds a wire to the band's middle, which splits into two branches, one for
+# each edge, each between that edge's pair of bank pins, so that every bank sees the same buffers
+# and wire lengths. Few and strong stages keep the banks' insertion delay low.
 set port [$block findBTerm $block_clock_pin]
 set port_net [$port getNet]
 set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -13,7 +13,7 @@ set trunk_reach [ord::microns_to_dbu $trunk_repeater_distance]
 proc trunk_buffer {name x y input} {
   global block trunk_master
   set buffer [odb::dbInst_create $block $trunk_master $name]
-  $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight]}]
+  $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -22,21 +22,24 @@ proc trunk_buffer {name x y input} {
   return $net
 }
 
-set pins {}
+# The pins by edge: the lower y is the band's south edge.
+set rows [dict create]
 foreach iterm $bank_clock_pins {
   lassign [$iterm getAvgXY] found x y
-  lappend pins [list $x $y $iterm]
+  dict lappend rows $y [list $x $y $iterm]
 }
-set pins [lsort -integer -index 0 $pins]
-if {[llength $pins] != 4} {
-  error "the trunk expects four bank clock pins, found [llength $pins]"
+set edges [lsort -integer [dict keys $rows]]
+if {[llength $bank_clock_pins] != 4 || [llength $edges] != 2 ||
+    [llength [dict get $rows [lindex $edges 0]]] != 2} {
+  error "the trunk expects two bank clock pins on each of the band's edges"
 }
-set line_y [expr {[lindex $pins 0 1] - $trunk_gap}]
-set middle_x [expr {([lindex $pins 1 0] + [lindex $pins 2 0]) / 2}]
+lassign $edges south_y north_y
+set middle_x [expr {round([tcl::mathop::+ {*}[lmap pin [concat {*}[dict values $rows]] {lindex $pin 0}]] / 4.0)}]
+set middle_y [expr {($south_y + $north_y) / 2}]
 
-# Root and repeaters along the strip
+# Root in the band straight north of the port, and repeaters to the band's middle
 set root_x [expr {[$port_box xMax] + $trunk_gap}]
-set root_y [expr {max([$port_box yMax], [ord::microns_to_dbu 2.0])}]
+set root_y [expr {max([$port_box yMax], $south_y + $trunk_gap)}]
 set trunk_root [odb::dbInst_create $block $trunk_master clkbuf_trunk]
 $trunk_root setLocation $root_x $root_y
 $trunk_root setPlacementStatus PLACED
@@ -44,19 +47,20 @@ set net [odb::dbNet_create $block clk_trunk]
 $net setSigType CLOCK
 [$trunk_root findITerm A] connect $port_net
 [$trunk_root findITerm Y] connect $net
-set length [expr {abs($middle_x - $root_x) + abs($line_y - $root_y)}]
+set length [expr {abs($middle_x - $root_x) + abs($middle_y - $root_y)}]
 set repeaters [expr {int(ceil(double($length) / $trunk_reach)) - 1}]
 for {set index 1} {$index <= $repeaters} {incr index} {
   set fraction [expr {double($index) / ($repeaters + 1)}]
   set net [trunk_buffer clkbuf_trunk_repeater_$index [expr {round($root_x + $fraction * ($middle_x - $root_x))}] \
-    [expr {round($root_y + $fraction * ($line_y - $root_y))}] $net]
+    [expr {round($root_y + $fraction * ($middle_y - $root_y))}] $net]
 }
-set middle [trunk_buffer clkbuf_trunk_middle $middle_x $line_y $net]
+set middle [trunk_buffer clkbuf_trunk_middle $middle_x $middle_y $net]
 
-# Branches
-foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+# Branches, each a little inside the band from its edge's pins
+foreach side {south north} edge_y [list $south_y $north_y] offset [list $trunk_gap [expr {-$trunk_gap}]] {
+  set pair [dict get $rows $edge_y]
   set branch_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
-  set branch [trunk_buffer clkbuf_trunk_$side $branch_x $line_y $middle]
+  set branch [trunk_buffer clkbuf_trunk_$side $branch_x [expr {$edge_y + $offset}] $middle]
   foreach pin $pair {
     [lindex $pin 2] connect $branch
   }

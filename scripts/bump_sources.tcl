@@ -1,13 +1,14 @@
-# Prints the [power] sources of the top: the bump sites on a 50 um grid centred on the die, 6 by 3,
-# with the south-west site for the clock and the rest alternating VDD and VSS. Each bump feeds every
+# Prints the [power] sources of the top: the bump sites on a 50 um grid centred on the die, as many
+# columns and rows as fit (3 by 6 on the upright die), with the south-west site for the clock and
+# the rest alternating VDD and VSS. Each bump feeds every
 # M9 strap of its net under its 12 um pad at three points across the pad, or the nearest strap where
 # none lies under it.
 read_db $::env(BUMP_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set pitch 50.0
-set columns 6
-set rows 3
+set columns [expr {int([ord::dbu_to_microns [$die dx]] / $pitch)}]
+set rows [expr {int([ord::dbu_to_microns [$die dy]] / $pitch)}]
 set pad_points {-6.0 0.0 6.0}
 set pad_half_width 6.0
 set centre_x [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]

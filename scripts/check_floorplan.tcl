@@ -182,13 +182,16 @@ item keepouts [expr {[llength $hard] > 0 && [llength $intruders] == 0}] \
 
 # DIE AND BANKS
 if {$level eq "window_engine"} {
-  set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
-  item aspect [expr {abs($aspect - $die_aspect) / $die_aspect <= 0.02}] [format "%.3f to 1" $aspect]
+  # The specification asks for a 2:1 rectangle; the die stands upright.
+  set aspect [expr {($die_top - $die_bottom) / ($die_right - $die_left)}]
+  item aspect [expr {abs($aspect - $die_aspect) / $die_aspect <= 0.02}] [format "%.3f to 1, upright" $aspect]
 
-  # Four banks in one row along the north edge, u_bank0 at the west, R0, with channels of at
-  # most 12 um between them.
+  # Four banks in two rows of two: u_bank0 and u_bank1 on the south edge, mirrored (MX) so that
+  # their pin edge faces north, u_bank2 and u_bank3 on the north edge in R0, each row from the
+  # west edge with channels of at most 12 um, and the band between the rows.
   set problems {}
-  set bank_edge $die_left
+  set columns [expr {$bank_count / 2}]
+  set bank_edge [dict create 0 $die_left 1 $die_left]
   for {set index 0} {$index < $bank_count} {incr index} {
     set inst [$block findInst u_bank$index]
     if {$inst eq "NULL"} {
@@ -196,19 +199,28 @@ if {$level eq "window_engine"} {
       continue
     }
     lassign [box_microns [$inst getBBox]] left bottom right top
-    if {abs($top - $die_top) > 1e-6} {
-      lappend problems "u_bank$index off the north edge"
+    set row [expr {$index / $columns}]
+    if {$row == 0} {
+      set on_edge [expr {abs($bottom - $die_bottom) < 1e-6}]
+      set orientation MX
+    } else {
+      set on_edge [expr {abs($top - $die_top) < 1e-6}]
+      set orientation R0
     }
-    if {$left - $bank_edge > $channel_limit + 1e-6 || $left < $bank_edge - 1e-6} {
-      lappend problems [format "u_bank%d %.3f um from its west neighbour" $index [expr {$left - $bank_edge}]]
+    if {!$on_edge} {
+      lappend problems "u_bank$index off the [expr {$row ? {north} : {south}}] edge"
     }
-    if {[$inst getOrient] ne "R0"} {
-      lappend problems "u_bank$index [$inst getOrient]"
+    set west [dict get $bank_edge $row]
+    if {$left - $west > $channel_limit + 1e-6 || $left < $west - 1e-6} {
+      lappend problems [format "u_bank%d %.3f um from its west neighbour" $index [expr {$left - $west}]]
     }
-    set bank_edge $right
+    if {[$inst getOrient] ne $orientation} {
+      lappend problems "u_bank$index [$inst getOrient], planned $orientation"
+    }
+    dict set bank_edge $row $right
   }
   item banks [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join $problems ", "] : "u_bank0 to u_bank3 west to east along the north edge, abutting"}]
+    [expr {[llength $problems] ? [join $problems ", "] : "u_bank0 and u_bank1 (MX) along the south edge, u_bank2 and u_bank3 along the north edge, abutting"}]
 }
 
 # PINS

@@ -6,30 +6,35 @@ set abc_target_ps 800                   ;# logic depth for ABC, two thirds of th
 # FLOORPLAN
 set macro_halo 1.08                     ;# keep-out around macros and banks, no rows inside
 set utilization 0.52
-# Pointer macros 0 to 3, the two mask copies, then pointer macros 4 to 7, as facing pairs from the
-# lanes' ingress eastward, standing under the banks. The rows below them then run the strip's whole
-# width. Of five arrangements at 52% this one started global routing with the least overflow, and
-# spreading the pairs along the strip more than doubled it (Top floorplan at 52%).
-set strip_macro_edge north
-set strip_macro_groups {
-  {10.8 {pointer0 pointer1 pointer2 pointer3 mask0 mask1 pointer4 pointer5 pointer6 pointer7}}
+# The banks stand in two rows of two, the south row mirrored so that every bank faces its pins to
+# the band between the rows, which holds the top's logic and its register files (a 2:1 die upright).
+# Register-file groups: x of the first macro, the band edge that the group stands on, and the
+# macros as facing pairs. The pointer files stand at the band's west end, two pairs on each edge,
+# beside the lanes that read them; the mask copies face each other on the south edge east of them.
+# The band's middle stays free from the header pins on the west to the completion pins on the east.
+set band_macro_groups {
+  {10.8 south {pointer0 pointer1 pointer2 pointer3}}
+  {10.8 north {pointer4 pointer5 pointer6 pointer7}}
+  {70.2 south {mask0 mask1}}
 }
+set band_edge_gap 1.08                  ;# between a group and the bank edge it stands on
 set pair_channel 10.8                   ;# between the pin edges of a facing pair
 set pair_gap 2.16                       ;# between the back edges of two pairs
 set edge_pin_layer M4
 set pin_layer M5
+set south_pin_layer M7                  ;# the south edge lies under the south banks, open on M7
 set pin_edge_gap 1.08
 set pin_pitch 0.96
 set corner_pin_offset 1.08
 
 # POWER GRID
-set block_layers {M1 M2 M3 M4 M5 M6}    ;# the banks' own layers, kept clear of the strip's grid
+set block_layers {M1 M2 M3 M4 M5 M6}    ;# the banks' own layers, kept clear of the band's grid
 set pdn_pin_layer M9
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
-# M7 straps every 5.4 um. Beside M9 they carry the current of the bumps over the banks south into the strip,
+# M7 straps every 5.4 um. Beside M9 they carry the current of the bumps over the banks into the band,
 # and they feed each bank's M6 pins, whose drop alone was half the top's share at 10.8 um.
 set m7_strap {width 0.544 spacing 0.128 pitch 5.4 offset 2.7}
 # M8 and M9 carry no signals, so their straps are as wide as the kit allows (2 um) and as close as

@@ -18,7 +18,7 @@ set hold_buffer_percent 12                ;# of instances; the area bar (8% of c
 set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # ROUTING
-# Over the register files only M6 runs east to west, and the strip's M6 and M7 hold few pins, so
+# Over the register files only M6 runs east to west, and the band's M6 and M7 hold few pins, so
 # those two layers keep less in reserve for detailed routing.
 set route_congestion_iterations 30
 set route_congestion_options {-allow_congestion}
