@@ -31,24 +31,35 @@ Floorplan and clocking
 Arrangement
 ~~~~~~~~~~~
 
-The four banks stand in one row along the north edge of the die, ``u_bank0`` at the west, all R0 and abutting
-(channel 0). The top's own logic occupies a full-width strip along the south edge, under the banks. Every
-east-west bus runs in that strip: the header broadcast with its two 64-bit masks, the bank returns, the advance
-commands and the completion traffic. Every bank pin, clock included, is on the bank's south edge and faces the
-strip. The bank's clock pin is at the middle of that edge.
+The die is a 2:1 rectangle standing upright, two banks wide and four banks' widths tall. The four banks stand
+in two rows of two: ``u_bank0`` and ``u_bank1`` along the south edge, mirrored about the x axis (MX), and
+``u_bank2`` and ``u_bank3`` along the north edge in R0, ``u_bank0`` and ``u_bank2`` at the west, each row
+abutting (channel 0). Every bank pin, clock included, is on the bank's south edge in R0, so the mirrored south
+row faces its pins north and the north row faces its pins south, and all four face the band between the rows,
+which holds the top's own logic and its ten register files. The bank's clock pin is at the middle of its pin
+edge.
 
-The strip holds, from west to east:
+The band is the die's full width and 100.44 um tall. Header lanes enter on its west edge and completions
+leave on its east edge, so the data flows west to east through it while the bank ports lie along its north and
+south edges. It holds:
 
-- the header pins on the west edge (both lanes, on M4, within the strip's height), the two header lanes and the
-  window state
-- the ten top macros in five facing pairs along the strip's south edge, beginning 10.8 um from the west edge
-  (pointer macros 0 to 3, the two mask copies, then pointer macros 4 to 7)
-- the configuration unit, the bank links and the advance unit, under the banks where the done vectors converge
+- the header pins on the west edge (both lanes, on M4, over the band's height), the two header lanes and the
+  pointer and mask register files at the band's west end
+- the window state, the configuration unit, the bank links and the advance unit in the band's middle and east,
+  between the two rows of bank pins where the done vectors converge
 - the completion port and the completion pins on the east edge
 
-``clk`` and ``rst_n`` sit on the south edge at the south-west corner, under the clock bump. The TAP and scan input
-pins follow them along the south edge, and the four scan outputs of each bank sit on the south edge under that
-bank.
+The die's south edge is the south banks' edge. The banks use M1 to M6 and leave M7 open, so the south-edge pins
+are on M7 and their wires run north over the south banks into the band. ``clk`` and ``rst_n`` sit at the
+south-west corner, under the clock bump. The TAP and scan input pins sit in the middle of the south edge, and
+the four scan outputs of each bank sit on the south edge under that bank's column, the south bank's west of the
+column's middle and the north bank's east of it.
+
+The first plan put the banks in one row along the north edge over a full-width strip of about 50 um. At the
+starting 52% that strip did not finish global routing in five arrangements of its register files: every
+east-west bus and the window state's read multiplexers shared the strip's 50 um of M2, M4 and M6 tracks (Top
+floorplan at 52%). The band gives the same area twice the height, so those wires spread over twice the
+horizontal tracks, and the die, the bank outline and the die area are unchanged.
 
 Macro orientation
 ~~~~~~~~~~~~~~~~~
@@ -59,20 +70,25 @@ floorplan check must hold every macro to those four orientations.
 
 The fakeregfile macros have all their pins on the west edge (M4). In a facing pair the western macro is mirrored
 (MY) and the eastern one is R0, so both pin edges face a 10.8 um channel in which the lane logic reaches them.
-Pairs are 2.16 um apart, so the row of five pairs ends about 157 um from the west edge. In a bank the four
-bitmap macros stand in two columns at the north corners, pipes 0 and 1 at the west (MY) and pipes 2 and 3 at the
-east (R0), pins inward, with the bitmap pipes between them.
+Pairs are 2.16 um apart. The eight pointer files stand as two rows of two pairs at the band's west end from
+10.8 um, pointer files 0 to 3 on the band's south edge and 4 to 7 on its north edge, each 1.08 um from the
+bank edge, and the two mask copies face each other on the south edge from 70.2 um. The band's middle stays free
+from the header pins to the east. In a bank the four bitmap macros stand in two columns at the north corners,
+pipes 0 and 1 at the west (MY) and pipes 2 and 3 at the east (R0), pins inward, with the bitmap pipes between
+them. The mirrored banks of the south row keep that arrangement mirrored.
 
-Strip height
-~~~~~~~~~~~~
+Band height
+~~~~~~~~~~~
 
-The strip is as tall as its tallest macro standing upright. The 128x64 macro is 8.36 um wide and 33.6 um tall,
-and the 64x64 macro is 8.36 um wide and 28 um tall, so the 128x64 height sets the strip. With a margin of two
-rows (0.54 um) to the die's south edge and a gap of 1.08 um under the banks, rounded up to a pair of rows:
+The band must hold a register file standing upright on each of its edges. The 128x64 macro is 8.36 um wide and
+33.6 um tall, and the 64x64 macro is 8.36 um wide and 28 um tall, so with a gap of 1.08 um to each bank edge
+the band is at least
 
 .. math::
 
-   h_{strip} = \left\lceil \frac{0.54 + 33.6 + 1.08}{0.54} \right\rceil \times 0.54 = 35.64\ \mu m
+   h_{band} \geq 2\,(33.6 + 1.08) = 69.36\ \mu m
+
+and the top's area sets it higher (below).
 
 Die and outlines
 ~~~~~~~~~~~~~~~~
@@ -84,39 +100,30 @@ the bank, 52% at the top in the area outside the banks, and a 2:1 die:
 
 .. math::
 
-   W \times H = 4 \frac{A_{bank}}{0.53} + \frac{A_{top}}{0.52}, \qquad W = 2H
+   W \times H = 4 \frac{A_{bank}}{0.53} + \frac{A_{top}}{0.52}, \qquad H = 2W
 
 With the planned sizes below (3,510 um2 of cells and 1,124 um2 of macros per bank, 5,174 um2 of cells and
-2,715 um2 of macros at the top), this gives 50,145 um2, or about 317 x 158 um, more than the die goal that the specification set at RTL freeze.
+2,715 um2 of macros at the top), this gives 50,145 um2, or about 158 x 317 um, more than the die goal that the
+specification set at RTL freeze.
 
-The strip height is fixed by the macros rather than by the top's area, so the floorplan derives the outline from
-the bank and the strip. The bank's core, inside a margin ``m = 0.54`` um, holds ``A_bank / 0.53``, and four banks
-over the strip make the 2:1 die (``4w = 2(h + h_strip)``). The bank width ``w`` is then the positive root of
-
-.. math::
-
-   2w^2 - (h_{strip} + 6m)\,w + 2m\,(h_{strip} + 2m) - \frac{A_{bank}}{0.53} = 0
-
-rounded up to eight sites (0.432 um). The bank height is ``2w - h_strip``, rounded up to a pair of rows, and the
-die is ``4w`` by ``h + h_strip``. The top's utilization is then ``A_top / (4w (h_strip - 0.54))``, and it must
-not exceed the top's target. With the first estimate of the top (18,000 cells) the strip stood at the macros'
-35.64 um, the bank came out at 76.46 x 117.72 um and the die at 305.86 x 153.36 um. The planned 39,800 cells need
-more than the top's share of that strip, so the strip is raised by pairs of rows and the bank solved again for the
-taller strip. At 52% this gives a 48.06 um strip, a bank of 80.352 x 112.86 um and a die of 321.408 x 160.92 um.
-The outline script does this from the synthesized areas.
+Two banks make the die's width and the die is twice as tall as wide, so a bank of width ``w`` and height ``h``
+leaves a band of ``h_band = 4w - 2h``. The bank's core, inside a margin ``m = 0.54`` um, holds
+``A_bank / 0.53``, and the band holds ``A_top / 0.52`` over the die's width ``2w``, and at least two register
+files. The outline script solves the bank width by bisection, rounds it up to eight sites (0.432 um) and the
+heights up to a pair of rows, and reports the top's utilization ``A_top / (2w h_band)``, which must not exceed
+the top's target.
 
 The specification's die goal (48,500 um2 at the top, 8,200 um2 for the bank) holds the die to its starting
-utilization. The outline script, with the measured areas (4,178 um2 placed per bank, 8,033 um2 at the top),
-gives a 50.22 um strip, a bank of 77.76 x 105.3 um (8,188 um2) and a die of 311.04 x 155.52 um (48,373 um2).
-The bank was built and signed off at that outline (The bank at its new outline), and its outline is then held
-in ``flow/settings/bank_outline.tcl``, so that a later change in the top's area moves only the strip. With the
-completion port's resets and the new credit count the top needs 8,055 um2, which puts it at 52.1% of the strip.
+utilization. With the measured areas (4,178 um2 placed per bank) the bank came out at 77.76 x 105.3 um
+(8,188 um2), and it was built and signed off at that outline (The bank at its new outline). Its outline is held
+in ``flow/settings/bank_outline.tcl``, so that a later change in the top's area moves only the top's region.
+The die is then 155.52 x 311.04 um (48,373 um2) and the band 100.44 um tall, and the top's 8,055 um2 stand at
+51.6% of it.
 
-At 52% the top does not finish global routing. Five arrangements of its register files all kept overflow on the
-strip's horizontal layers, worst in the window state's read multiplexers between x = 190 and 255 um (Top
-floorplan at 52%). The committed arrangement stands the five pairs under the banks, which started with the
-least overflow. Earlier, at 40% of a 62.64 um strip, the top routed with a bank of 81.216 x 99.9 um and a die of
-324.864 x 162.54 um (The top routed at depth 16), which the die goal rules out. Both items stay open.
+The first plan's single row of banks gave the same die lying down (311.04 x 155.52 um) with a 50.22 um strip
+under the banks, at 52.1%. That strip did not finish global routing (Top floorplan at 52%); at 40% of a
+62.64 um strip it routed, with a bank of 81.216 x 99.9 um and a die of 324.864 x 162.54 um (The top routed at
+depth 16), which the die goal rules out.
 
 The measured figures are entered here from the runs that produced them, the bank's from The bank at its new
 outline and the top's from The top routed at depth 16, the last routed top. Placed counts are those of the routed
@@ -148,11 +155,11 @@ database, with the clock tree and the hold and slew buffers, and without taps an
      - 147,800 (statement of work about 126,000)
      - 134,111 synthesized; 146,049 placed with the 40% top and four banks at the new outline
    * - Die
-     - 311.04 x 155.52 um, at most 48,500 um2
+     - 155.52 x 311.04 um, at most 48,500 um2
      - not routed at this outline
-   * - Top utilization in the strip
+   * - Top utilization in the band
      - 52%
-     - 52.1% planned; the last routed top stood at 42.74%
+     - 51.6% planned
    * - Area per cell
      - 0.13 um2
      - 0.133 um2 in the bank, 0.136 um2 at the top
@@ -160,23 +167,25 @@ database, with the clock tree and the hold and slew buffers, and without taps an
 Clocks
 ~~~~~~
 
-``clk`` enters at the south-west corner. A trunk runs east along the strip to the four bank clock pins, and each
-bank has its own tree behind its pin. The top's registers are balanced to the mean arrival of the bank registers,
-so that paths between the top and a bank see little skew. Insertion delay and skew are measured flat, from the
-``clk`` pin to every register of both levels.
+``clk`` enters at the south-west corner, on M7 under the south-west bank, and its wire runs north over that
+bank into the band. A trunk takes it to the four bank clock pins, and each bank has its own tree behind its
+pin. The top's registers are balanced to the mean arrival of the bank registers, so that paths between the top
+and a bank see little skew. Insertion delay and skew are measured flat, from the ``clk`` pin to every register
+of both levels.
 
-The trunk is built by the flow, not by the tree builder. A root buffer beside the ``clk`` pin drives a repeated
-wire to the middle of the row of bank pins, which splits into a west and an east branch, each between a pair of
-bank pins. The bank's slow timing view gives its own insertion delay, and delay buffers go ahead of the top's
+The trunk is built by the flow, not by the tree builder. A root buffer in the band straight north of the ``clk``
+pin drives a wire to the band's middle, which splits into a south and a north branch, each a little inside the
+band from its edge and between that edge's pair of bank pins, so that every bank sees the same buffers and wire
+lengths. The bank's slow timing view gives its own insertion delay, and delay buffers go ahead of the top's
 trees until the top's mean arrival meets the banks'. The lockup latch in front of each bank's scan input stays
 on a leaf of the top's tree like any other top register. It opens on the falling edge, about 900 ps after the
 clock pin at SS, and the bank captures at the next rising edge, about 1,490 ps, so the half cycle is long
 enough. On the bank's branch it would have been the earliest sink of the die by over 200 ps, which broke the
 skew limit.
 
-Each of the 64 group clock gates of the window state gates 48 registers, which the placer spreads along the
-strip by up to 90 um, since both lanes and the advance unit read them. Before the tree is built, the flow clones
-every clock gate that drives more than 16 registers, once for each further 16 in order along the strip, and
+Each of the 64 group clock gates of the window state gates 48 registers, which the placer spread along the
+first plan's strip by up to 90 um, since both lanes and the advance unit read them. Before the tree is built,
+the flow clones every clock gate that drives more than 16 registers, once for each further 16 in order of x, and
 places each clone among its registers (ICGx2). The clones share the gate's clock, enable and test enable. The
 gate's clock pin then arrives only one cell ahead of its registers instead of a whole subtree, which the
 enable path, the worst setup path of the top, needs.
@@ -192,20 +201,18 @@ builder would otherwise put the macros on a separate tree that clocks them well 
 Power
 ~~~~~
 
-Bumps lie on a 50 um grid over the die, six by three sites. The south-west site carries the clock, and the other 17
-alternate VDD and VSS (nine VDD, eight VSS). M9 and M8 straps carry power from the bumps, M7 straps cross the banks
-and drop onto each bank's M6 grid pins, and the bank uses M1 and M2 rails with M5 and M6 straps. Bank signals route
-on M1 to M5, and the bank's abstract leaves M6 open between its straps, so that top signals can cross the banks
-east to west on M6 as well as north to south on M7. With M6 blocked over the banks, the strip alone carried the
-top's east-west wiring and its first global route left 22,984 overflows (see the run records).
+Bumps lie on a 50 um grid over the die, three sites wide and six tall. The south-west site carries the clock, and
+the other 17 alternate VDD and VSS (nine VDD, eight VSS); the two middle rows stand over the band. M9 and M8
+straps carry power from the bumps, M7 straps cross the banks and drop onto each bank's M6 grid pins, and the bank
+uses M1 and M2 rails with M5 and M6 straps. Bank signals route on M1 to M5, and the bank's abstract leaves M6
+open between its straps, so that top signals can cross the banks east to west on M6 as well as north to south
+on M7.
 
 M8 and M9 carry no signals, so their straps are 2 um wide, the kit's widest, with 1 um between VDD and VSS, the
 deck's spacing for long wires. Each net then has a strap every 6 um on both layers, which at the kit's 0.401 ohm a
 square gives 1.2 ohms a square per net and layer. Each bump feeds every M9 strap of its net under its 12 um pad. M7
-straps stand every 5.4 um, because they carry current from the bumps over the banks into the strip and feed the
-banks' M6 pins. The bank keeps its M5 straps every 5.4 um. On the bank at 81.216 um its worst drop (0.568%
-against 0.6%) sat at a row end 4.3 um past the last strap, and M5 every 2.7 um halves it (Static IR drop at the
-top). The bank at its new outline is checked against its share by its own sign-off first.
+straps stand every 5.4 um, because they carry current from the bumps over the banks into the band and feed the
+banks' M6 pins. The bank keeps its M5 straps every 5.4 um; its own sign-off checks its drop against its share.
 
 Units and pipelines
 -------------------
@@ -749,7 +756,7 @@ After the 35 ps setup uncertainty, a header input keeps 611 ps for the wire from
 setup, and a completion output keeps 551 ps for the flop and the wire to the east edge. Test ports take 40% of
 their own clock on the south edge.
 
-Every path between the top and a bank is flop to flop. The top's launch and the strip wire take 65% of the period
+Every path between the top and a bank is flop to flop. The top's launch and the band's wire take 65% of the period
 outside a bank pin (764 ps), and the bank keeps 35% inside (412 ps) for the wire from its pin to its ingress
 register, or from its output register to its pin.
 
@@ -768,7 +775,8 @@ them as follows.
      - Note
    * - Trunk, ``clk`` pin to each bank clock pin
      - about 300 ps
-     - along the strip, the east bank's pin about 270 um east of the ``clk`` pin
+     - north over the south-west bank to the band's middle, then an H to the four pins, each about 230 um
+       of wire from the ``clk`` pin
    * - Bank tree, clock pin to registers
      - about 250 ps
      - the same in all four banks, one abstract

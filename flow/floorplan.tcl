@@ -88,7 +88,7 @@ if {$level eq "window_bank"} {
       if {$edge eq "south"} {
         set y [expr {$band_bottom + $band_edge_gap}]
       } else {
-        set y [expr {$band_top - $band_edge_gap - $macro_height}]
+        set y [expr {floor(($band_top - $band_edge_gap - $macro_height) / $row_height) * $row_height}]
       }
       if {$slot % 2 == 0} {
         place_upright $inst $x $y MY
@@ -176,8 +176,21 @@ if {$level eq "window_bank"} {
 
   # The south edge is the south banks' edge, so its pins are on M7, which the banks leave open,
   # and their wires run north over the banks into the band.
-  # Clock and reset at the south-west corner, under the clock bump.
-  spread_pins {clk rst_n} south $south_pin_layer $corner_pin_offset [expr {$corner_pin_offset + $pin_pitch}]
+  spread_pins {rst_n} south $south_pin_layer $corner_pin_offset $corner_pin_offset
+
+  # Clock under the south-west bump site, on the M7 track nearest its centre
+  set columns [expr {int($width / $bump_pitch)}]
+  set rows [expr {int($height / $bump_pitch)}]
+  set site_x [expr {$width / 2 - ($columns - 1) / 2.0 * $bump_pitch}]
+  set site_y [expr {$height / 2 - ($rows - 1) / 2.0 * $bump_pitch}]
+  set clock_x {}
+  foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer $south_pin_layer]] getGridX] {
+    set track [microns $track]
+    if {$clock_x eq {} || abs($track - $site_x) < abs($clock_x - $site_x)} {
+      set clock_x $track
+    }
+  }
+  place_pin -pin_name clk -layer $south_pin_layer -location [list $clock_x $site_y] -pin_size $clock_pin_size
 
   # TAP and scan inputs in the middle of the south edge, under the test controllers.
   set test_pins [ports_matching {tck tms tdi trst_n tdo tdo_en test_mode scan_en scan_in*}]

@@ -112,6 +112,10 @@ set die_width [expr {$bank_columns * $bank_width}]
 set die_height [expr {$band + 2 * $bank_height}]
 set bank_core [expr {($bank_width - 2 * $margin) * ($bank_height - 2 * $margin)}]
 set band_area [expr {$die_width * $band}]
+if {$top_placed / $band_area > $top_utilization + 1e-3} {
+  error [format "the top stands at %.1f%% of its band, over its %.0f%%" [expr {100 * $top_placed / $band_area}] \
+    [expr {100 * $top_utilization}]]
+}
 
 set outline [open $build_root/window_engine/outline.tcl w]
 puts $outline "set bank_width [format %.3f $bank_width]"

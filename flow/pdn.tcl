@@ -61,6 +61,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK BUMP OPENING
+# M8 and M9 stay off the clock pin under the south-west bump site, so that the chip's via stack
+# from the clock bump can reach it.
+if {$level eq "window_engine"} {
+  set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set half [ord::microns_to_dbu [expr {$clock_bump_opening / 2}]]
+  set x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+  set y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+  foreach layer {M8 M9} {
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+  }
+}
+
 pdngen
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage

@@ -250,6 +250,9 @@ proc expected_edge {name} {
   if {[string match cpl* $name]} {
     return east
   }
+  if {$name eq "clk"} {
+    return {}
+  }
   return south
 }
 
@@ -280,14 +283,19 @@ item pins/edges [expr {[llength $terms] > 0 && [llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] off their edge: [join [lrange $misplaced 0 4] {, }]" : "[llength $terms] pins on their edges"}]
 
 if {$level eq "window_engine"} {
+  # clk stands under the south-west bump site of the 50 um grid centred on the die.
+  set die_width [expr {$die_right - $die_left}]
+  set die_height [expr {$die_top - $die_bottom}]
+  set site_x [expr {$die_width / 2 - (int($die_width / $bump_pitch) - 1) / 2.0 * $bump_pitch}]
+  set site_y [expr {$die_height / 2 - (int($die_height / $bump_pitch) - 1) / 2.0 * $bump_pitch}]
   set clock [$block findBTerm clk]
-  set corner_distance -1
+  set site_distance -1
   if {$clock ne "NULL"} {
     lassign [box_microns [[lindex [$clock getBPins] 0] getBBox]] left bottom right top
-    set corner_distance [expr {max($left - $die_left, $bottom - $die_bottom)}]
+    set site_distance [expr {max(abs(($left + $right) / 2 - $site_x), abs(($bottom + $top) / 2 - $site_y))}]
   }
-  item pins/clock [expr {$corner_distance >= 0 && $corner_distance <= 5.0}] \
-    [format "clk %.2f um from the south-west corner" $corner_distance]
+  item pins/clock [expr {$site_distance >= 0 && $site_distance <= 1.0}] \
+    [format "clk %.2f um from the south-west bump site at %.2f, %.2f um" $site_distance $site_x $site_y]
 }
 
 # ROUTING LAYERS

@@ -10,12 +10,13 @@ set utilization 0.52
 # the band between the rows, which holds the top's logic and its register files (a 2:1 die upright).
 # Register-file groups: x of the first macro, the band edge that the group stands on, and the
 # macros as facing pairs. The pointer files stand at the band's west end, two pairs on each edge,
-# beside the lanes that read them; the mask copies face each other on the south edge east of them.
+# beside the lanes that read them; the mask copies face each other on the south edge east of them,
+# clear of the bank trunk's south branch at the band's middle.
 # The band's middle stays free from the header pins on the west to the completion pins on the east.
 set band_macro_groups {
   {10.8 south {pointer0 pointer1 pointer2 pointer3}}
   {10.8 north {pointer4 pointer5 pointer6 pointer7}}
-  {70.2 south {mask0 mask1}}
+  {80.64 south {mask0 mask1}}
 }
 set band_edge_gap 1.08                  ;# between a group and the bank edge it stands on
 set pair_channel 10.8                   ;# between the pin edges of a facing pair
@@ -26,6 +27,11 @@ set south_pin_layer M7                  ;# the south edge lies under the south b
 set pin_edge_gap 1.08
 set pin_pitch 0.96
 set corner_pin_offset 1.08
+# Bump sites on a 50 um grid centred on the die. clk is an M7 pin under the south-west site, the
+# package clock bump, and M8 and M9 leave an opening there for the chip's via stack down to it.
+set bump_pitch 50.0
+set clock_pin_size {0.064 0.384}
+set clock_bump_opening 14.0
 
 # POWER GRID
 set block_layers {M1 M2 M3 M4 M5 M6}    ;# the banks' own layers, kept clear of the band's grid

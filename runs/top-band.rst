@@ -1,0 +1,55 @@
+The top in a band between two rows of banks
+===========================================
+
+Five arrangements of the register files in the 50.22 um strip under one row of banks kept overflow at 52%
+(Top floorplan at 52%). Every overflow was on M2, M4 and M6, the strip's horizontal layers. The window state
+alone is about 18,700 of the top's cells (its 3,072 base and counter registers, the read multiplexers of seven
+16-bit ports over 64 groups and the write buses), and in the strip it spread 120 um east to west over the
+strip's full height. Its read trees and write buses then ran east to west, and at x = 230 um 2,090 nets crossed
+a 50 um cut. The cause is the strip's shape, not the arrangement of the register files.
+
+Fix
+---
+
+The die stays a 2:1 rectangle of the same area and stands upright: 155.52 x 311.04 um. The banks stand in two
+rows of two at their signed-off outline, the south row mirrored (MX) so that all four pin edges face the band
+between the rows. The band is 155.52 x 100.44 um, twice as tall as the strip, and holds the same 8,055 um2
+(51.6%). The pointer files stand as two rows of two facing pairs at the band's west end, on its south and north
+edges, with the mask pair beside them on the south edge. South-edge pins move to M7, which the banks leave open,
+and the bank trunk becomes an H from the band's middle (commit c0124c8). The Specification's section
+Arrangement gives the floorplan.
+
+Both were judged at global routing on the same netlist (commit 497d68d's RTL, the bank's final views, 8
+threads), first on the placed database with no extra iterations, then through the flow's global-route stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Overflow at placement (M2 / M4 / M6)
+     - Wire length at placement
+     - Global route stage
+   * - Strip, pairs under the banks (B)
+     - 38,339 (2,404 / 17,492 / 18,232)
+     - 611,020 um
+     - overflow after 5 rounds of 30 iterations
+   * - Band
+     - 9,246 (219 / 938 / 7,700)
+     - 564,663 um
+     - 0 after 5 extra iterations (56 s)
+
+.. code-block:: text
+
+   band, global route stage, final congestion report:
+   M2              307085        166599           54.25%             0 /  0 /  0
+   M4              351340        131106           37.32%             0 /  0 /  0
+   M6              573435        120010           20.93%             0 /  0 /  0
+   Total          2955424        859044           29.07%             0 /  0 /  0
+
+In the band the horizontal layers carry 37% (M4) and 21% (M6) of their tracks against 56% and 39% in the
+strip. The placement's demand map still shows the window state as the densest region, in the band's middle
+and east, with its peak on M2 and M3 pin access rather than on the long layers.
+
+The strip's own global route converged further once the clock tree's non-default rules were taken off before
+routing rather than one net per round: 2,299 overflows after 15 iterations from 40,564. The band needs none
+of that.
