@@ -38,7 +38,9 @@ if {$clean || !$::env(ECO_REPAIR)} {
   if {!$clean} {
     puts "eco: the route passes unrepaired with the violations above"
   }
+  # The copy keeps the route's date, so it is dated now for make.
   file copy -force $build/route.odb $build/eco.odb
+  file mtime $build/eco.odb [clock seconds]
   exit
 }
 
