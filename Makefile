@@ -231,13 +231,15 @@ FORCE:
 -include mk/*.mk
 
 # PICTURES
-# Placement pictures, one colour per unit's registers, for the documents.
+# Placement pictures, one colour per unit's registers, for the documents. The upright top is drawn
+# narrower than the bank.
 pictures: $(BANK)/place.odb $(TOP)/place.odb
 	@mkdir -p doc/images $(BUILD)/pictures
 	for level in window_bank window_engine; do \
 	  PICTURE_DB=$(BUILD)/$$level/place.odb PICTURE_DUMP=$(BUILD)/pictures/$$level.txt \
 	    $(OPENROAD) flow/picture_dump.tcl > $(BUILD)/pictures/$$level.log 2>&1 || exit 1; \
-	  $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/pictures/$$level.txt doc/images/$${level}_place.png 900 || exit 1; \
+	  $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/pictures/$$level.txt doc/images/$${level}_place.png \
+	    $$(if [ $$level = window_engine ]; then echo 450; else echo 600; fi) || exit 1; \
 	done
 
 # Routed floorplan pictures from each level's GDS: die, bank and register-file outlines over M6 to M9.
@@ -245,7 +247,8 @@ layout-pictures: $(BANK)/final.gds $(TOP)/final.gds
 	@mkdir -p doc/images
 	for level in window_bank window_engine; do \
 	  klayout -zz -rd gds=$(BUILD)/$$level/final.gds -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef \
-	    -rd png=doc/images/$${level}_routed.png -rd width=900 -r flow/layout_picture.py || exit 1; \
+	    -rd png=doc/images/$${level}_routed.png -rd width=$$(if [ $$level = window_engine ]; then echo 450; else echo 600; fi) \
+	    -r flow/layout_picture.py || exit 1; \
 	done
 
 # SCAN SHIFT SIMULATION

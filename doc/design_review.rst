@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and who read only the
 statement of work and the plan. Each finding below comes with the case that fails, its severity, the fix that
 the plan or the specification now carries, and the bench run, model or flow run that covers it. A second round
-of cases, found by reading the plan against the statement of work, follows in its own table, and a third round
-reviews what the first full runs of both levels produced. Bench runs are named by their ``+test=`` plusarg.
+of cases, found by reading the plan against the statement of work, follows in its own table, a third round
+reviews what the first full runs of both levels produced, and a fourth reviews the upright die that replaced the
+first plan's strip. Bench runs are named by their ``+test=`` plusarg.
 
 First round
 -----------
@@ -192,11 +193,12 @@ the register files' typical-only model are estimates.
      - At 52% the strip was 49.14 um tall and its global route kept 9,618 overflows (First full pass). The strip is
        now sized at 40%, and the routed top fills 42.74% of the core outside the banks, against the starting 52%.
      - serious
-     - The die goal sets a 2:1 die of 311.04 x 155.52 um with banks of 77.76 x 105.3 um and the top at 52.1%
-       of a 50.22 um strip. Five arrangements of the register files were tried, and the pairs under the banks
-       are committed, but none finished global routing.
-     - Open. Top floorplan at 52%: the best arrangement starts at 39,890 overflows and keeps overflow after
-       five rounds of 30 iterations.
+     - The die goal sets a 2:1 die of 48,373 um2 with banks of 77.76 x 105.3 um. In one row of banks the top
+       stood at 52.1% of a 50.22 um strip, and none of five arrangements of its register files finished global
+       routing (Top floorplan at 52%). The die now stands upright (155.52 x 311.04 um) with the banks in two
+       rows of two and the top at 51.6% of a 100.44 um band between them.
+     - The top in a band between two rows of banks: 0 overflows after 5 extra iterations of global
+       routing.
    * - 20
      - Two of the sixteen header-buffer entries can never fill
      - A header holds its bank credit from the bank's pins until its issue shows on ``credit_return``, and B0 issues
@@ -288,3 +290,72 @@ the register files' typical-only model are estimates.
        mutant. The two done-store mutants are equivalent in legal use.
      - Top draw 30 of 30 and 18 of 20; ``make proof-done`` (the clear proof assumes no done bit is set when a
        group clear arrives, which is argued, not proved).
+
+Fourth round
+------------
+
+The top's floorplan changed after the third round: the die stands upright and the banks stand in two rows of two
+with the top's band between them (The top in a band between two rows of banks). Reviewers who had no part in the
+change read the statement of work, the first plan and the Specification's floorplan, clock and budget sections,
+and worked the change through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 34 8 22 14
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The top's IR analysis names the old die's bumps
+     - Nine of the 17 listed power sources lie east of the upright die (x 182 to 293 um), and none feeds the die's
+       north 174 um, where ``u_bank2`` and ``u_bank3`` stand, so the top's drop would be judged against sources
+       that do not exist.
+     - serious
+     - The sources are written again by ``make bump-sources`` for the upright die, 3 sites wide and 6 tall, and the
+       script now takes the grid's size from the die.
+     - The top's sign-off IR run (The top in a band between two rows of banks).
+   * - 30
+     - The clock bump cannot reach ``clk``
+     - ``clk`` sat at 1.08, 0 um on the die's corner, 40 um from the south-west bump site at 27.76, 30.52 um, and
+       M8 and M9 straps cover the whole die, so the chip has no path from the package clock bump down to the
+       pin. The statement of work puts the clock pin under that bump.
+     - serious
+     - ``clk`` is an M7 pin on the track nearest the site's centre (27.79, 30.52 um), over ``u_bank0``, and M8 and
+       M9 leave a 14 um square open over it for the chip's via stack. The floorplan check holds ``clk`` within
+       1 um of the site.
+     - ``make check-floorplan-top``; the hand-off LEF's pin (Hand-off views of both levels).
+   * - 31
+     - The south-west corner is far from VSS
+     - The clock takes a site of the checkerboard, so the nearest VSS bumps to the corner are 158 um away
+       (Manhattan), and the mirrored ``u_bank0`` puts its pipe 0 and 1 register files there. The last routed
+       top's worst drop, 3.65% on VSS, lay at the old strip's west end.
+     - moderate
+     - Judged by the top's IR run on the upright die. If VSS misses its share there, the two sites at x 77.76 um
+       in the two south rows change nets, which keeps nine VDD and eight VSS bumps.
+     - The top's sign-off IR run.
+   * - 32
+     - Clock figures of the Specification are wrong
+     - The trunk from the pin to a bank pin is about 260 um of wire, not 230 um, and the lockup latch's opening at
+       900 ps after the pin implies a clock arrival of about 310 ps where the tree balances to about 450 ps.
+     - minor
+     - The Specification gives the trunk's length and states the lockup margin as half a cycle, without absolute
+       times.
+     - Text only.
+   * - 33
+     - A trunk buffer and the north register files miss their places
+     - The trunk's south branch buffer at x 77.76 um fell inside the mask pair's first macro (70.2 to 78.56 um),
+       and the row snap put the north pointer files 0.96 um from the banks instead of 1.08 um.
+     - minor
+     - The mask pair starts at 80.64 um, and the north files snap down to a row.
+     - ``make check-floorplan-top`` (keep-outs and channels).
+   * - 34
+     - The top's starting utilization is not enforced
+     - With the bank's outline held, the outline script checks only the band's height, so a top of 8,136 um2
+       (52.1% of the band) would pass it.
+     - minor
+     - The outline script stops when the top's area exceeds its target over the band.
+     - The outline stage of every build.

@@ -50,8 +50,10 @@ south edges. It holds:
 - the completion port and the completion pins on the east edge
 
 The die's south edge is the south banks' edge. The banks use M1 to M6 and leave M7 open, so the south-edge pins
-are on M7 and their wires run north over the south banks into the band. ``clk`` and ``rst_n`` sit at the
-south-west corner, under the clock bump. The TAP and scan input pins sit in the middle of the south edge, and
+are on M7 and their wires run north over the south banks into the band. ``rst_n`` sits at the south-west
+corner. ``clk`` is an M7 pin under the south-west bump site, the package clock bump, at 27.79, 30.52 um over
+``u_bank0``, and M8 and M9 leave a 14 um square open over it for the chip's via stack from the bump. The TAP
+and scan input pins sit in the middle of the south edge, and
 the four scan outputs of each bank sit on the south edge under that bank's column, the south bank's west of the
 column's middle and the north bank's east of it.
 
@@ -167,7 +169,7 @@ database, with the clock tree and the hold and slew buffers, and without taps an
 Clocks
 ~~~~~~
 
-``clk`` enters at the south-west corner, on M7 under the south-west bank, and its wire runs north over that
+``clk`` enters under the south-west bump site, over ``u_bank0``, and its M7 wire runs 76 um north over that
 bank into the band. A trunk takes it to the four bank clock pins, and each bank has its own tree behind its
 pin. The top's registers are balanced to the mean arrival of the bank registers, so that paths between the top
 and a bank see little skew. Insertion delay and skew are measured flat, from the ``clk`` pin to every register
@@ -178,9 +180,8 @@ pin drives a wire to the band's middle, which splits into a south and a north br
 band from its edge and between that edge's pair of bank pins, so that every bank sees the same buffers and wire
 lengths. The bank's slow timing view gives its own insertion delay, and delay buffers go ahead of the top's
 trees until the top's mean arrival meets the banks'. The lockup latch in front of each bank's scan input stays
-on a leaf of the top's tree like any other top register. It opens on the falling edge, about 900 ps after the
-clock pin at SS, and the bank captures at the next rising edge, about 1,490 ps, so the half cycle is long
-enough. On the bank's branch it would have been the earliest sink of the die by over 200 ps, which broke the
+on a leaf of the top's tree like any other top register. It opens on the falling edge, half a cycle after its
+clock arrives, and the bank captures at the next rising edge, so the crossing keeps half a shift cycle. On the bank's branch it would have been the earliest sink of the die by over 200 ps, which broke the
 skew limit.
 
 Each of the 64 group clock gates of the window state gates 48 registers, which the placer spread along the
@@ -775,7 +776,7 @@ them as follows.
      - Note
    * - Trunk, ``clk`` pin to each bank clock pin
      - about 300 ps
-     - north over the south-west bank to the band's middle, then an H to the four pins, each about 230 um
+     - north over the south-west bank to the band's middle, then an H to the four pins, each about 260 um
        of wire from the ``clk`` pin
    * - Bank tree, clock pin to registers
      - about 250 ps

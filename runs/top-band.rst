@@ -51,5 +51,35 @@ strip. The placement's demand map still shows the window state as the densest re
 and east, with its peak on M2 and M3 pin access rather than on the long layers.
 
 The strip's own global route converged further once the clock tree's non-default rules were taken off before
-routing rather than one net per round: 2,299 overflows after 15 iterations from 40,564. The band needs none
-of that.
+routing rather than one net per round: from 40,564 overflows to 2,299 after 15 iterations and 362 after 45,
+with 38% of the tracks used against the band's 30%. It might have reached zero after more, at the price of
+that detour wiring. The band needs none of it.
+
+Review and the built band
+-------------------------
+
+A review of the change (Design review, fourth round) found that ``clk`` at the die's corner lay 40 um from the
+south-west bump site under the M8 and M9 straps, so the package clock bump could not reach it, that the trunk's
+south branch buffer fell inside the first mask file, and that the top's power sources still named the old die.
+``clk`` is now an M7 pin under the bump site with a 14 um opening in M8 and M9, the mask pair starts at
+80.64 um, and the sources are written again (commit d85b8e1). The floorplan check's new items fail on the strip's
+placed database (aspect 0.500, banks in one row in R0, ``clk`` 29.45 um from the site) and pass on the band.
+
+The top was then built by ``make top`` from that commit, with the bank's signed-off final views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Placement
+     - 472 s
+     - 40,633 cells, 3,314 taps, 5,547 um2 of cells and 2,715 um2 of register files, 52.9% of the band
+   * - Clock tree
+     - 215 s
+     - 129 clock-gate clones; the top's registers 432.2 ps and the banks' 444.6 ps from the pin at SS; setup
+       +6.3 ps, hold +10.0 ps (estimate)
+   * - Global route
+     - 183 s
+     - 0 overflows after 5 extra iterations, 598,233 um of wire; setup +12.1 ps, hold +10.0 ps after repair
