@@ -32,8 +32,31 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: setup [format %.1f [expr {$setup * 1e12}]] ps, hold [format %.1f [expr {$hold * 1e12}]] ps,\
   $electrical slew and capacitance violations"
 
+# ROUTER MARKERS
+# The nets of every marker that the route left are routed again below.
+set marker_report $build/reports/route_drc.rpt
+if {![file exists $marker_report]} {
+  error "eco: no marker report of the route at $marker_report"
+}
+set channel [open $marker_report]
+set marker_text [read $channel]
+close $channel
+set markers [regexp -all -line {^violation type:} $marker_text]
+set marker_nets [dict create]
+foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $marker_text] {
+  foreach source [regexp -all -inline {\S+} $names] {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set marker_nets $name $net
+      }
+    }
+  }
+}
+puts "eco: the route left $markers markers on [dict size $marker_nets] signal nets"
+
 # A clean route passes unchanged, so that the stage costs only the extraction.
-set clean [expr {$setup >= 0 && $hold >= 0 && $electrical == 0}]
+set clean [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $markers == 0}]
 if {$clean || !$::env(ECO_REPAIR)} {
   if {!$clean} {
     puts "eco: the route passes unrepaired with the violations above"
@@ -118,6 +141,9 @@ foreach net [$block getNets] {
       && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
     dict set rerouted $name $net
   }
+}
+dict for {name net} $marker_nets {
+  dict set rerouted $name $net
 }
 dict for {name net} $rerouted {
   set wire [$net getWire]
