@@ -67,6 +67,87 @@ if {$clean || !$::env(ECO_REPAIR)} {
   exit
 }
 
+# SLEW BY SIZE
+# With the extracted parasitics loaded, the resizer times its own repairs by wire-load model and left
+# the top's worst slew misses (up to 482 ps on a BIST control net). The driver of every pin still
+# over its limit is sized up within its equivalent cells, one step at a time, against the
+# extracted wires.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc pin_names {cell} {
+  return [lsort [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]]
+}
+
+# The next larger cell of the same family and threshold voltage, with the same pins
+proc stronger_cell {cell} {
+  if {![regexp {^([A-Z0-9]+?)x(p?[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [get_name $cell] -> family drive suffix]} {
+    return {}
+  }
+  set area [get_property $cell area]
+  set pins [pin_names $cell]
+  set best {}
+  foreach other [get_lib_cells -quiet ${family}x*_$suffix] {
+    if {![regexp "^${family}x(p?\[0-9\]+f?)_$suffix\$" [get_name $other]] || [get_property $other area] <= $area
+        || [get_property $other dont_use] || [pin_names $other] ne $pins} {
+      continue
+    }
+    if {$best eq {} || [get_property $other area] < [get_property $best area]} {
+      set best $other
+    }
+  }
+  return $best
+}
+
+proc size_up_slew_drivers {steps} {
+  set resized 0
+  for {set step 0} {$step < $steps} {incr step} {
+    set drivers [dict create]
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq {}} {
+        set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq {}} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    set changed 0
+    foreach instance [dict keys $drivers] {
+      set cell [get_cells [string map {[ \\[ ] \\]} $instance]]
+      set stronger [stronger_cell [get_lib_cells -of_objects $cell]]
+      if {$stronger ne {}} {
+        replace_cell $cell $stronger
+        incr changed
+        incr resized
+      }
+    }
+    puts "eco: slew step $step, [dict size $drivers] drivers, $changed sized up"
+    if {!$changed} {
+      break
+    }
+  }
+  return $resized
+}
+
 # REPAIR
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -94,10 +175,24 @@ foreach net [$block getNets] {
 # estimated -3.9 ps and routed to -68.4 ps.
 global_route -start_incremental
 repair_design -slew_margin 5
+puts "eco: [size_up_slew_drivers 4] drivers sized up for slew"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 2 -max_buffer_percent $hold_buffer_percent
+
+# HOLD LEFTOVERS
+# The hold repair can leave an endpoint or two short of its margin (RSZ-0064). Each gets a hold
+# cell of its own in front of its pin.
+set leftovers 0
+foreach end [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0] {
+  set pin [get_property $end endpoint]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  insert_buffer -buffer_cell [get_name [lindex [get_lib_cells [lindex $hold_cells 0]] 0]] -load_pins $pin -location [list [microns $x] [microns $y]] \
+    -buffer_name eco_hold_$leftovers -net_name eco_hold_net_$leftovers
+  incr leftovers
+}
+puts "eco: $leftovers hold cells in front of leftover endpoints"
 
 # LEGALIZATION
 # Every cell that kept its master is locked, so that only new and resized cells move. A neighbour

@@ -1,8 +1,7 @@
 # Prints the [power] sources of the top: the bump sites on a 50 um grid centred on the die, as many
 # columns and rows as fit (3 by 6 on the upright die), with the south-west site for the clock and
-# the rest alternating VDD and VSS. Each bump feeds every
-# M9 strap of its net under its 12 um pad at three points across the pad, or the nearest strap where
-# none lies under it.
+# the rest alternating VDD and VSS. Each bump feeds every M9 strap of its net under its 12 um pad at
+# three points across the pad, or the nearest strap where none lies under it.
 read_db $::env(BUMP_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -39,6 +38,11 @@ for {set row 0} {$row < $rows} {incr row} {
       continue
     }
     set net [expr {($row + $column) % 2 ? "VDD" : "VSS"}]
+    # The clock takes a VSS site of the checkerboard, which left the south-west bank 158 um from
+    # VSS. The site east of the clock and the one north of that swap nets.
+    if {$column == 1 && $row <= 1} {
+      set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    }
     set x [expr {$centre_x + ($column - ($columns - 1) / 2.0) * $pitch}]
     set y [expr {$centre_y + ($row - ($rows - 1) / 2.0) * $pitch}]
     set under {}
@@ -55,9 +59,17 @@ for {set row 0} {$row < $rows} {incr row} {
     if {![llength $under]} {
       set under [list $best]
     }
-    foreach strap $under {
-      foreach offset $pad_points {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} [lindex $strap 0] [expr {$y + $offset}]]
+    # A strap cut by the clock's opening is two wires, and each point goes on the one under it.
+    foreach offset $pad_points {
+      set point_y [expr {$y + $offset}]
+      set placed {}
+      foreach strap $under {
+        lassign $strap strap_x bottom top
+        if {$point_y < $bottom || $point_y > $top || $strap_x in $placed} {
+          continue
+        }
+        lappend placed $strap_x
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
       }
     }
   }
