@@ -39,8 +39,8 @@ for {set row 0} {$row < $rows} {incr row} {
     }
     set net [expr {($row + $column) % 2 ? "VDD" : "VSS"}]
     # The clock takes a VSS site of the checkerboard, which left the south-west bank 158 um from
-    # VSS. The site east of the clock and the one north of that swap nets.
-    if {$column == 1 && $row <= 1} {
+    # VSS, so the site east of the clock takes VSS in its place.
+    if {$column == 1 && $row == 0} {
       set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
     }
     set x [expr {$centre_x + ($column - ($columns - 1) / 2.0) * $pitch}]

@@ -113,46 +113,47 @@ reason = "the status fields are held while done is high and captured by the TAP 
 
 # POWER
 # Bump sites lie on a 50 um grid centred on the die, 3 wide and 6 tall. The south-west site carries the clock, and
-# the other 17 alternate VDD and VSS like a checkerboard. Each bump feeds every M9 strap of its net
+# the other 17 alternate VDD and VSS like a checkerboard, except that the site east of the clock takes VSS, the
+# clock site's net, so that VSS stays near the south-west bank (nine VSS, eight VDD). Each bump feeds every M9 strap of its net
 # under its 12 um pad at three points. The lists below are written by scripts/bump_sources.tcl
 # (make bump-sources) from the top's database, and must be written again whenever the die or the
 # M9 straps move.
 [power]
 sources.VDD = [
-  ["M9", 80.000, 24.520], ["M9", 80.000, 30.520], ["M9", 80.000, 36.520],
-  ["M9", 74.000, 24.520], ["M9", 74.000, 30.520], ["M9", 74.000, 36.520],
-  ["M9", 32.000, 74.520], ["M9", 32.000, 80.520], ["M9", 32.000, 86.520],
-  ["M9", 26.000, 74.520], ["M9", 26.000, 80.520], ["M9", 26.000, 86.520],
-  ["M9", 128.000, 74.520], ["M9", 128.000, 80.520], ["M9", 128.000, 86.520],
-  ["M9", 122.000, 74.520], ["M9", 122.000, 80.520], ["M9", 122.000, 86.520],
-  ["M9", 80.000, 124.520], ["M9", 80.000, 130.520], ["M9", 80.000, 136.520],
-  ["M9", 74.000, 124.520], ["M9", 74.000, 130.520], ["M9", 74.000, 136.520],
-  ["M9", 32.000, 174.520], ["M9", 32.000, 180.520], ["M9", 32.000, 186.520],
-  ["M9", 26.000, 174.520], ["M9", 26.000, 180.520], ["M9", 26.000, 186.520],
-  ["M9", 128.000, 174.520], ["M9", 128.000, 180.520], ["M9", 128.000, 186.520],
-  ["M9", 122.000, 174.520], ["M9", 122.000, 180.520], ["M9", 122.000, 186.520],
-  ["M9", 80.000, 224.520], ["M9", 80.000, 230.520], ["M9", 80.000, 236.520],
-  ["M9", 74.000, 224.520], ["M9", 74.000, 230.520], ["M9", 74.000, 236.520],
-  ["M9", 32.000, 274.520], ["M9", 32.000, 280.520], ["M9", 32.000, 286.520],
-  ["M9", 26.000, 274.520], ["M9", 26.000, 280.520], ["M9", 26.000, 286.520],
-  ["M9", 128.000, 274.520], ["M9", 128.000, 280.520], ["M9", 128.000, 286.520],
-  ["M9", 122.000, 274.520], ["M9", 122.000, 280.520], ["M9", 122.000, 286.520],
+  ["M9", 32.000, 74.520], ["M9", 26.000, 74.520], ["M9", 32.000, 80.520],
+  ["M9", 26.000, 80.520], ["M9", 32.000, 86.520], ["M9", 26.000, 86.520],
+  ["M9", 128.000, 74.520], ["M9", 122.000, 74.520], ["M9", 128.000, 80.520],
+  ["M9", 122.000, 80.520], ["M9", 128.000, 86.520], ["M9", 122.000, 86.520],
+  ["M9", 80.000, 124.520], ["M9", 74.000, 124.520], ["M9", 80.000, 130.520],
+  ["M9", 74.000, 130.520], ["M9", 80.000, 136.520], ["M9", 74.000, 136.520],
+  ["M9", 32.000, 174.520], ["M9", 26.000, 174.520], ["M9", 32.000, 180.520],
+  ["M9", 26.000, 180.520], ["M9", 32.000, 186.520], ["M9", 26.000, 186.520],
+  ["M9", 128.000, 174.520], ["M9", 122.000, 174.520], ["M9", 128.000, 180.520],
+  ["M9", 122.000, 180.520], ["M9", 128.000, 186.520], ["M9", 122.000, 186.520],
+  ["M9", 80.000, 224.520], ["M9", 74.000, 224.520], ["M9", 80.000, 230.520],
+  ["M9", 74.000, 230.520], ["M9", 80.000, 236.520], ["M9", 74.000, 236.520],
+  ["M9", 32.000, 274.520], ["M9", 26.000, 274.520], ["M9", 32.000, 280.520],
+  ["M9", 26.000, 280.520], ["M9", 32.000, 286.520], ["M9", 26.000, 286.520],
+  ["M9", 128.000, 274.520], ["M9", 122.000, 274.520], ["M9", 128.000, 280.520],
+  ["M9", 122.000, 280.520], ["M9", 128.000, 286.520], ["M9", 122.000, 286.520],
 ]
 sources.VSS = [
-  ["M9", 131.000, 24.520], ["M9", 131.000, 30.520], ["M9", 131.000, 36.520],
-  ["M9", 125.000, 24.520], ["M9", 125.000, 30.520], ["M9", 125.000, 36.520],
-  ["M9", 83.000, 74.520], ["M9", 83.000, 80.520], ["M9", 83.000, 86.520],
-  ["M9", 77.000, 74.520], ["M9", 77.000, 80.520], ["M9", 77.000, 86.520],
-  ["M9", 29.000, 124.520], ["M9", 29.000, 130.520], ["M9", 29.000, 136.520],
-  ["M9", 23.000, 124.520], ["M9", 23.000, 130.520], ["M9", 23.000, 136.520],
-  ["M9", 131.000, 124.520], ["M9", 131.000, 130.520], ["M9", 131.000, 136.520],
-  ["M9", 125.000, 124.520], ["M9", 125.000, 130.520], ["M9", 125.000, 136.520],
-  ["M9", 83.000, 174.520], ["M9", 83.000, 180.520], ["M9", 83.000, 186.520],
-  ["M9", 77.000, 174.520], ["M9", 77.000, 180.520], ["M9", 77.000, 186.520],
-  ["M9", 29.000, 224.520], ["M9", 29.000, 230.520], ["M9", 29.000, 236.520],
-  ["M9", 23.000, 224.520], ["M9", 23.000, 230.520], ["M9", 23.000, 236.520],
-  ["M9", 131.000, 224.520], ["M9", 131.000, 230.520], ["M9", 131.000, 236.520],
-  ["M9", 125.000, 224.520], ["M9", 125.000, 230.520], ["M9", 125.000, 236.520],
-  ["M9", 83.000, 274.520], ["M9", 83.000, 280.520], ["M9", 83.000, 286.520],
-  ["M9", 77.000, 274.520], ["M9", 77.000, 280.520], ["M9", 77.000, 286.520],
+  ["M9", 83.000, 24.520], ["M9", 77.000, 24.520], ["M9", 83.000, 30.520],
+  ["M9", 77.000, 30.520], ["M9", 83.000, 36.520], ["M9", 77.000, 36.520],
+  ["M9", 131.000, 24.520], ["M9", 125.000, 24.520], ["M9", 131.000, 30.520],
+  ["M9", 125.000, 30.520], ["M9", 131.000, 36.520], ["M9", 125.000, 36.520],
+  ["M9", 83.000, 74.520], ["M9", 77.000, 74.520], ["M9", 83.000, 80.520],
+  ["M9", 77.000, 80.520], ["M9", 83.000, 86.520], ["M9", 77.000, 86.520],
+  ["M9", 29.000, 124.520], ["M9", 23.000, 124.520], ["M9", 29.000, 130.520],
+  ["M9", 23.000, 130.520], ["M9", 29.000, 136.520], ["M9", 23.000, 136.520],
+  ["M9", 131.000, 124.520], ["M9", 125.000, 124.520], ["M9", 131.000, 130.520],
+  ["M9", 125.000, 130.520], ["M9", 131.000, 136.520], ["M9", 125.000, 136.520],
+  ["M9", 83.000, 174.520], ["M9", 77.000, 174.520], ["M9", 83.000, 180.520],
+  ["M9", 77.000, 180.520], ["M9", 83.000, 186.520], ["M9", 77.000, 186.520],
+  ["M9", 29.000, 224.520], ["M9", 23.000, 224.520], ["M9", 29.000, 230.520],
+  ["M9", 23.000, 230.520], ["M9", 29.000, 236.520], ["M9", 23.000, 236.520],
+  ["M9", 131.000, 224.520], ["M9", 125.000, 224.520], ["M9", 131.000, 230.520],
+  ["M9", 125.000, 230.520], ["M9", 131.000, 236.520], ["M9", 125.000, 236.520],
+  ["M9", 83.000, 274.520], ["M9", 77.000, 274.520], ["M9", 83.000, 280.520],
+  ["M9", 77.000, 280.520], ["M9", 83.000, 286.520], ["M9", 77.000, 286.520],
 ]
