@@ -218,8 +218,8 @@ the register files' typical-only model are estimates.
      - serious
      - M8 and M9 straps 2 um wide every 6 um per net, each bump fed at every strap under its pad, and M7 straps
        every 5.4 um. The drop accrued in the upper straps and the bumps' distance, not at the register files.
-     - Open. On the old routed top the new grid gives 2.62% and 3.65% (Static IR drop at the top, estimate).
-       Spreading the register files would lower it, but doubled the strip's overflow.
+     - Open. On the upright die the top's sign-off gives 1.666% on VDD and 1.875% on VSS at the centre of
+       ``u_bank0`` (The top in a band between two rows of banks, estimate).
    * - 22
      - The 64 group clock gates of ``window_state`` have no tree behind them
      - Each gate drives its group's flops directly. Clock slew reaches 157.2 ps at TT against 60 ps (228 of 6,040
@@ -229,7 +229,8 @@ the register files' typical-only model are estimates.
      - serious
      - Every clock gate with more than 16 registers is cloned among them before the tree is built (ICGx2), and
        the lockup latches stay on the top's tree instead of the banks' trunk branches.
-     - Open until the rebuilt top's sign-off and flat timing run.
+     - The top's sign-off (clocks pass) and ``make flat-timing``: skew 75.1 ps and insertion 406.3 ps at slow,
+       hold +2.7 ps at fast (Flat timing repaired).
    * - 23
      - Signal slew repaired on the wrong resistance, and the ECO reroute does not close
      - Global routing repaired slew on estimated wires, whose resistance is about half the routed one, and 64 pins
@@ -240,24 +241,24 @@ the register files' typical-only model are estimates.
      - The flow's wire values are fitted to the routed builds' extracted parasitics (Wire calibration), the
        global-route and tree stages repair slew once more after hold repair, and the ECO stage takes the clock
        tree's non-default rules off before it reroutes, which left the 556 markers (The ECO stage).
-     - The ECO trials: bank copy 0 markers after four passes, routed top 0 markers after seven, with slew misses
-       from 64 to 30. The rebuilt top's sign-off is open.
+     - The ECO trials, and on the routed band the ECO stage, which now also sizes up the drivers of slew misses
+       against the extracted wires: 0 misses in the top's sign-off (The top in a band between two rows of
+       banks).
    * - 24
      - The top's detailed router does not converge
      - After ten capped passes 8 markers remain in the header path's densest logic (x 150 to 210 um, y 25 to
        47 um): 4 shorts (M2, two on M3, M5), 3 M3 spacing and 1 V4 cut spacing. LVS sees the four shorts and DRC
        the V4 marker.
      - serious
-     - The ECO stage now routes clean after a repair (The ECO stage). The top at its new outline has not
-       reached detailed routing.
-     - Open.
+     - The ECO stage now routes clean after a repair and routes the nets of any marker again (The ECO stage).
+     - The band routed to 0 markers in nine passes; the top's sign-off passes routing, DRC and LVS.
    * - 25
      - Hold miss at a scan input
      - Hold is -3.4 ps at FF (-2.4 ps at SS, -2.2 ps at TT) in every mode, from ``scan_in[12]`` to one group flop's
        scan input.
      - minor
      - The ECO stage repairs hold on the routed database against its extracted parasitics.
-     - Open. The ECO trial on the old routed top reached +3.9 ps at FF (The ECO stage).
+     - The ECO stage gives each hold leftover a hold cell; the top's sign-off gives +2.7 ps at FF.
    * - 26
      - Completion data unknown after reset
      - The four-state simulation of the top's final and placed netlists finds ``cpl_data`` bits 77 and 74 (bits 13
@@ -267,8 +268,8 @@ the register files' typical-only model are estimates.
      - The completion port's release queue and expansion register take the synchronous reset. The unknown bits
        came from their unwritten state through the gate-level read multiplexer (OAI22x1 ``_40012_`` and
        AO32x1 ``_40058_``), although the RTL never reads it.
-     - ``make xsim LEVEL=window_engine`` on the RTL; on the rebuilt top's netlist it is open. ``make bist-sim``
-       case ``trst_drain`` had the same cause.
+     - ``make xsim LEVEL=window_engine`` and ``make bist-sim`` (case ``trst_drain``) pass on the routed top's final
+       netlist (Simulations on the final netlists).
    * - 27
      - Flat timing misses most clock pins in shift
      - In ``shift`` the flat timing script reaches 4,311 of 19,415 clock pins, because the timer passes no clock

@@ -1,27 +1,27 @@
 Integration notes
 =================
 
-The sequence-window engine is a hard block of 311.04 x 155.52 um (planned) with two 96-bit header lanes on its west edge,
-a 96-bit completion stream on its east edge and every test and clock pin on its south edge. The header parser
-abuts it on the west and the reduction unit on the east. The switch carries eight engines, one per ingress
-pipeline pair, and each is the same layout. The ports and the behaviour behind them are in the Interface
-document, and the structure and the budgets are derived in the Specification.
+The sequence-window engine is a hard block of 155.52 x 311.04 um, standing upright, with two 96-bit header lanes
+on its west edge, a 96-bit completion stream on its east edge, its test pins on its south edge and its clock pin
+under the south-west bump site. The header parser abuts it on the west and the reduction unit on the east. The
+switch carries eight engines, one per ingress pipeline pair, and each is the same layout. The ports and the
+behaviour behind them are in the Interface document, and the structure and the budgets are derived in the
+Specification.
 
-The outline is the one that the specification's die goal sets (The bank at its new outline). The bank is built
-and signed off at it, and the top is placed in it but does not finish global routing yet (Top floorplan at 52%).
-Figures of the routed top, its sign-off, flat timing and simulations therefore come from the last routed top,
-at a die of 324.864 x 162.54 um with banks of 81.216 x 99.9 um (The top routed at depth 16), and are marked so.
-The top is not signed off, and its open items are listed at the end. Figures that rest on the register files'
-typical-only model are estimates, and they are marked so.
+The bank is signed off, and the top is routed and passes its sign-off run but for its static IR drop (The top in
+a band between two rows of banks). The design is therefore not signed off, and its open items are listed at the
+end. Figures that rest on the register files' typical-only model are estimates, and they are marked so.
 
 Outline
 -------
 
-The four banks stand in one row along the north edge, ``u_bank0`` at the west, each 77.76 x 105.3 um and R0,
-abutting. The top's own logic fills a full-width strip of 50.22 um under them. The ten register files of the top
-stand upright in five facing pairs along the strip's north edge, under the banks, from 10.8 um east of the west
-edge: pointer macros 0 to 3, the two mask copies, pointer macros 4 to 7. East of them lie the configuration unit,
-the bank links and the advance unit, and the completion port at the east edge.
+The die stands upright. The four banks, each 77.76 x 105.3 um, stand in two rows of two: ``u_bank0`` and
+``u_bank1`` along the south edge, mirrored (MX) so that their pin edge faces north, and ``u_bank2`` and
+``u_bank3`` along the north edge in R0, each row abutting. The top's own logic fills the band of 100.44 um
+between the rows. Its ten register files stand upright in facing pairs: pointer files 0 to 3 on the band's south
+edge and 4 to 7 on its north edge, from 10.8 um east of the west edge, and the two mask copies on the south
+edge from 80.64 um. The window state, the bank links, the advance unit and the completion port fill the band's
+middle and east.
 
 .. list-table::
    :header-rows: 1
@@ -30,32 +30,34 @@ the bank links and the advance unit, and the completion port at the east edge.
    * - Item
      - Value
    * - Die
-     - 311.04 x 155.52 um (48,373 um2), origin at the south-west corner
+     - 155.52 x 311.04 um (48,373 um2), origin at the south-west corner
    * - Core of the top
-     - x 0 to 311.04 um, y 0.54 to 155.52 um, rows of 0.27 um on the 0.054 um site
+     - the whole die, rows of 0.27 um on the 0.054 um site, cut at a 1.08 um halo around every bank and
+       register file, so only the band holds cells
    * - Banks
-     - at x 0, 77.76, 155.52 and 233.28 um, y 50.22 um
-   * - Register files in the strip
-     - top edges 1.08 um under the banks, pairs 8.36 + 10.8 + 8.36 um wide with 2.16 um between pairs,
-       MY and R0 in turn
+     - ``u_bank0`` at 0, 0 and ``u_bank1`` at 77.76, 0 um (MX); ``u_bank2`` at 0, 205.74 and ``u_bank3`` at
+       77.76, 205.74 um (R0)
+   * - Band
+     - y 105.3 to 205.74 um over the die's width
+   * - Register files
+     - 1.08 um or more from the bank edges, pairs 8.36 + 10.8 + 8.36 um wide with 2.16 um between pairs, MY
+       and R0 in turn
    * - Signal layers
-     - M1 to M7 (the banks M1 to M5, with M6 left to the top's wiring over them)
+     - M1 to M7 (the banks M1 to M5, with M6 and M7 left to the top's wiring over them)
    * - Power layers
-     - M8 and M9, with the pins on M9
+     - M8 and M9, with the pins on M9, and a 14 um square opening over ``clk``
 
 The outline is derived by the outline script from both levels' synthesized areas (Specification, section Die and
-outlines). Once the bank is signed off its outline is held, so a change in the top's area moves only the strip.
+outlines). Once the bank is signed off its outline is held, so a change in the top's area moves only the band.
 
-Note that the top's rows run to the die's west and east edges. A neighbour that abuts with its own cells must
-keep them on the same row grid or leave the gap that the kit's spacing rules need. No DRC run has been made on
-abutted blocks.
+Note that the top's rows end at the die's west and east edges only inside the band. A neighbour that abuts with
+its own cells must keep them on the same row grid or leave the gap that the kit's spacing rules need. No DRC run
+has been made on abutted blocks.
 
 Pin map
 -------
 
-The floorplan script places every pin by rule, and the rules stay when the outline changes. The positions below
-were read from the placed and routed DEF of the last routed top (324.864 x 162.54 um), so they scale with the
-die: edge pins spread over the strip's height, and the south pins follow the bank boundaries.
+The floorplan script places every pin by rule. The positions below were read from the top's floorplan database.
 
 .. list-table::
    :header-rows: 1
@@ -65,45 +67,52 @@ die: edge pins spread over the strip's height, and the south pins follow the ban
      - Side
      - Layer
      - Rule
-     - Present position
+     - Position
    * - ``hdr0_valid``, ``hdr0_ready``, ``hdr0_data[0]`` to ``[95]``, ``hdr1_valid``, ``hdr1_ready``,
        ``hdr1_data[0]`` to ``[95]``
      - west
      - M4
-     - spread evenly from south to north, from 1.08 um above the strip's south margin (0.54 um) to 1.08 um
-       below the top of the strip
-     - lane 0 at y 1.644 to 31.452 um, lane 1 at y 31.74 to 61.548 um, about 0.31 um apart
+     - spread evenly from south to north over the band, 1.08 um inside its edges
+     - lane 0 at y 106.38 to 155.29 um, lane 1 at y 155.77 to 204.68 um, about 0.5 um apart
    * - ``cpl_valid``, ``cpl_ready``, ``cpl_data[0]`` to ``[95]``
      - east
      - M4
      - the same span as the header pins
-     - y 1.644 to 61.548 um, about 0.62 um apart
-   * - ``clk``, ``rst_n``
+     - y 106.38 to 204.68 um, about 1.0 um apart
+   * - ``clk``
+     - inside, under the south-west bump site
+     - M7
+     - on the M7 track nearest the site's centre, 0.064 x 0.384 um
+     - x 27.79, y 30.52 um (centre)
+   * - ``rst_n``
      - south
-     - M5
-     - 1.08 um from the south-west corner, 0.96 um apart
-     - x 1.068 and 2.028 um
+     - M7
+     - 1.08 um from the south-west corner
+     - x 1.104 um
    * - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
        ``[15]``
      - south
-     - M5
-     - from 1.08 um east of the end of the strip's register-file row, 0.96 um apart
-     - x 160.284 to 182.364 um
+     - M7
+     - centred on the south edge, 0.96 um apart
+     - x 66.70 to 88.78 um
    * - ``scan_out[4b]`` to ``scan_out[4b+3]``
      - south
-     - M5
-     - four pins centred under bank ``b``, 0.96 um apart
-     - x 39.18 to 42.06, 120.396 to 123.276, 201.612 to 204.492 and 282.828 to 285.708 um
+     - M7
+     - four pins 0.96 um apart under the column of bank ``b``, the south bank's west of the column's middle
+       and the north bank's east of it
+     - banks 0 to 3: x 34.58 to 37.46, 112.34 to 115.22, 40.34 to 43.22 and 118.10 to 120.98 um
 
-The pins sit on the die boundary and are snapped to the routing tracks of their layer. The west and east pins
-are 84 x 24 nm, the south pins 24 x 84 nm.
+The edge pins sit on the die boundary and are snapped to the routing tracks of their layer. The south pins lie on
+the south banks' edge and their wires run north over those banks on M7, which the banks leave open. ``clk`` is not
+on the boundary: the chip reaches it from the clock bump through the opening in M8 and M9.
 
 Neighbours
 ----------
 
 The header parser abuts the engine's west edge and the reduction unit its east edge, with no channel between
 them. Each drives or receives the engine's pins at the positions above, on M4, so that the wires between the two
-blocks stay a few microns long.
+blocks stay a few microns long. The pins take only the band's 98 um of each 311 um edge, between the banks, so
+a neighbour's own pins should face that span.
 
 Every header and completion port meets a flop inside the engine with no logic in between, except the skid
 buffer's load enable at the inputs and the AND with ``rst_n`` on ``hdr0_ready``, ``hdr1_ready`` and
@@ -132,7 +141,7 @@ buffer's load enable at the inputs and the AND with ``rst_n`` on ``hdr0_ready``,
 
 The constraints take a BUFx4_ASAP7_75t_R as the driver of every input and 5 fF as the load of every output. The
 neighbours' registers must be clocked at the engine's mean port-register arrival (see Clock) for these shares to
-hold. The 457 port registers of the ``clk`` domain lie within 36.2 ps of their mean at SS, against 59 ps.
+hold. Flat timing gives the spread of the port registers' arrivals within the 75.1 ps skew at SS.
 
 The handshakes, the packet and record formats and the behaviour of the ready and valid signals around a reset are
 in the Interface document, section Handshakes.
@@ -140,43 +149,37 @@ in the Interface document, section Handshakes.
 Clock
 -----
 
-``clk`` enters at the south-west corner, under the package clock bump of the engine's bump site pattern (see
-Power). A root buffer beside the pin drives a repeated trunk along the strip to the middle of the row of bank
-clock pins, where it splits into a west and an east branch, each between a pair of bank pins. Each bank has its
-own tree behind its pin at the middle of its south edge. The top's registers and register files are balanced to
-the banks' mean arrival at the slow corner. The lockup latches in front of the banks' scan inputs hang on the
-top's tree like its registers, and every group clock gate of ``window_state`` with more than 16 registers is
-cloned among them before the tree is built. The figures below are those of the last routed top, built before
-both changes, with flat timing repaired (Flat timing repaired).
+``clk`` enters under the south-west bump site (see Power), on M7 over ``u_bank0``, and its wire runs north into
+the band, where a root buffer drives a trunk to the band's middle. There it splits into a south and a north
+branch, each between the pair of bank clock pins on that edge of the band. Each bank has its own tree behind its
+pin at the middle of its pin edge. The top's registers and register files are balanced to the banks' mean
+arrival at the slow corner. The lockup latches in front of the banks' scan inputs hang on the top's tree like
+its registers, and every group clock gate of ``window_state`` with more than 16 registers is cloned among them
+before the tree is built (129 clones). The figures are those of the routed top in the band, from flat timing of
+both final netlists with every parasitic file read (``make flat-timing``) and from sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 18 38
 
-   * - Figure (``func`` at SS unless named)
+   * - Figure (``func`` unless named)
      - Value
      - Source
    * - Insertion delay, ``clk`` pin to every register and register file, flat through both levels
-     - 562.2 ps at slow, 366.9 ps at fast (limit 595 ps)
+     - 406.3 ps at slow, 254.5 ps at fast (limit 595 ps)
      - ``make flat-timing``
-   * - Skew, flat
-     - 321.9 ps at slow, 196.1 ps at fast (limit 100 ps)
+   * - Skew, flat, in every mode
+     - 75.1 ps at slow, 53.5 ps at fast (limit 100 ps)
+     - ``make flat-timing``
+   * - Setup and hold, flat
+     - +18.0 ps at slow, +2.7 ps at fast (shift: +122.0 ps and +2.7 ps)
      - ``make flat-timing``
    * - Bank tree, pin to registers
      - 227.7 ps, skew 36.0 ps
      - bank sign-off at the new outline
-   * - Mean arrival at the top's port registers
-     - 507.9 ps (393.9 ps at TT, 328.3 ps at FF)
-     - top sign-off
-   * - Clock slew at TT
-     - up to 157.2 ps (limit 60 ps) behind the group clock gates, 33.6 ps in a bank
-     - top and bank sign-off
-
-Insertion meets its limit at the last routed top, but skew does not: the lockup latches sat on the banks'
-trunk branches, well ahead of every other sink, and the group clock gates drove up to 90 um of registers. The
-tree stage of the new floorplan balances the top's registers to the banks' mean within 9 ps at about 546 ps
-from the pin at SS (estimate at the tree stage, Top floorplan at 52%), and flat skew is open until that top is
-routed.
+   * - Top's registers against the banks' mean at the tree stage
+     - 432.2 ps against 444.6 ps at SS (estimate)
+     - runs/top-band.rst
 
 The constraints give ``clk`` and ``tck`` no source latency and no input transition. Each is driven by a
 BUFx4_ASAP7_75t_R, like every other input, so the slew at the pin follows from that cell and the pin's load. A
@@ -216,16 +219,16 @@ the lengths are in the Specification, section Resets.
 Power
 -----
 
-Bumps lie on a 50 um grid centred on the die, six columns by three rows. The south-west site carries the clock,
-and the other 17 alternate VDD and VSS like a checkerboard, nine VDD and eight VSS. In the present die the
-columns are at x 37.43, 87.43, 137.43, 187.43, 237.43 and 287.43 um and the rows at y 31.27, 81.27 and 131.27 um.
-A site is VDD when the sum of its column and row indices is odd.
+Bumps lie on a 50 um grid centred on the die, three columns by six rows, at x 27.76, 77.76 and 127.76 um and
+y 30.52, 80.52, 130.52, 180.52, 230.52 and 280.52 um. The south-west site carries the clock over the ``clk`` pin,
+and the other 17 alternate VDD and VSS like a checkerboard, nine VDD and eight VSS. A site is VDD when the sum of
+its column and row indices is odd. The two middle rows stand over the band.
 
-M9 straps run north to south and M8 straps east to west, each 1.6 um wide, in VSS and VDD pairs 0.8 um apart,
-every 25 um (M9 VSS at x 4.2 um and VDD at x 6.6 um, then every 25 um, 13 pairs). M7 straps every 10.8 um cross
-the whole die and land on the banks' M6 grid pins. The block's supply pins are its M9 straps over the full die
-height. The IR analysis feeds each bump into the nearest M9 strap of its net at three points 6 um apart, so the
-figures below hold only for bumps at those sites.
+M9 straps run north to south and M8 straps east to west, each 2 um wide, in VDD and VSS pairs 1 um apart, every
+6 um, over the whole die except a 14 um square around ``clk``. M7 straps every 5.4 um cross the whole die and land
+on the banks' M6 grid pins. The block's supply pins are its M9 straps. The IR analysis feeds each bump into every
+M9 strap of its net under its 12 um pad at three points 6 um apart, so the figures below hold only for bumps at
+those sites.
 
 The IR limit is 3% per rail at 1.25 times the sustained workload's power, that is 2.4% at the workload's power.
 The drops of the two levels add, so the bank has 0.6% and the top 1.8%.
@@ -244,13 +247,15 @@ The drops of the two levels add, so the bank has 0.6% and the top 1.8%.
      - The bank at its new outline
    * - Top
      - 1.8%
-     - 2.62% VDD, 3.65% VSS on the last routed top with the present grid (13.86% and 17.78% before it)
-     - Static IR drop at the top
+     - 1.666% VDD, 1.875% VSS at the centre of ``u_bank0``, which misses
+     - The top in a band between two rows of banks
 
-Both are estimates, since most of the current is that of the register files' typical-only model. The top's drop
-accrues in the upper straps and over the distance from the bumps to the strip's west end, and is open.
+Both are estimates, since most of the current is that of the register files' typical-only model. The top's VSS
+drop peaks in ``u_bank0``, whose corner site carries the clock, so only three power sites stand near it, and it
+is open. Wider M7 straps took 0.2 points off in a trial on a copy of the routed database.
 
-Power at TT with the activity of the sustained workload (bench run ``workload``), from sign-off's top run:
+Power at TT with the activity of the sustained workload (bench run ``workload``), from sign-off's run of the
+routed top in the band:
 
 .. list-table::
    :header-rows: 1
@@ -260,25 +265,16 @@ Power at TT with the activity of the sustained workload (bench run ``workload``)
      - Power
      - Note
    * - Engine, ``func``
-     - 202.8 mW
+     - 152.5 mW
      - estimate
    * - Four banks
-     - 126.9 mW
-     - 31.73 mW each from the bank's own run, 26.8 mW of it in its register files
-   * - Top register files (ten)
-     - 47.4 mW
-     - 4.7 mW each from their Liberty, typical-only
-   * - Added register-file power
-     - 18.4 mW
-     - the Specification's 2.0 and 1.2 mW per macro, added in that run and dropped since
-   * - Top logic and clock
-     - about 10 mW
-     - 
+     - 95.0 mW
+     - 23.75 mW each from the bank's own run, with its register files at their Liberty power
+   * - Top, its logic and its ten register files
+     - 57.5 mW
+     - the register files at about 4.7 mW each from their typical-only Liberty
 
-Without the added figure the engine was at about 184 mW. The bank at its new outline measures 23.7 mW with its
-register files at their Liberty power (The bank at its new outline), so four banks, the top's register files and
-its logic come to about 153 mW, or about 1.2 W for the eight engines of the switch (estimate, the top's share
-from the last routed top). No power has been computed for ``shift``, ``capture`` or ``bist``.
+The eight engines of the switch come to about 1.2 W (estimate). No power has been computed for ``shift``, ``capture`` or ``bist``.
 
 Test
 ----
@@ -301,7 +297,7 @@ stitched in placement order.
    * - Chains and ports
      - 16, ``scan_in[15:0]`` to ``scan_out[15:0]``, ``scan_out[4b+j]`` under bank ``b``
    * - Lengths
-     - 1,213 to 1,215 flops, of which 837 or 838 in the bank, and one lockup latch (two in chain 13)
+     - 1,212 to 1,215 shift cycles, of which 837 or 838 in the bank, and one lockup latch (two in chain 13)
    * - Scan flops
      - 6,019 at the top and 3,349 in each bank, every one on a chain
    * - ``shift``
@@ -339,11 +335,15 @@ Placing eight engines
 
 - Orientation. The fakeregfile macros may not be turned by 90 degrees, so an engine is placed R0, MY, MX or R180
   and never R90 or R270. A mirror moves its pins with it. Under MY the header lanes face east and the clock pin
-  sits at the south-east corner, so the parser and the reduction unit change sides as well.
-- Clock bump. Each engine needs a clock bump at its clock corner site (37.43, 31.27 um from the south-west corner
-  in R0, mirrored with the engine). The trunk and the port budgets assume the clock arrives there.
-- Power bumps. The IR figures hold only for the 17 power bumps at the sites above. If the package grid falls
-  elsewhere over an engine, its IR analysis must be run again with the real sites.
+  sits under the south-east site, so the parser and the reduction unit change sides as well.
+- Clock bump. Each engine needs the package clock bump over its ``clk`` pin (27.79, 30.52 um from the
+  south-west corner in R0, mirrored with the engine), with the chip's via stack down through the 14 um opening in
+  the engine's M8 and M9. The trunk and the port budgets assume the clock arrives there.
+- Power bumps. The IR figures hold only for the 17 power bumps at the sites above. The die's 155.52 and 311.04 um
+  are not multiples of the 50 um bump pitch, so engines that abut drift against the package grid by 5.52 um in x
+  or 11.04 um in y per engine. Either place the engines at pitches that are multiples of 50 um (for example
+  200 x 350 um) so that every engine sees the same sites, or run the IR analysis again for each engine with its
+  real sites.
 - Layers. The engine uses M1 to M7 for signals and M8 and M9 for its own grid, so no chip wire crosses an
   engine. Each engine's M9 straps must be joined to the chip's supply at its bumps.
 - Neighbours. Each engine keeps its own parser on the header edge and its own reduction unit on the completion
@@ -364,13 +364,10 @@ Estimated:
   timing paths through the macros, power and IR drop.
 - The power figures use activity from a simulation without cell delays, so glitch power is left out.
 
-Open at the top (Design review, third round, and the pending list of sign-off):
+Open (the pending list of sign-off):
 
-- The top does not finish global routing at 52% of its strip in the planned outline, so it has no routed
-  database, sign-off, flat timing or final-netlist simulations at that outline.
-- At the last routed top: setup -56.6 ps at SS at the group clock gates' enables, hold -3.4 ps at FF from
-  ``scan_in[12]``, slew over 320 ps at 64 pins, clock slew behind the group clock gates, flat skew 321.9 ps, and
-  eight router markers. The flow's fixes for each are described in the run records and wait for a routed top.
-- Static IR drop over the top's 1.8% (3.65% at the last routed top with the present grid, estimate).
+- Static IR drop on VSS of 1.875% against the top's 1.8% at the centre of ``u_bank0`` (estimate). The bump map
+  and the grid above M7 are what integration sees, so a fix may change the VSS and VDD sites or the M7 straps.
+- Entry 15 of each bank's header buffer never holds a header (a bank RTL change).
 - No power figure for ``shift``, ``capture`` or ``bist``.
-- The pin positions above are those of the last routed top and move with the die. The rules stay.
+- No release yet: ``make signoff`` has not run from an empty build folder.

@@ -128,7 +128,7 @@ under the banks, at 52.1%. That strip did not finish global routing (Top floorpl
 depth 16), which the die goal rules out.
 
 The measured figures are entered here from the runs that produced them, the bank's from The bank at its new
-outline and the top's from The top routed at depth 16, the last routed top. Placed counts are those of the routed
+outline and the top's from The top in a band between two rows of banks. Placed counts are those of the routed
 database, with the clock tree and the hold and slew buffers, and without taps and fillers.
 
 .. list-table::
@@ -149,19 +149,19 @@ database, with the clock tree and the hold and slew buffers, and without taps an
      - 77.76 x 105.3 um
    * - Top cells (own logic, scan flops included)
      - 39,800 (first estimate 18,000)
-     - 39,803 synthesized at freeze, 42,853 placed at 40%
+     - 40,185 synthesized, 43,665 placed in the routed band
    * - Top placed area (own logic and macros)
      - 8,055 um2
-     - 8,533 um2 at 40% (5,818 of cells and 2,715 of macros)
+     - 8,262 um2 at placement (5,547 of cells and 2,715 of macros), 8,619 um2 routed (5,904 of cells)
    * - Engine cells (top and four banks)
      - 147,800 (statement of work about 126,000)
-     - 134,111 synthesized; 146,049 placed with the 40% top and four banks at the new outline
+     - 134,493 synthesized; 146,861 placed (the routed top and four banks)
    * - Die
      - 155.52 x 311.04 um, at most 48,500 um2
-     - not routed at this outline
+     - 155.52 x 311.04 um, 48,373 um2, routed
    * - Top utilization in the band
      - 52%
-     - 51.6% planned
+     - 51.6% planned, 52.9% placed
    * - Area per cell
      - 0.13 um2
      - 0.133 um2 in the bank, 0.136 um2 at the top

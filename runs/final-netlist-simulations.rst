@@ -189,3 +189,42 @@ Not checked
 - Timing. The cell models are zero-delay and the register files are our own functional models.
 - ``BIST_STATUS`` reading 0 during the sweep after ``rst_n``, and ``tdo_en``, which the RTL bench checks.
 - Faults other than one stuck read bit (coupling, address decoder, write faults).
+
+On the routed band
+------------------
+
+The same targets ran on the final netlists of the top in the band (commit 997fd61's ECO stage, top
+``final.v`` md5 ``a6261dda``) with the signed-off bank (md5 ``2e707771``), in the build folder itself:
+``make final-sims`` took 1,135 s and ``make xsim LEVEL=window_engine`` 74 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14
+
+   * - Run
+     - Outcome
+     - Wall time
+   * - scan shift, bank
+     - PASS, 4 of 4 chains, 837 to 838 cycles
+     - 76 s
+   * - scan shift, top
+     - PASS, 16 of 16 chains through the banks, 1,212 to 1,215 cycles
+     - 604 s
+   * - BIST, seven cases
+     - PASS: clean, failing rows in macros 5, 9 and 19 reported with their macro and row, ``trst_n`` in mid-run,
+       ``trst_n`` in the drain, ``rst_n`` in mid-run
+     - 455 s
+   * - four-state reset, top
+     - PASS, 21 control outputs known for 400 cycles after reset
+     - 74 s
+
+.. code-block:: text
+
+   fault_5_100: fault: macro 5 (u_pointer_store.u_regfile5.), row 100, read bit 17 stuck at 1
+   fault_5_100: BIST_STATUS faulty run: done 1 aborted 0 fail 1 macro 5 row 100 map 0000020
+   trst_drain: case trst_drain: 0 failures at 5.571 us
+   rst: BIST_STATUS run after rst_n: done 1 aborted 0 fail 0 macro 0 row 0 map 0000000
+   PASS bist_sim: 7 cases on build/window_engine/final.v (455 s)
+
+The case ``trst_drain``, which failed on the superseded top, passes: the reset of the release queue and the
+expansion register (commit 497d68d) removed the unknown bits at their cause.

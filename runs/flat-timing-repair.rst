@@ -138,3 +138,25 @@ What was not run
 - The flat session was not compared with sign-off's for any path but the worst setup path.
 - The hold difference on ``scan_in[12]`` and the clock slew at the root of ``clkbuf_0_clk`` were not worked
   through.
+
+On the routed band
+------------------
+
+``make flat-timing THREADS=4`` on the final netlists and sign-off's parasitics of the routed top in the band and
+the signed-off bank passed in every mode at both corners:
+
+.. code-block:: text
+
+   PASS  flat/func/slow/setup                     worst 18.0 ps, total 0.0 ps
+   PASS  flat/func/slow/hold                      worst 18.4 ps, total 0.0 ps
+   PASS  flat/func/slow/insertion                 406.3 ps (limit: insertion delay 595 ps at most, through the hierarchy)
+   PASS  flat/func/slow/skew                      75.1 ps (limit: skew 100 ps at most, through the hierarchy)
+   PASS  flat/func/fast/hold                      worst 2.7 ps, total 0.0 ps
+   PASS  flat/func/fast/insertion                 254.5 ps
+   PASS  flat/func/fast/skew                      53.5 ps
+   PASS  flat/shift/fast/clock_pins               19415 of 19415 clock pins reached by a rising edge of clk
+
+Skew fell from 321.9 to 75.1 ps and insertion from 562.2 to 406.3 ps at slow against the last routed top in the
+strip: the lockup latches sit on the top's tree, the group clock gates are cloned among their registers, and the
+clock enters the band 76 um from its pin. Flat hold at fast equals sign-off's (+2.7 ps at a scan input of the
+top).

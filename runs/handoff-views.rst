@@ -162,3 +162,20 @@ Not done or open
   ``eco.odb``. Any target that names a final database, ``make handoff`` included, would therefore rerun the ECO
   stage and everything after it at both levels there.
 - The accuracy of the top's Liberty views against flat timing of its netlist was not measured.
+
+On the routed band
+------------------
+
+``make handoff THREADS=3`` then ran in the build folder itself, on the routed top in the band and the signed-off
+bank, with the flow of commit fed0659 (the manifest marks the checkout dirty: documents only were uncommitted).
+Every view of both levels was written and read back, 104 items on each level. The top's abstract has its pins on
+the planned sides and layers, and ``clk`` inside the outline under the clock bump:
+
+.. code-block:: text
+
+   NOTE  pins by side and layer: inside M7 1, east M4 98, west M4 196, south M7 41, supply 2
+   window_bank: 104 read-back items passed, see build/handoff/window_bank/manifest.txt
+   window_engine: 104 read-back items passed, see build/handoff/window_engine/manifest.txt
+
+The top's GDS is 131 MB, its slow SPEF 104 MB and its netlist 14 MB. The run from an empty ``build/`` that
+release 1.0 needs was not made.

@@ -304,21 +304,20 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      - 9,246 at placement, 0 after 5 iterations
      -
      -
-   * - The top in a band (commit d85b8e1)
+   * - The top in a band (commits d85b8e1 to fed0659)
      - window_engine
-     - global route
-     - +0.012 after repair
-     -
-     - +0.010 after repair
+     - sign-off, ir open
+     - +0.018
+     - 0
+     - +0.003
      - 0 after 5 iterations
-     -
-     - 5,547 at placement
+     - 0
+     - 5,904
 
 The records: Bank depth sizing, Trial placement of both levels, Placement with scan flops and chains, First full
 pass, Strip utilization and the register files' grid, Second full pass, The top's detailed routing again and the
 bank at depth 16, Routed bank views and the ECO stage, The top routed at depth 16, Flat timing repaired,
 Simulations on the final netlists, Hand-off views of both levels, The bank credit rule, Static IR drop at the top,
 The ECO stage, Wire calibration, The bank at its new outline, Top floorplan at 52%, The top in a band between
-two rows of banks. From the first full pass on,
-bank timing and the routed top's are sign-off's (every mode, SS for setup, FF for hold, extracted parasitics), and
+two rows of banks. From the first full pass on, bank timing and the routed top's are sign-off's (every mode, SS for setup, FF for hold, extracted parasitics), and
 overflow is the global router's total.

@@ -65,7 +65,8 @@ south branch buffer fell inside the first mask file, and that the top's power so
 80.64 um, and the sources are written again (commit d85b8e1). The floorplan check's new items fail on the strip's
 placed database (aspect 0.500, banks in one row in R0, ``clk`` 29.45 um from the site) and pass on the band.
 
-The top was then built by ``make top`` from that commit, with the bank's signed-off final views:
+The top was then built by ``make top`` from that commit, with the bank's signed-off final views, and its ECO
+stage run again after the fixes below (commits 0c9f137 and 997fd61):
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +84,61 @@ The top was then built by ``make top`` from that commit, with the bank's signed-
    * - Global route
      - 183 s
      - 0 overflows after 5 extra iterations, 598,233 um of wire; setup +12.1 ps, hold +10.0 ps after repair
+   * - Detailed route
+     - 5,206 s (12 threads)
+     - markers 23,951, 7,481, 6,566, 461, 100, 30, 21, 21, 0 over nine passes
+   * - ECO
+     - 980 s
+     - routed: setup +18.0 ps, hold -1.4 ps, 15 slew misses; after: +18.0 ps, +2.7 ps, 0 (flow extraction)
+
+The routed database's first sign-off run (``signoff run signoff/window_engine.toml -j 12``, 1,278 s) left
+three real misses: slew on three nets at SS (up to 481.7 ps against 320 ps, the BIST mode register's net among
+them), hold -1.2 ps at FF at one scan input, and the static IR drop. The ECO stage's resizer had timed its own
+repairs by wire-load model with the extracted parasitics loaded (EST-0027) and saw one of the slew misses, and
+its hold repair stopped short of that endpoint (RSZ-0064). The stage now sizes up the driver of every pin over
+its slew limit against the extracted wires and gives each hold leftover a hold cell of its own, which took
+the misses to 0 and +2.7 ps. The stage also routes again the nets of any marker that the detailed route
+leaves, which this route did not need.
+
+Static IR drop
+--------------
+
+The first run gave 1.60% on VDD and 2.28% on VSS against the top's 1.8%, both in the south-west quarter: the
+eight pointer files at the band's west end draw about 38 mW, and ``u_bank0`` stands in the corner whose bump
+site carries the clock. VSS peaked at the bank's centre (38.88, 52.95 um). Each line below is
+``signoff run --only ir`` on the same routed database with another assignment of the bump sites' nets, or with
+the M7 straps widened in a scratch copy of the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump map
+     - VDD
+     - VSS
+   * - checkerboard
+     - 1.598%
+     - 2.279% at ``u_bank0``
+   * - site east of the clock VSS, the one north of it VDD
+     - 1.553%
+     - 2.127% at ``u_bank0``
+   * - the same, M7 straps 1.6 um wide (scratch copy)
+     - 1.429%
+     - 1.924% at ``u_bank0``
+   * - site north of the clock VSS, the next one north VDD
+     - 2.155% at ``u_bank0``
+     - 2.159%
+   * - both of the above
+     - 2.290% at ``u_bank0``
+     - 2.239%
+   * - site north of the clock VSS, the one east of that VDD
+     - 2.259% at ``u_bank0``
+     - 1.775%
+   * - site east of the clock VSS (committed)
+     - 1.666%
+     - 1.875% at ``u_bank0``
+
+Three power sites stand near ``u_bank0``, and whichever net gets two of them, the other misses at the bank's
+centre. The committed map gives VSS the site east of the clock, nine VSS bumps and eight VDD. The drop stays
+open at 1.875% (estimate, typical-only register files). Wider M7 straps took 0.2 points off in the scratch
+copy with another map; with the committed map they were not run. They change the grid, so the top must be
+rebuilt from its power grid, which was not done.

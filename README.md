@@ -7,16 +7,17 @@ releases complete slots in sequence order on a 96-bit completion stream. The des
 `window_engine` and the partition `window_bank`, hardened once and placed four times. It holds 26 fakeregfile
 SRAM macros, ten at the top and four in each bank.
 
-![Placement of the top in its planned outline: four hatched banks along the north edge, the strip below them with its ten register files under the banks](doc/images/window_engine_place.png)
+![The top's layout: two rows of two hatched banks with their register files, and the band between them with the top's ten register files](doc/images/window_engine_routed.png)
 
-The placement of the top in the arrangement B of runs/top-floorplan-52.rst, 311.04 x 155.52 um, drawn by
-`make pictures`: registers are coloured by unit (the header datapath brown, the bank link orange, the advance unit
-blue, the completion port red), other logic grey, the register files and the four banks hatched. It is a placed
-database only, since the top did not finish global routing at this outline.
+The routed top, 155.52 x 311.04 um, drawn from its GDS by `make layout-pictures`: the four banks (hatched, the
+south row mirrored) with their register files, the band between them holding the top's logic and its ten register
+files, and the opening in M8 and M9 over the clock pin at the south-west bump site.
 
 ## Status
 
-The design is not signed off. The bank signs off. The top has no routed database at its planned outline.
+The design is not signed off. The bank signs off. The top is routed at its planned outline and its sign-off
+run ends with one item open: its static IR drop on VSS, 1.875% against its 1.8% share (estimate). Release 1.0
+has not been cut, since `make signoff` has not yet run from an empty `build/` on the release commit.
 
 RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the planned 16 (runs/depth-16-and-top-route.rst).
 Two RTL changes followed, each resting on a failing proof or simulation:
@@ -28,31 +29,20 @@ Two RTL changes followed, each resting on a failing proof or simulation:
 - Commit 497d68d resets the completion port's release queue and expansion register, whose unwritten state the
   gate-level read multiplexer carried into the first released sequence in four-state simulation.
 
-The specification's limits add a die-area goal at both levels (48,500 um2 at the top, 8,200 um2 for the bank)
-and drop the added register-file power. To meet the goal with a 2:1 die, the bank is now 77.76 x 105.3 um and
-the die 311.04 x 155.52 um (48,373 um2), with the top at 52.1% of a 50.22 um strip.
+The specification's die goal (48,500 um2 at the top, 8,200 um2 for the bank) and the 2:1 outline give a bank of
+77.76 x 105.3 um and a die of 48,373 um2. In one row of banks the top's 50.22 um strip did not finish global
+routing at 52% in five arrangements (runs/top-floorplan-52.rst). The die now stands upright, 155.52 x 311.04 um,
+with the banks in two rows of two, the south row mirrored, and the top at 51.6% of the 100.44 um band between
+them, where global routing ends with no overflow (runs/top-band.rst, commits c0124c8 and d85b8e1; Design review,
+fourth round).
 
-The bank `window_bank` is signed off at that outline: its whole `signoff run` ends SIGNOFF PASS with 28 checks
+The bank `window_bank` is signed off at its outline: its whole `signoff run` ends SIGNOFF PASS with 28 checks
 passed, and its figures are recorded in `runs/signoff.csv` (runs/bank-new-outline.rst, commit bf9b2e9).
 
-The top `window_engine` does not route at 52%. Five arrangements of its ten register files were placed, given
-their clock trees and globally routed; every one kept overflow on the strip's horizontal layers after one to five
-rounds of 30 iterations (runs/top-floorplan-52.rst). The committed arrangement stands the register-file pairs
-under the banks, which started with the least overflow. Timing after the tree met at the estimate in that
-arrangement (+10.4 ps setup, +10.0 ps hold at SS and FF). The top's earlier routed database, at a 324.864 x
-162.54 um die with the 81.216 um bank, is superseded, and its figures (runs/top-first-route.rst) are kept only
-as the last routed result.
-
-Fixes that the closure called for and that are in the flow, but not yet seen on a routed top:
-
-- wire values fitted to the routed builds' parasitics, and a second slew repair after hold repair
-  (runs/wire-calibration.rst);
-- the group clock gates cloned among their registers, and the lockup latches on the top's tree;
-- a scripted ECO stage that routes clean on the old routed top (0 markers after seven passes, setup from
-  -56.6 to -37.5 ps, slew misses from 64 to 30) and is the flow's default (runs/eco-stage.rst);
-- M8 and M9 straps 2 um wide every 6 um and M7 every 5.4 um, which bring the old top's static drop from 17.78%
-  to 3.65% (estimate, runs/top-ir-drop.rst);
-- flat timing that reaches every clock pin in every mode and reads every parasitic file (runs/flat-timing-repair.rst).
+The top `window_engine` is routed and its whole `signoff run` passes every check but `ir`, which stays in
+`signoff/pending`, and its figures are recorded in `runs/signoff.csv` (runs/top-band.rst). The three power
+sites near the bank in the clock's corner cannot serve both rails below 1.8%; wider M7 straps took 0.2 points
+off in a trial and need the top rebuilt from its grid.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -64,19 +54,24 @@ Every open item stands in `signoff/pending` with its figure.
 | Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 with the bank bench, 28 and 18 by the design's own | bank sign-off, commit bf9b2e9 |
 | Line and branch coverage | 90% | bank 100% and 100% | bank sign-off, commit bf9b2e9 |
 | Bank size | about 27,000 cells | 23,577 synthesized, 25,799 placed | bank sign-off, commit bf9b2e9 |
-| Top's own size | 39,800 cells planned | 39,803 synthesized at freeze | `make synth LEVEL=window_engine` |
 | Bank outline | 2:1 die at 53%, at most 8,200 um2 | 77.76 x 105.3 um, 8,188 um2, 57.3% | bank sign-off, `make checks` |
 | Bank setup and hold, every mode | met at SS and FF | +45.2 ps at SS, +7.8 ps at FF | bank sign-off |
 | Bank clock latency, skew, slew | within the Specification's budget | 227.7 ps at SS, 36.0 ps, 33.6 ps | bank sign-off |
 | Bank slew, DRC, LVS | met | met, 0, pass | bank sign-off |
 | Static IR drop, bank | 0.6% | 0.213% (estimate) | bank sign-off |
 | SLVT share, hold buffers, chains, bank | at most 32%, under 8% of area, within 2% | 0%, 5.83%, 837 to 838 | `make checks LEVEL=window_bank` |
-| Scan shift and four-state simulation, bank | pass | 4 of 4 chains, pass | `make scan-sim`, `make xsim` on the final netlist |
-| Die | 2:1, at most 48,500 um2 | 311.04 x 155.52 um planned, 48,373 um2; not routed | runs/top-floorplan-52.rst |
-| Top utilization | 52% at the start | 52.1% planned; global route keeps overflow, open | runs/top-floorplan-52.rst |
-| Top after the tree, arrangement B | setup and hold met | +10.4 ps, +10.0 ps at the estimate | runs/top-floorplan-52.rst |
-| March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 6 of 7 cases on the superseded top; the seventh's cause is fixed in the RTL, not rerun | `make bist-sim`, runs/final-netlist-simulations.rst |
-| Static IR drop, top | 1.8% | 3.65% on the superseded top with the new grid (estimate), open | runs/top-ir-drop.rst |
+| Die | 2:1, at most 48,500 um2 | 155.52 x 311.04 um, 48,373 um2 | top sign-off (goals) |
+| Top utilization | 52% at the start | 51.6% planned, 52.9% placed | runs/top-band.rst, `make check-floorplan-top` |
+| Top global route | no overflow | 0 after 5 extra iterations | runs/top-band.rst |
+| Top detailed route | no markers | 0 after nine passes (5,206 s) | runs/top-band.rst |
+| Top setup and hold, every mode | met at SS and FF | +18.0 ps at SS (shift +122.0 ps), +2.7 ps at FF | top sign-off, runs/signoff.csv |
+| Top's own size | 39,800 cells planned | 40,185 synthesized, 43,665 placed in the routed database | top sign-off, runs/top-band.rst |
+| Power at TT, sustained workload | (recorded) | 152.5 mW for the engine (estimate) | top sign-off |
+| Top slew, DRC, LVS | met | met, 0, pass | top sign-off |
+| Static IR drop, top | 1.8% | VDD 1.666%, VSS 1.875% at the centre of `u_bank0` (estimate), open | top sign-off, runs/top-band.rst |
+| Scan shift, final netlists | every chain | bank 4 of 4, top 16 of 16 through the banks | `make final-sims` |
+| Four-state reset simulation, final netlists | outputs known | bank pass, top 21 control outputs known for 400 cycles | `make xsim` |
+| March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 7 of 7 cases: clean, failing rows in macros 5, 9 and 19 reported, `trst_n` and `rst_n` in mid-BIST | `make bist-sim` |
 
 Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
 
