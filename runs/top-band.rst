@@ -142,3 +142,24 @@ centre. The committed map gives VSS the site east of the clock, nine VSS bumps a
 open at 1.875% (estimate, typical-only register files). Wider M7 straps took 0.2 points off in the scratch
 copy with another map; with the committed map they were not run. They change the grid, so the top must be
 rebuilt from its power grid, which was not done.
+
+Sign-off
+--------
+
+``signoff run signoff/window_engine.toml -j 10 --record`` on the rebuilt final database (commit 427d836's
+sources and pending list) took about 26 minutes and passed 28 checks: lock, size, placement, structure, design,
+grid, equiv, crossings, bench, mutants, coverage, parasitics, electrical, slack, corners, lvs, macros, power,
+constrained, exceptions, clocks, sdc, routing, gatesim, rtl, drc, levels and goals. ``ir`` stayed open and
+``record`` failed only on its own pending row, which the run's record then made obsolete.
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 428 s
+   PASS  drc          3 of 3 items passed, 1483 s
+   OPEN  ir           1 of 2 items passed, 851 s
+           fail drop/VSS: 1.8754 % (at most 1.8), 13.1 mV at u_bank0 (38.88, 52.947)
+   figures: ... cell_area_um2=5904 wire_length_um=5.1042e+05 power_mw=152.46 period_ns=1.176
+            setup_slack_ns=0.017975 hold_slack_ns=0.002704 timed_endpoints=57195 ...
+
+Not done: the top's sign-off after the record row was removed, the M7 straps' rebuild, and ``make signoff``
+from an empty build folder.

@@ -107,3 +107,6 @@ Not done
   database at 52%. The top-utilization and die-area items stay open with B's figure.
 - Lower layer adjustments were measured only at the start of B's global route, not through its iterations.
 - A change to the window state's read structure, which sets the demand, is an RTL change and was not made.
+- The strip was given up for an upright die with the top in a band between two rows of banks, which routed (The
+  top in a band between two rows of banks). With the clock tree's non-default rules taken off before routing,
+  B's global route later fell from 40,564 overflows to 362 after 45 iterations.
