@@ -161,5 +161,10 @@ constrained, exceptions, clocks, sdc, routing, gatesim, rtl, drc, levels and goa
    figures: ... cell_area_um2=5904 wire_length_um=5.1042e+05 power_mw=152.46 period_ns=1.176
             setup_slack_ns=0.017975 hold_slack_ns=0.002704 timed_endpoints=57195 ...
 
-Not done: the top's sign-off after the record row was removed, the M7 straps' rebuild, and ``make signoff``
-from an empty build folder.
+Run again at commit fa09a7f with the record row removed (``-j 14``, 26 minutes), it ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN window_engine (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Not done: the M7 straps' rebuild, and ``make signoff`` from an empty build folder.

@@ -39,9 +39,9 @@ fourth round).
 The bank `window_bank` is signed off at its outline: its whole `signoff run` ends SIGNOFF PASS with 28 checks
 passed, and its figures are recorded in `runs/signoff.csv` (runs/bank-new-outline.rst, commit bf9b2e9).
 
-The top `window_engine` is routed. Its whole `signoff run --record` passed 28 checks and left `ir` open, which
-stays in `signoff/pending`. Its `record` check failed in that run only because the pending list still named it,
-and the run wrote the top's figures to `runs/signoff.csv`, so that row is gone (runs/top-band.rst). The three power
+The top `window_engine` is routed. Its whole `signoff run` ends SIGNOFF OPEN with 29 checks passed and `ir`
+open, which stays in `signoff/pending` (commit fa09a7f), and its figures are recorded in `runs/signoff.csv`
+(runs/top-band.rst). The three power
 sites near the bank in the clock's corner cannot serve both rails below 1.8%; wider M7 straps took 0.2 points
 off in a trial and need the top rebuilt from its grid.
 
