@@ -8,19 +8,18 @@ threads="${THREADS:-8}"
 jobs="${JOBS:-$threads}"
 out=build/signoff-steps
 mkdir -p "$out"
-passed=0
-failed=0
+results="$out/results.txt"
+: > "$results"
 
+# Each step's verdict goes to the results file, so that steps run in the background count too.
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
+    echo "PASS  $name  ($((SECONDS - start)) s)" | tee -a "$results"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    echo "FAIL  $name  ($((SECONDS - start)) s)" | tee -a "$results"
     tail -n 25 "$out/$name.log"
   fi
 }
@@ -28,13 +27,20 @@ step() {
 
 # BANK
 step bank-flow make bank THREADS="$threads"
-step bank-signoff signoff run signoff/window_bank.toml -j "$jobs"
-step bank-checks make checks LEVEL=window_bank THREADS="$threads"
-step bank-scan make scan-sim LEVEL=window_bank SCAN_STAGE=final
-step bank-xsim make xsim LEVEL=window_bank
+
+# The bank's sign-off and checks run beside the top's flow, which reads only the bank's views. The
+# top's sign-off waits for them, since it reads the bank's verdict.
+(
+  step bank-signoff signoff run signoff/window_bank.toml -j "$jobs"
+  step bank-checks make checks LEVEL=window_bank THREADS="$threads"
+  step bank-scan make scan-sim LEVEL=window_bank SCAN_STAGE=final
+  step bank-xsim make xsim LEVEL=window_bank
+) &
+bank_steps=$!
 
 # TOP
 step top-flow make top THREADS="$threads"
+wait "$bank_steps"
 step top-signoff signoff run signoff/window_engine.toml -j "$jobs"
 step top-checks make checks LEVEL=window_engine THREADS="$threads"
 step top-scan make scan-sim LEVEL=window_engine SCAN_STAGE=final
@@ -47,5 +53,7 @@ step flat-timing make flat-timing THREADS="$threads"
 # HAND-OFF VIEWS
 step handoff make handoff THREADS="$threads"
 
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
-exit $((failed > 0))
+[ "$passed" -eq 14 ] && [ "$failed" -eq 0 ]

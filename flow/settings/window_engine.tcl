@@ -40,9 +40,12 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
-# M7 straps every 5.4 um. Beside M9 they carry the current of the bumps over the banks into the band,
-# and they feed each bank's M6 pins, whose drop alone was half the top's share at 10.8 um.
-set m7_strap {width 0.544 spacing 0.128 pitch 5.4 offset 2.7}
+# M7 straps every 2.7 um. Beside M9 they carry the current of the bumps over the banks into the band,
+# and they feed each bank's M6 pins, whose drop alone was half the top's share at 10.8 um. The kit's
+# width table stops M7 at 0.544 um, so more M7 means more straps: at 5.4 um the static drop was 1.875%
+# on VSS at u_bank0's centre against 1.8%, at 2.7 um 1.651% (the routed database's grid drawn again
+# at each pitch, same bump map). The top's own signals use about 7% of M7.
+set m7_strap {width 0.544 spacing 0.128 pitch 2.7 offset 2.7}
 # M8 and M9 carry no signals, so their straps are as wide as the kit allows (2 um) and as close as
 # the deck's 1 um spacing for long wires. At 1.6 um every 25 um they gave each net 6.3 ohms a square,
 # and spreading the bumps' current over them made four fifths of the top's static drop.
