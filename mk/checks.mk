@@ -58,6 +58,23 @@ flat-timing:
 	grep '^FAIL  flat/[a-z]*/[a-z]* ' $(FLAT_DIR)/table.log | grep -v 'failing:' ; \
 	exit $$status
 
+# POWER BY MODE
+# Estimates for the integration notes: both levels' final netlists linked flat at the typical
+# corner with the sign-off run's extracted parasitics, each mode's constraints and a stated
+# vectorless activity (scripts/power_modes.tcl).
+POWER_MODES := func shift capture bist
+.PHONY: power-modes
+power-modes:
+	@mkdir -p $(CHECK_BUILD)/power
+	@status=0; \
+	for mode in $(POWER_MODES); do \
+	  CHECK_ARGS="-mode $$mode -report $(CHECK_BUILD)/power/$$mode.txt" \
+	    $(CHECK_STA) scripts/power_modes.tcl > $(CHECK_BUILD)/power/$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE)' $(CHECK_BUILD)/power/$$mode.log || \
+	    echo "FAIL  power/$$mode stopped, see $(CHECK_BUILD)/power/$$mode.log"; \
+	done; \
+	exit $$status
+
 # BAD INPUTS
 # Every check must fail on a bad input, and for the reason that the input was made for. In the
 # unclocked case a clock gate with SE held at 1 must pass clk, and a flop on a divided clock with
@@ -109,3 +126,7 @@ checks-bad-inputs:
 	$(call check_expect_failure,flat_table,FAIL  flat/func/slow .*unparsed line,\
 	  CHECK_ARGS="-directory tests/cases/checks_flat_reports -modes func -corners slow \
 	  -report $(CHECK_BUILD)/bad/flat_table.txt" tclsh scripts/checks/flat_table.tcl)
+	$(call check_expect_failure,power_modes,FAIL  power/func/banks  *1 instances of window_bank,\
+	  CHECK_ARGS="-top_netlist tests/cases/checks_flat_top.v -bank_netlist tests/cases/checks_flat_bank.v \
+	  -top_spef tests/cases/checks_flat_unclocked_top.spef -bank_spef tests/cases/checks_flat_unclocked_bank.spef \
+	  -report $(CHECK_BUILD)/bad/power_modes.txt" $(CHECK_STA) scripts/power_modes.tcl)

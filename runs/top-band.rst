@@ -140,8 +140,8 @@ the M7 straps widened in a scratch copy of the database:
 Three power sites stand near ``u_bank0``, and whichever net gets two of them, the other misses at the bank's
 centre. The committed map gives VSS the site east of the clock, nine VSS bumps and eight VDD. The drop stays
 open at 1.875% (estimate, typical-only register files). Wider M7 straps took 0.2 points off in the scratch
-copy with another map; with the committed map they were not run. They change the grid, so the top must be
-rebuilt from its power grid, which was not done.
+copy with another map, but 1.6 um lies beyond the kit's width table for M7 (0.544 um at most), so that line
+is not a legal grid. Denser M7 straps followed (Static IR drop at the top: M7 straps every 2.7 um).
 
 Sign-off
 --------
