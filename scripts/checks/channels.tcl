@@ -13,10 +13,15 @@ if {$check_report eq ""} {
 
 # PLANNED WIDTHS
 # Banks abut, a facing pair of register files leaves 10.8 um between its pin edges, and pairs
-# and stacked macros stand 2.16 um apart. Placement snaps macros to sites and rows, so a width
-# may differ from its plan by up to one row.
+# and stacked macros stand 2.16 um apart. At the top each group of register files in the band
+# stands 1.08 um from the bank edge that it faces, the band's edge gap, which the macro halo
+# keeps free of rows. Placement snaps macros to sites and rows, so a width may differ from its
+# plan by up to one row.
 set limit 12.0
 set planned {0.0 2.16 10.8}
+if {$level eq "window_engine"} {
+  lappend planned 1.08
+}
 set tolerance 0.27
 
 set block [open_block $odb [dict get $options def]]
