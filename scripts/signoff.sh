@@ -53,7 +53,8 @@ step flat-timing make flat-timing THREADS="$threads"
 # HAND-OFF VIEWS
 step handoff make handoff THREADS="$threads"
 
+# Thirteen steps: a background step that never reported counts as a failure.
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
-echo "$passed passed, $failed failed"
-[ "$passed" -eq 14 ] && [ "$failed" -eq 0 ]
+echo "$passed passed, $failed failed of 13 steps"
+[ "$passed" -eq 13 ] && [ "$failed" -eq 0 ]
