@@ -218,8 +218,11 @@ the register files' typical-only model are estimates.
      - serious
      - M8 and M9 straps 2 um wide every 6 um per net, each bump fed at every strap under its pad, and M7 straps
        every 5.4 um. The drop accrued in the upper straps and the bumps' distance, not at the register files.
-     - Open. On the upright die the top's sign-off gives 1.666% on VDD and 1.875% on VSS at the centre of
-       ``u_bank0`` (The top in a band between two rows of banks, estimate).
+       On the upright die VSS still dropped 1.875% at the centre of ``u_bank0``; with each of M6 to M9 made
+       ideal in turn the worst drop fell by 0.75 to 0.94 points, and the kit's width table stops M7 at 0.544 um, so the
+       M7 straps now stand every 2.7 um.
+     - The release build's sign-off: 1.536% on VDD and 1.673% on VSS, ir passes (Static IR drop at the top: M7
+       straps every 2.7 um; Release 1.0; estimates).
    * - 22
      - The 64 group clock gates of ``window_state`` have no tree behind them
      - Each gate drives its group's flops directly. Clock slew reaches 157.2 ps at TT against 60 ps (228 of 6,040

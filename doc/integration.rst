@@ -8,9 +8,10 @@ switch carries eight engines, one per ingress pipeline pair, and each is the sam
 behaviour behind them are in the Interface document, and the structure and the budgets are derived in the
 Specification.
 
-The bank is signed off, and the top is routed and passes its sign-off run but for its static IR drop (The top in
-a band between two rows of banks). The design is therefore not signed off, and its open items are listed at the
-end. Figures that rest on the register files' typical-only model are estimates, and they are marked so.
+Release 1.0 signs off at both levels: ``signoff run --release`` ends SIGNOFF PASS for the bank and for the top on
+the build that ``make signoff`` made from an empty build folder (Release 1.0). The figures below are that build's
+unless a row names another run. The items still open are listed at the end. Figures that rest on the register
+files' typical-only model are estimates, and they are marked so.
 
 Outline
 -------
@@ -166,17 +167,17 @@ both final netlists with every parasitic file read (``make flat-timing``) and fr
      - Value
      - Source
    * - Insertion delay, ``clk`` pin to every register and register file, flat through both levels
-     - 406.3 ps at slow, 254.5 ps at fast (limit 595 ps)
-     - ``make flat-timing``
+     - 411.9 ps at slow, 254.4 ps at fast (limit 595 ps)
+     - ``make flat-timing``, release build
    * - Skew, flat, in every mode
-     - 75.1 ps at slow, 53.5 ps at fast (limit 100 ps)
-     - ``make flat-timing``
+     - 80.0 ps at slow, 54.6 ps at fast (limit 100 ps)
+     - ``make flat-timing``, release build
    * - Setup and hold, flat
-     - +18.0 ps at slow, +2.7 ps at fast (shift: +122.0 ps and +2.7 ps)
-     - ``make flat-timing``
+     - setup +32.6 ps at slow, hold +4.3 ps at fast (shift: setup +133.6 ps)
+     - ``make flat-timing``, release build
    * - Bank tree, pin to registers
      - 227.7 ps, skew 36.0 ps
-     - bank sign-off at the new outline
+     - bank sign-off, release build
    * - Top's registers against the banks' mean at the tree stage
      - 432.2 ps against 444.6 ps at SS (estimate)
      - runs/top-band.rst
@@ -221,12 +222,14 @@ Power
 
 Bumps lie on a 50 um grid centred on the die, three columns by six rows, at x 27.76, 77.76 and 127.76 um and
 y 30.52, 80.52, 130.52, 180.52, 230.52 and 280.52 um. The south-west site carries the clock over the ``clk`` pin,
-and the other 17 alternate VDD and VSS like a checkerboard, nine VDD and eight VSS. A site is VDD when the sum of
-its column and row indices is odd. The two middle rows stand over the band.
+and the other 17 alternate VDD and VSS like a checkerboard, except that the site east of the clock is VSS, so that
+VSS has two sites near the south-west bank: nine VSS and eight VDD. Counting columns and rows from 0 at the
+south-west site, a site is VDD when the sum of its column and row indices is odd, except column 1, row 0. The two
+middle rows stand over the band.
 
 M9 straps run north to south and M8 straps east to west, each 2 um wide, in VDD and VSS pairs 1 um apart, every
-6 um, over the whole die except a 14 um square around ``clk``. M7 straps every 5.4 um cross the whole die and land
-on the banks' M6 grid pins. The block's supply pins are its M9 straps. The IR analysis feeds each bump into every
+6 um, over the whole die except a 14 um square around ``clk``. M7 straps 0.544 um wide, in VDD and VSS pairs every
+2.7 um, cross the whole die and land on the banks' M6 grid pins. The block's supply pins are its M9 straps. The IR analysis feeds each bump into every
 M9 strap of its net under its 12 um pad at three points 6 um apart, so the figures below hold only for bumps at
 those sites.
 
@@ -247,15 +250,16 @@ The drops of the two levels add, so the bank has 0.6% and the top 1.8%.
      - The bank at its new outline
    * - Top
      - 1.8%
-     - 1.666% VDD, 1.875% VSS at the centre of ``u_bank0``, which misses
-     - The top in a band between two rows of banks
+     - 1.536% VDD (10.8 mV), 1.673% VSS (11.7 mV), both in the band's west half
+     - Release 1.0
 
-Both are estimates, since most of the current is that of the register files' typical-only model. The top's VSS
-drop peaks in ``u_bank0``, whose corner site carries the clock, so only three power sites stand near it, and it
-is open. Wider M7 straps took 0.2 points off in a trial on a copy of the routed database.
+Both are estimates, since most of the current is that of the register files' typical-only model. The
+south-west bank stands under the clock's corner, so only three power sites stand near it; with M7 straps every
+5.4 um its centre dropped 1.875% on VSS, and the straps every 2.7 um brought the top under its share (Static IR
+drop at the top: M7 straps every 2.7 um). A change to the bump map or to the grid above M6 changes these figures.
 
 Power at TT with the activity of the sustained workload (bench run ``workload``), from sign-off's run of the
-routed top in the band:
+release build:
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +278,46 @@ routed top in the band:
      - 57.5 mW
      - the register files at about 4.7 mW each from their typical-only Liberty
 
-The eight engines of the switch come to about 1.2 W (estimate). No power has been computed for ``shift``, ``capture`` or ``bist``.
+The eight engines of the switch come to about 1.2 W (estimate).
+
+Power by mode, from ``make power-modes``: both levels' final netlists linked flat at the typical corner with
+their extracted parasitics, each mode's constraints and a vectorless activity on every net that no clock drives
+(estimates; run on the routed top in the band, commit bf30830's code):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 18 32
+
+   * - Mode
+     - Clock
+     - Activity
+     - Power
+     - Of which register files
+   * - ``func``
+     - 850 MHz
+     - 0.10
+     - 186 mW
+     - 123 mW
+   * - ``shift``
+     - 200 MHz
+     - 0.50
+     - 63 mW
+     - 32 mW
+   * - ``capture``
+     - 850 MHz
+     - 0.50
+     - 256 mW
+     - 124 mW
+   * - ``bist``
+     - 850 MHz
+     - 0.10
+     - 186 mW
+     - 123 mW
+
+The register files are clocked in every cycle of every mode, and at 1.345 pJ an edge they set the floor. The
+``func`` row at a flat 0.10 lies above the workload's 152.5 mW, which comes from simulated activity. ``capture``
+lasts one or two cycles of ``clk`` in a pattern, so its row is a peak for those cycles, not a mean. In ``bist``
+the March engines drive the register files' pins while the rest of the logic waits, so 0.10 overstates it.
 
 Test
 ----
@@ -364,10 +407,7 @@ Estimated:
   timing paths through the macros, power and IR drop.
 - The power figures use activity from a simulation without cell delays, so glitch power is left out.
 
-Open (the pending list of sign-off):
+Open (the project's own row in the sign-off pending list, which no sign-off check counts):
 
-- Static IR drop on VSS of 1.875% against the top's 1.8% at the centre of ``u_bank0`` (estimate). The bump map
-  and the grid above M7 are what integration sees, so a fix may change the VSS and VDD sites or the M7 straps.
-- Entry 15 of each bank's header buffer never holds a header (a bank RTL change).
-- No power figure for ``shift``, ``capture`` or ``bist``.
-- No release yet: ``make signoff`` has not run from an empty build folder.
+- Entry 15 of each bank's header buffer never holds a header, so each bank carries 79 flops and a clock gate
+  that serve no function (a bank RTL change and rebuild, not done).

@@ -149,13 +149,13 @@ database, with the clock tree and the hold and slew buffers, and without taps an
      - 77.76 x 105.3 um
    * - Top cells (own logic, scan flops included)
      - 39,800 (first estimate 18,000)
-     - 40,185 synthesized, 43,665 placed in the routed band
+     - 40,185 synthesized, 43,604 placed in the release build
    * - Top placed area (own logic and macros)
      - 8,055 um2
-     - 8,262 um2 at placement (5,547 of cells and 2,715 of macros), 8,619 um2 routed (5,904 of cells)
+     - 8,262 um2 at placement (5,547 of cells and 2,715 of macros), 8,613 um2 routed (5,898 of cells, release build)
    * - Engine cells (top and four banks)
      - 147,800 (statement of work about 126,000)
-     - 134,493 synthesized; 146,861 placed (the routed top and four banks)
+     - 134,493 synthesized; 146,800 placed (the release build's top and four banks)
    * - Die
      - 155.52 x 311.04 um, at most 48,500 um2
      - 155.52 x 311.04 um, 48,373 um2, routed
@@ -203,7 +203,8 @@ Power
 ~~~~~
 
 Bumps lie on a 50 um grid over the die, three sites wide and six tall. The south-west site carries the clock, and
-the other 17 alternate VDD and VSS (nine VDD, eight VSS); the two middle rows stand over the band. M9 and M8
+the other 17 alternate VDD and VSS, except that the site east of the clock is VSS, the net of the clock's site
+in the alternation (nine VSS, eight VDD); the two middle rows stand over the band. M9 and M8
 straps carry power from the bumps, M7 straps cross the banks and drop onto each bank's M6 grid pins, and the bank
 uses M1 and M2 rails with M5 and M6 straps. Bank signals route on M1 to M5, and the bank's abstract leaves M6
 open between its straps, so that top signals can cross the banks east to west on M6 as well as north to south
@@ -212,8 +213,9 @@ on M7.
 M8 and M9 carry no signals, so their straps are 2 um wide, the kit's widest, with 1 um between VDD and VSS, the
 deck's spacing for long wires. Each net then has a strap every 6 um on both layers, which at the kit's 0.401 ohm a
 square gives 1.2 ohms a square per net and layer. Each bump feeds every M9 strap of its net under its 12 um pad. M7
-straps stand every 5.4 um, because they carry current from the bumps over the banks into the band and feed the
-banks' M6 pins. The bank keeps its M5 straps every 5.4 um; its own sign-off checks its drop against its share.
+straps are 0.544 um wide, the widest in the kit's width table for M7, and stand every 2.7 um, because they carry
+current from the bumps over the banks into the band and feed the banks' M6 pins; at 5.4 um the top's drop on VSS
+was over its share. The bank keeps its M5 straps every 5.4 um; its own sign-off checks its drop against its share.
 
 Units and pipelines
 -------------------
@@ -850,10 +852,9 @@ window bases and drop counters with their read multiplexers. The top is now plan
 (5,174 um2), so the engine is planned at 147,800 cells against the statement of work's 126,000. Sign-off's size
 setting for the top stays at 36,000 cells, twice the first estimate.
 
-The last routed top held 42,853 placed cells (The top routed at depth 16), and the bank at its new outline holds
-25,799 (The bank at its new outline), so the engine comes to about 146,000 placed cells, 16% more than 126,000.
-Synthesis gave 39,803 and 23,577, 134,111 in all, and the routed count adds the clock trees and the hold and slew
-buffers. The top at its new outline has no routed count yet.
+The release build's top holds 43,604 placed cells and each bank 25,799 (Release 1.0), so the engine comes to
+146,800 placed cells, 16.5% more than 126,000. Synthesis gave 40,185 and 23,577, 134,493 in all, and the placed
+count adds the clock trees, the taps and the hold and slew buffers.
 
 ``BANK_DEPTH`` moves the size most. Each header buffer entry holds 79 bits (group, slot, rank and mask) and costs
 about 790 cells with its multiplexers and clock gate (Bank depth sizing), so the accepted range of 8 to 24

@@ -313,11 +313,38 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      - 0 after 5 iterations
      - 0
      - 5,904
+   * - Top grid, M7 straps at 5.4, 2.7 and 1.8 um (trials on the routed top, static IR only)
+     - window_engine
+     - sign-off's IR inputs, grid redrawn
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Release 1.0, ``make signoff`` from an empty build (commit c8f8ee0, SIGNOFF PASS with --release)
+     - window_bank
+     - sign-off
+     - +0.045
+     - 0
+     - +0.008
+     - 
+     - 0
+     - 3,421
+   * - Release 1.0, ``make signoff`` from an empty build (commit c8f8ee0, SIGNOFF PASS with --release)
+     - window_engine
+     - sign-off
+     - +0.033
+     - 0
+     - +0.003
+     - 0 after 4 iterations
+     - 0
+     - 5,898
 
 The records: Bank depth sizing, Trial placement of both levels, Placement with scan flops and chains, First full
 pass, Strip utilization and the register files' grid, Second full pass, The top's detailed routing again and the
 bank at depth 16, Routed bank views and the ECO stage, The top routed at depth 16, Flat timing repaired,
 Simulations on the final netlists, Hand-off views of both levels, The bank credit rule, Static IR drop at the top,
 The ECO stage, Wire calibration, The bank at its new outline, Top floorplan at 52%, The top in a band between
-two rows of banks. From the first full pass on, bank timing and the routed top's are sign-off's (every mode, SS for setup, FF for hold, extracted parasitics), and
+two rows of banks, Static IR drop at the top: M7 straps every 2.7 um, Release 1.0. From the first full pass on, bank timing and the routed top's are sign-off's (every mode, SS for setup, FF for hold, extracted parasitics), and
 overflow is the global router's total.

@@ -15,9 +15,20 @@ files, and the opening in M8 and M9 over the clock pin at the south-west bump si
 
 ## Status
 
-The design is not signed off. The bank signs off. The top is routed at its planned outline and its sign-off
-run ends with one item open: its static IR drop on VSS, 1.875% against its 1.8% share (estimate). Release 1.0
-has not been cut, since `make signoff` has not yet run from an empty `build/` on the release commit.
+**Release 1.0 is commit c8f8ee0, and both levels sign off.** `make signoff` ran once on it from an empty `build/`
+in a clean checkout, and then `signoff run --release` on each level's result ended **SIGNOFF PASS** for
+`window_bank` (29 checks passed) and for `window_engine` (30 checks passed), with nothing pending in either run
+(runs/release-1.0.rst). Of the 13 steps of `make signoff`, 12 passed in 4 h 33 min. The step that failed is the top's own
+channel check, whose list of planned widths predated the band floorplan and so flagged the planned 1.08 um gap
+between each register-file group and its bank; with that gap in the plan (commit b5c51fa, a check change only) all
+19 channels pass on the same databases. The script's tally at c8f8ee0 also expected one step too many, so
+it would have ended non-zero even with every step passing (fixed in 1fde9e4). Later commits change documents,
+records and the project's own scripts, not the design, its flow, its constraints or its sign-off configuration.
+
+One item of the project's own stays open in `signoff/pending`: entry 15 of each bank's header buffer, 79 flops and
+a clock gate, never holds a header, since the buffer takes its sixteenth header only in the edge that removes the
+head (runs/credit-rule.rst). Using or removing it is a bank RTL change and rebuild, not done. No sign-off check
+counts it.
 
 RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the planned 16 (runs/depth-16-and-top-route.rst).
 Two RTL changes followed, each resting on a failing proof or simulation:
@@ -31,19 +42,14 @@ Two RTL changes followed, each resting on a failing proof or simulation:
 
 The specification's die goal (48,500 um2 at the top, 8,200 um2 for the bank) and the 2:1 outline give a bank of
 77.76 x 105.3 um and a die of 48,373 um2. In one row of banks the top's 50.22 um strip did not finish global
-routing at 52% in five arrangements (runs/top-floorplan-52.rst). The die now stands upright, 155.52 x 311.04 um,
-with the banks in two rows of two, the south row mirrored, and the top at 51.6% of the 100.44 um band between
-them, where global routing ends with no overflow (runs/top-band.rst, commits c0124c8 and d85b8e1; Design review,
-fourth round).
+routing at 52% in five arrangements (runs/top-floorplan-52.rst). The die stands upright, 155.52 x 311.04 um, with
+the banks in two rows of two, the south row mirrored, and the top at 51.6% of the 100.44 um band between them,
+where global routing ends with no overflow (runs/top-band.rst, commits c0124c8 and d85b8e1; Design review, fourth
+round).
 
-The bank `window_bank` is signed off at its outline: its whole `signoff run` ends SIGNOFF PASS with 28 checks
-passed, and its figures are recorded in `runs/signoff.csv` (runs/bank-new-outline.rst, commit bf9b2e9).
-
-The top `window_engine` is routed. Its whole `signoff run` ends SIGNOFF OPEN with 29 checks passed and `ir`
-open, which stays in `signoff/pending` (commit fa09a7f), and its figures are recorded in `runs/signoff.csv`
-(runs/top-band.rst). The three power
-sites near the bank in the clock's corner cannot serve both rails below 1.8%; wider M7 straps took 0.2 points
-off in a trial and need the top rebuilt from its grid.
+The top's static IR drop on VSS was 1.875% against its 1.8% share with M7 straps every 5.4 um. The kit's width
+table stops M7 at 0.544 um, so the release build draws the M7 straps every 2.7 um: VDD 1.536% and VSS 1.673%
+(estimates; runs/top-grid-m7.rst, runs/release-1.0.rst).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -52,27 +58,30 @@ Every open item stands in `signoff/pending` with its figure.
 | Sustained workload | at least 1.6 headers per cycle | 1.873 | bench `+test=workload`, 23 credits per bank (runs/credit-rule.rst) |
 | Lockstep pattern | (recorded) | 2.000 headers per cycle (1.780 with 16 credits) | bench `+test=lockstep` (runs/credit-rule.rst) |
 | Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; the two survivors are equivalent in legal use (`make proof-done`) | `signoff run ... --only bench,mutants`, commit 05ea553 |
-| Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 with the bank bench, 28 and 18 by the design's own | bank sign-off, commit bf9b2e9 |
-| Line and branch coverage | 90% | bank 100% and 100% | bank sign-off, commit bf9b2e9 |
-| Bank size | about 27,000 cells | 23,577 synthesized, 25,799 placed | bank sign-off, commit bf9b2e9 |
+| Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 with the bank bench, 28 and 18 by the design's own | bank sign-off, release 1.0 (as at commit bf9b2e9) |
+| Line and branch coverage | 90% | bank 100% and 100% | bank sign-off, release 1.0 (as at commit bf9b2e9) |
+| Bank size | about 27,000 cells | 23,577 synthesized, 25,799 placed | bank sign-off, release 1.0 (as at commit bf9b2e9) |
 | Bank outline | 2:1 die at 53%, at most 8,200 um2 | 77.76 x 105.3 um, 8,188 um2, 57.3% | bank sign-off, `make checks` |
-| Bank setup and hold, every mode | met at SS and FF | +45.2 ps at SS, +7.8 ps at FF | bank sign-off |
-| Bank clock latency, skew, slew | within the Specification's budget | 227.7 ps at SS, 36.0 ps, 33.6 ps | bank sign-off |
-| Bank slew, DRC, LVS | met | met, 0, pass | bank sign-off |
-| Static IR drop, bank | 0.6% | 0.213% (estimate) | bank sign-off |
+| Bank setup and hold, every mode | met at SS and FF | +45.2 ps at SS, +7.8 ps at FF | bank sign-off, release 1.0 |
+| Bank clock latency, skew, slew | within the Specification's budget | 227.7 ps at SS, 36.0 ps, 33.6 ps | bank sign-off, release 1.0 |
+| Bank slew, DRC, LVS | met | met, 0, pass | bank sign-off, release 1.0 |
+| Static IR drop, bank | 0.6% | 0.213% (estimate) | bank sign-off, release 1.0 |
 | SLVT share, hold buffers, chains, bank | at most 32%, under 8% of area, within 2% | 0%, 5.83%, 837 to 838 | `make checks LEVEL=window_bank` |
-| Die | 2:1, at most 48,500 um2 | 155.52 x 311.04 um, 48,373 um2 | top sign-off (goals) |
+| Die | 2:1, at most 48,500 um2 | 155.52 x 311.04 um, 48,373 um2 | top sign-off (goals), release 1.0 |
 | Top utilization | 52% at the start | 51.6% planned, 52.9% placed | runs/top-band.rst, `make check-floorplan-top` |
-| Top global route | no overflow | 0 after 5 extra iterations | runs/top-band.rst |
-| Top detailed route | no markers | 0 after nine passes (5,206 s) | runs/top-band.rst |
-| Top setup and hold, every mode | met at SS and FF | +18.0 ps at SS (shift +122.0 ps), +2.7 ps at FF | top sign-off, runs/signoff.csv |
-| Top's own size | 39,800 cells planned | 40,185 synthesized, 43,665 placed in the routed database | top sign-off, runs/top-band.rst |
-| Power at TT, sustained workload | (recorded) | 152.5 mW for the engine (estimate) | top sign-off |
-| Top slew, DRC, LVS | met | met, 0, pass | top sign-off |
-| Static IR drop, top | 1.8% | VDD 1.666%, VSS 1.875% at the centre of `u_bank0` (estimate), open | top sign-off, runs/top-band.rst |
-| Scan shift, final netlists | every chain | bank 4 of 4, top 16 of 16 through the banks | `make final-sims` |
-| Four-state reset simulation, final netlists | outputs known | bank pass, top 21 control outputs known for 400 cycles | `make xsim` |
-| March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 7 of 7 cases: clean, failing rows in macros 5, 9 and 19 reported, `trst_n` and `rst_n` in mid-BIST | `make bist-sim` |
+| Top global route | no overflow | 0 after 4 extra iterations | release build, runs/release-1.0.rst |
+| Top detailed route | no markers | 0 after eight passes (5,835 s) | release build, runs/release-1.0.rst |
+| Top setup and hold, every mode | met at SS and FF | +32.6 ps at SS (shift +133.6 ps), +3.4 ps at FF | top sign-off, release 1.0 |
+| Top's own size | 39,800 cells planned | 40,185 synthesized, 43,604 placed | top sign-off, release 1.0 |
+| Power at TT, sustained workload | (recorded) | 152.5 mW for the engine (estimate) | top sign-off, release 1.0 |
+| Power by mode (vectorless) | (recorded) | func 186, shift 63, capture 256, bist 186 mW (estimates) | `make power-modes`, band build of commit bf30830's code |
+| Top clock latency, skew, slew | within the Specification's budget | 370.6 ps at SS, 73.3 ps, 38.2 ps | top sign-off, release 1.0 |
+| Clock through both levels, flat, every mode | insertion 595 ps, skew 100 ps | 411.9 ps and 80.0 ps at slow, 254.4 ps and 54.6 ps at fast; setup +32.6 ps, hold +4.3 ps | `make signoff` step flat-timing, release 1.0 |
+| Top slew, DRC, LVS | met | met, 0, pass | top sign-off, release 1.0 |
+| Static IR drop, top | 1.8% | VDD 1.536%, VSS 1.673% (estimate) | top sign-off, release 1.0 |
+| Scan shift, final netlists | every chain | bank 4 of 4, top 16 of 16 through the banks | `make signoff` steps bank-scan, top-scan, release 1.0 |
+| Four-state reset simulation, final netlists | outputs known | bank 7, top 21 control outputs known for 400 cycles | `make signoff` steps bank-xsim, top-xsim, release 1.0 |
+| March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 7 of 7 cases: clean, failing rows in macros 5, 9 and 19 reported, `trst_n` and `rst_n` in mid-BIST | `make signoff` step top-bist, release 1.0 |
 
 Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
 
@@ -108,6 +117,7 @@ OpenROAD and its `sta`, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Pyt
 | `make bank`, `make top` | each level from synthesis through floorplan, power grid, placement, clock tree, global and detailed routing to `final.odb` and `final.gds`, and the bank's abstracts |
 | `make signoff` | both levels from the committed files to GDS, `signoff run` on each, then the own checks, scan shift, four-state simulation, BIST simulation, flat timing and the hand-off views (scripts/signoff.sh) |
 | `make checks LEVEL=...`, `make flat-timing` | the own checks of a level's final database, and timing across the hierarchy from both levels' final netlists and parasitics |
+| `make power-modes` | power of the engine in each mode, both final netlists linked flat at TT with a stated vectorless activity (estimates) |
 | `make xsim LEVEL=...`, `make scan-sim LEVEL=... SCAN_STAGE=final` | four-state reset simulation and scan shift simulation of a netlist |
 | `make bist-sim`, `make final-sims` | March C- from the TAP on the top's final netlist with four copies of the bank's: clean, with a failing macro row, and with `trst_n` or `rst_n` in mid-BIST. `final-sims` runs it after the scan shift of both levels' final netlists |
 | `make bench` | the testbench in Verilator outside `signoff` |
