@@ -282,7 +282,7 @@ The eight engines of the switch come to about 1.2 W (estimate).
 
 Power by mode, from ``make power-modes``: both levels' final netlists linked flat at the typical corner with
 their extracted parasitics, each mode's constraints and a vectorless activity on every net that no clock drives
-(estimates; run on the routed top in the band, commit bf30830's code):
+(estimates; run on the release build's sign-off outputs, and the same to 0.1 mW on the band's earlier build):
 
 .. list-table::
    :header-rows: 1

@@ -74,7 +74,7 @@ Every open item stands in `signoff/pending` with its figure.
 | Top setup and hold, every mode | met at SS and FF | +32.6 ps at SS (shift +133.6 ps), +3.4 ps at FF | top sign-off, release 1.0 |
 | Top's own size | 39,800 cells planned | 40,185 synthesized, 43,604 placed | top sign-off, release 1.0 |
 | Power at TT, sustained workload | (recorded) | 152.5 mW for the engine (estimate) | top sign-off, release 1.0 |
-| Power by mode (vectorless) | (recorded) | func 186, shift 63, capture 256, bist 186 mW (estimates) | `make power-modes`, band build of commit bf30830's code |
+| Power by mode (vectorless) | (recorded) | func 186, shift 63, capture 256, bist 186 mW (estimates) | `make power-modes` on the release build |
 | Top clock latency, skew, slew | within the Specification's budget | 370.6 ps at SS, 73.3 ps, 38.2 ps | top sign-off, release 1.0 |
 | Clock through both levels, flat, every mode | insertion 595 ps, skew 100 ps | 411.9 ps and 80.0 ps at slow, 254.4 ps and 54.6 ps at fast; setup +32.6 ps, hold +4.3 ps | `make signoff` step flat-timing, release 1.0 |
 | Top slew, DRC, LVS | met | met, 0, pass | top sign-off, release 1.0 |
