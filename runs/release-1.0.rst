@@ -156,4 +156,7 @@ each bank's header buffer never holds a header (The bank credit rule), which nee
 It names no sign-off check, so neither run counts it.
 
 The record check compares each run's main figures with ``runs/signoff.csv``, which held the figures of the
-earlier band build; every figure lay within its 2%.
+earlier band build; every figure lay within its 2%. A later ``signoff run signoff/window_engine.toml --record
+-j 6`` on the same release build (its own output folder, 2,884 s) ended ``SIGNOFF PASS window_engine: 29
+passed; not applicable: ... record`` and wrote the release build's figures into ``runs/signoff.csv``: cell area
+5,897.7 um2, hold +3.4 ps, power 152.51 mW, setup +32.6 ps, wire 512,271 um. The bank's figures are unchanged.
