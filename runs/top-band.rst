@@ -167,4 +167,5 @@ Run again at commit fa09a7f with the record row removed (``-j 14``, 26 minutes),
 
    SIGNOFF OPEN window_engine (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
-Not done: the M7 straps' rebuild, and ``make signoff`` from an empty build folder.
+Not done in this record: the M7 straps' rebuild, and ``make signoff`` from an empty build folder. Both followed
+(Static IR drop at the top: M7 straps every 2.7 um; Release 1.0).
