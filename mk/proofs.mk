@@ -19,17 +19,16 @@ define proof_task
 	echo "header_buffer_credit $(1): as required, $$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $$log) s"
 endef
 
-# The prove task must pass with the count of bank_link, and the reach task must append at entry 15.
+# The prove task must pass with the count of bank_link, and the reach task must fill entry 15.
 # The overfill task gives the loop one credit more than that count, and sby returns 0 only if the
-# fill bound fails. The last_entry task leaves the bank pins free, and the pin_rule task holds them
-# to the rule of the Interface document.
+# fill bound fails. The pin_rule task leaves the bank pins free and holds them to the rule of the
+# Interface document.
 proof-buffer:
 	@command -v sby > /dev/null || { echo "sby not found"; exit 1; }
 	@mkdir -p $(PROOF_BUILD)
 	$(call proof_task,prove,$(PROOF_PASSED))
-	$(call proof_task,reach,reached cover statement header_buffer_credit.append_15 )
+	$(call proof_task,reach,reached cover statement header_buffer_credit.entry_15_valid )
 	$(call proof_task,overfill,failed assertion header_buffer_credit.fill_bound )
-	$(call proof_task,last_entry,$(PROOF_PASSED))
 	$(call proof_task,pin_rule,$(PROOF_PASSED))
 
 # DONE STORE IN LEGAL USE

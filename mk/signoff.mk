@@ -6,7 +6,9 @@ bump-sources: $(TOP)/final.odb
 
 # SIGN-OFF
 # Both levels from the committed files to GDS, the sign-off command on each, then the project's
-# own checks. The command's verdict is the last line of each signoff step's log.
+# own checks. The command's verdict is the last line of each signoff step's log. RELEASE=1 runs the
+# sign-off command with the release bars.
 .PHONY: signoff
+RELEASE ?= 0
 signoff:
-	bash scripts/signoff.sh
+	RELEASE=$(RELEASE) bash scripts/signoff.sh

@@ -6,6 +6,11 @@ cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
 jobs="${JOBS:-$threads}"
+# RELEASE=1 judges both levels against the release bars, under which nothing may be open.
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
 out=build/signoff-steps
 mkdir -p "$out"
 results="$out/results.txt"
@@ -31,7 +36,7 @@ step bank-flow make bank THREADS="$threads"
 # The bank's sign-off and checks run beside the top's flow, which reads only the bank's views. The
 # top's sign-off waits for them, since it reads the bank's verdict.
 (
-  step bank-signoff signoff run signoff/window_bank.toml -j "$jobs"
+  step bank-signoff signoff run signoff/window_bank.toml -j "$jobs" "${release[@]}"
   step bank-checks make checks LEVEL=window_bank THREADS="$threads"
   step bank-scan make scan-sim LEVEL=window_bank SCAN_STAGE=final
   step bank-xsim make xsim LEVEL=window_bank
@@ -41,7 +46,7 @@ bank_steps=$!
 # TOP
 step top-flow make top THREADS="$threads"
 wait "$bank_steps"
-step top-signoff signoff run signoff/window_engine.toml -j "$jobs"
+step top-signoff signoff run signoff/window_engine.toml -j "$jobs" "${release[@]}"
 step top-checks make checks LEVEL=window_engine THREADS="$threads"
 step top-scan make scan-sim LEVEL=window_engine SCAN_STAGE=final
 step top-xsim make xsim LEVEL=window_engine

@@ -36,8 +36,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # BENCHES
-# The engine's ports keep at most 13 entries in a bank's header buffer, so a bench on the bank's own
-# pins fills it further.
+# A bench on the bank's own pins keeps the rule at the bank pins, BANK_DEPTH + 2 headers outstanding,
+# and so fills every entry of the header buffer for each bitmap macro.
 [[extra_bench]]
 top = "window_bank_tb"
 files = ["tb/models/macro_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv", "tb/window_bank_tb.sv"]

@@ -160,7 +160,11 @@ module window_bank_tb;
 
   // HEADER DRIVER
   // Headers are driven at the falling edge, so a credit that returns in a cycle is spent in that same cycle. The
-  // buffer then holds BANK_DEPTH headers less the one in the input registers and the one that B0 issues.
+  // driver keeps the rule at the bank pins of the Interface document: at most BANK_DEPTH + 2 headers outstanding,
+  // counted from the cycle in which a header is at the pins until credit_return shows its issue. A fill then brings
+  // the buffer to all BANK_DEPTH entries, with one header in the input registers and one issued by B0.
+  localparam int OUTSTANDING = BANK_DEPTH + 2;
+
   function automatic void drive(int lane, header_t header);
     if (lane == 0) begin
       lane0_valid = 1'b1;
@@ -186,7 +190,7 @@ module window_bank_tb;
     lane0_valid = 1'b0;
     lane1_valid = 1'b0;
     if (rst_n) begin
-      free = BANK_DEPTH - (sent - returned - $countones(credit_return));
+      free = OUTSTANDING - (sent - returned - $countones(credit_return));
       count = queue.size() < free ? queue.size() : free;
       if (count > 2)
         count = 2;
@@ -202,7 +206,7 @@ module window_bank_tb;
       in_use = sent - returned - $countones(credit_return);
       if (in_use > in_use_max)
         in_use_max = in_use;
-      if (in_use == BANK_DEPTH)
+      if (in_use == OUTSTANDING)
         full_cycles++;
     end
   end
@@ -280,7 +284,7 @@ module window_bank_tb;
     $display("fill of macro %0d: %0d credits in use at most, all in use for %0d cycles", macro, in_use_max,
              full_cycles);
     if (full_cycles == 0)
-      fail($sformatf("the fill of macro %0d never had all %0d credits in use", macro, BANK_DEPTH));
+      fail($sformatf("the fill of macro %0d never had all %0d credits in use", macro, OUTSTANDING));
     for (int index = 0; index < 64; index++)
       order.push_back(63 - index);
     foreach (order[i]) begin

@@ -302,11 +302,16 @@ module header_buffer_credit
   end
 
   // OCCUPANCY BOUND
-  // held counts the entries and the headers appended in this cycle, so a bound of BANK_DEPTH means
-  // that no header is appended beyond entry 15.
+  // held counts the entries and the headers appended in this cycle. B0 removes the head, and the second
+  // header when it finds one, at the edge that stores the rest, so a bound of BANK_DEPTH on what remains
+  // means that no header is lost beyond entry 15.
+  int issued;
+
+  assign issued = int'(u_buffer.valid[0]) + int'(u_buffer.found);
+
   always_comb begin
     if (checked && (!FREE_PINS || PIN_RULE)) begin
-      fill_bound: assert (held <= BANK_DEPTH);
+      fill_bound: assert (held - issued <= BANK_DEPTH);
     end
   end
 
@@ -315,28 +320,20 @@ module header_buffer_credit
   // must keep this rule, and with free pins it is assumed.
   always_comb begin
     if (checked && !FREE_PINS && EXTRA_CREDITS == 0) begin
-      pin_rule: assert ($countones(pins) + held <= BANK_DEPTH + 1);
+      pin_rule: assert ($countones(pins) + held <= BANK_DEPTH + 2);
     end
     if (checked && FREE_PINS && PIN_RULE) begin
-      assume ($countones(pins) + held <= BANK_DEPTH + 1);
-    end
-  end
-
-  // LAST ENTRY
-  // B0 issues the head at every edge at which the buffer holds one, so entry 15 never becomes
-  // valid, whatever arrives at the pins.
-  always_comb begin
-    if (checked) begin
-      entry_15_empty: assert (!u_buffer.valid[BANK_DEPTH-1]);
+      assume ($countones(pins) + held <= BANK_DEPTH + 2);
     end
   end
 
   // DEEPEST FILL
+  // Every entry takes a header: entry 15 becomes valid through the top's credit loop.
   always_comb begin
     if (checked && !FREE_PINS) begin
-      append_15: cover (u_buffer.appended_valid[BANK_DEPTH-1]);
-      entry_14_valid: cover (u_buffer.valid[BANK_DEPTH-2]);
-      pins_full: cover ($countones(pins) + held == BANK_DEPTH + 1);
+      append_16: cover (u_buffer.appended_valid[BANK_DEPTH]);
+      entry_15_valid: cover (u_buffer.valid[BANK_DEPTH-1]);
+      pins_full: cover ($countones(pins) + held == BANK_DEPTH + 2);
     end
   end
 
