@@ -97,8 +97,12 @@ source flow/settings/bank_outline.tcl
 if {[llength $bank_outline]} {
   lassign $bank_outline bank_width bank_height
   set band [expr {$ratio * $bank_width - 2 * $bank_height}]
-  if {$band < $macro_band || ($bank_width - 2 * $margin) * ($bank_height - 2 * $margin) < $bank_needed} {
-    error "the held bank outline leaves no room for the band's macros or the bank's area"
+  # The held outline may stand up to 0.1 point over the bank's utilization, as the top's band may.
+  set held_core [expr {($bank_width - 2 * $margin) * ($bank_height - 2 * $margin)}]
+  if {$band < $macro_band || $bank_placed / $held_core > $bank_utilization + 1e-3} {
+    error [format "the held bank outline leaves no room for the band's macros (%.2f of %.2f um) or the\
+      bank's area (%.2f%% of its core, over its %.0f%%)" $band $macro_band [expr {100 * $bank_placed / $held_core}] \
+      [expr {100 * $bank_utilization}]]
   }
 } else {
   set bank_width [snap_up $high $width_grid]
