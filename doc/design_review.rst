@@ -205,11 +205,14 @@ the register files' typical-only model are estimates.
        the head in every cycle in which the buffer holds one. With 16 credits at most 14 entries are valid after an
        issue, so entries 14 and 15 never hold a header, and through the engine's own credit loop at most 9 do.
      - serious
-     - Each bank gets ``BANK_DEPTH + 7`` credits (23), the registers between the counter and the buffer; below
-       10 entries ``2 * BANK_DEPTH - 3``. Entry 15's own registers still never hold a header, because B0 removes
-       the head in the edge that appends the sixteenth header.
-     - ``make proof-buffer``: fill to 16 headers, the bound at 16, and an overflow with one credit more (The bank
-       credit rule). Lockstep 2.000 headers per cycle.
+     - Each bank gets ``BANK_DEPTH + 8`` credits (24), the registers between the counter and the buffer and the
+       head that issues at the next edge; below 10 entries ``2 * BANK_DEPTH - 2``. The header buffer appends over
+       two positions more than it has entries, so that the sixteenth header moves into entry 15 as the head
+       issues (commit 20470c1, an RTL change after freeze). The rule at the bank pins is ``BANK_DEPTH + 2``
+       headers outstanding.
+     - ``make proof-buffer``: entry 15 valid through the top's credit loop, the bound of 16 after each edge, and a
+       lost header with one credit more (The bank credit rule, All sixteen entries). Lockstep 2.000 and sustained
+       1.873 headers per cycle.
    * - 21
      - Static IR drop at the top far over its share
      - Sign-off's static analysis at 1.25 times the sustained workload's power gives 13.86% of VDD (97 mV) and

@@ -833,11 +833,10 @@ four banks, and each bank has its own lane valids and its own release command.
 
 The top keeps these rules at the bank pins, and the bank relies on them:
 
-- It keeps at most ``BANK_DEPTH + 1`` (17) headers outstanding at the pins. A header counts from the cycle in
+- It keeps at most ``BANK_DEPTH + 2`` (18) headers outstanding at the pins. A header counts from the cycle in
   which it is at the pins up to the cycle in which ``credit_return`` shows its issue, and no longer in that
-  cycle. The buffer then holds at most ``BANK_DEPTH`` headers in any cycle, 15 entries after B0's issue and one
-  appended at entry 15, and the rule lets it reach that fill. Headers of both lanes in one cycle enter the buffer
-  lane 0 first.
+  cycle. The buffer then keeps at most ``BANK_DEPTH`` headers after each edge, and the rule lets it fill all 16
+  entries. Headers of both lanes in one cycle enter the buffer lane 0 first.
 - It sends a group clear only while the bank holds no header, and at most one clear, one release and one read per
   cycle.
 - It never reads a group again before the release of its previous read has been sent.

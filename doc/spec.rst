@@ -686,23 +686,26 @@ pins in ``c + 7``, is registered by the top in ``c + 8`` and can be taken again 
 cycles, so one bank sustains a ninth of its credits in headers per cycle, up to the two that B0 can issue. A
 dropped header returns its credit at H4 and holds it for four cycles.
 
-Each bank has ``BANK_DEPTH + 7`` credits, 23 at 16 entries. We derive the count from the buffer's fill:
+Each bank has ``BANK_DEPTH + 8`` credits, 24 at 16 entries. We derive the count from the buffer's fill:
 
 - B0 issues the head in every cycle in which the buffer holds a header, and the buffer grows by one header a
-  cycle at most. A deep buffer has therefore issued in each of the last seven cycles.
+  cycle at most. A deep buffer has therefore issued in each of the last seven cycles, and issues its head again
+  at the next edge.
 - The issues of the last two cycles hold their credits in the bank's ``credit_return`` register and in the top's.
 - The credits of the five issues before them have reached the top's counter. A counted credit needs five cycles
   to pass the counter, H2, H3, H4 and the broadcast register, so those five are all still there.
-- A deep buffer therefore leaves seven credits outside it, and with ``BANK_DEPTH + 7`` credits the ingress
-  register and the entries hold at most ``BANK_DEPTH`` headers. That is 15 entries after the issue and one header
-  appended at entry 15. One credit more loses a header.
+- A full buffer therefore leaves eight credits outside it, the head that issues at the next edge among them. With
+  ``BANK_DEPTH + 8`` credits the buffer keeps at most ``BANK_DEPTH`` headers after each edge and fills all 16
+  entries. One credit more loses a header.
+
+The header buffer appends the lanes' headers over ``BANK_DEPTH + 2`` positions before the collapse, so that a
+header appended at position 16 moves into entry 15 as the head issues.
 
 Below 10 entries this count is too high. A burst into an idle bank then fills the buffer before the first credit
-returns, and ``bank_link`` gives such a bank ``2 * BANK_DEPTH - 3`` credits instead.
+returns, and ``bank_link`` gives such a bank ``2 * BANK_DEPTH - 2`` credits instead.
 
-The header buffer proof checks both ends on the RTL (see the Verification notes). Entry 15 itself never becomes
-valid, with any input at the bank pins, because the collapse removes the head at the same edge. A header
-appended at position 15 goes straight to entry 14, and the clock gate of entry 15 opens only for scan.
+The header buffer proof checks both ends on the RTL at 16 entries, and the count and the fill of the last entry
+at 8 to 11 entries (see the Verification notes).
 
 .. list-table::
    :header-rows: 1
@@ -713,23 +716,23 @@ appended at position 15 goes straight to entry 14, and the clock gate of entry 1
      - Headers per cycle into one bank
      - Note
    * - 8
-     - 13
-     - 1.44
+     - 14
+     - 1.56
      - lowest accepted depth
    * - 10
-     - 17
-     - 1.89
-     -
-   * - 11
      - 18
      - 2.0
      - B0 limit reached
+   * - 11
+     - 19
+     - 2.0
+     -
    * - 16
-     - 23
+     - 24
      - 2.0
      - planned and chosen depth
    * - 24
-     - 31
+     - 32
      - 2.0
      - highest accepted depth
 
@@ -862,9 +865,9 @@ entries moves each bank by about 6,300 cells either way from 16. ``BANK_DEPTH`` 
 16 headers that each partition buffers in the statement of work. For a time it was 21, only because that depth
 came nearest the estimate of 27,000 cells per bank (27,098 synthesized). Entries added to reach a cell estimate
 are padding, since the estimate is not a target, so the depth went back to 16 (The top's detailed routing again,
-and the bank at depth 16). With its 23 credits per bank (Throughput) the sustained workload reaches 1.873 headers
-per cycle and the lockstep burst into one bank 2.000, the most that B0 can issue (Credit rule). With 16 credits
-the lockstep burst reached 1.780.
+and the bank at depth 16). With its 24 credits per bank (Throughput) the sustained workload reaches 1.873 headers
+per cycle and the lockstep burst into one bank 2.000, the most that B0 can issue (The bank credit rule). With 16
+credits the lockstep burst reached 1.780, and with 23 it also reached 2.000.
 
 Models
 ------

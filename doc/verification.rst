@@ -565,8 +565,10 @@ and at 1 (``done_store.sv:92``, groups 46 and 40). We have run it on the RTL onl
 takes a new header, even at the pins, because the entry that B0 issues in the cycle the last header is sent still
 holds its credit.
 
-At ``BANK_DEPTH`` 16 the same bench keeps all 16 credits in use for 39 cycles of each fill, and the buffer reaches
-14 entries with a 15th appended at position 14.
+At ``BANK_DEPTH`` 16 with the old buffer the same bench kept all 16 credits in use for 39 cycles of each fill,
+and the buffer reached 14 entries with a 15th appended at position 14. Since commit 20470c1 the bench keeps the
+rule of the Interface document, ``BANK_DEPTH + 2`` headers outstanding: all 18 are in use for 35 cycles of each
+fill, and a probe outside the repository saw all 16 entries valid for 280 cycles of the run.
 
 ``signoff/window_bank.toml`` lists the bank bench as an extra bench, so the draw gives 30 of 30 and 20 of 20. Note
 that an extra bench does not count at a release. Sign-off reports 83.3% over all modules "by the design's own bench
@@ -652,9 +654,10 @@ cell is modelled as a latch (``tests/proofs/icg_cell.sv``). We count the valid e
 bank's ingress register, which are appended in the same cycle, as the headers that the buffer holds. The other
 banks are left out, and a reset in mid-traffic is exercised only by the ``resets`` run of the bench.
 
-``make proof-buffer`` runs the five tasks of ``tests/proofs/header_buffer_credit.sby`` outside CI, and it fails
+``make proof-buffer`` runs the four tasks of ``tests/proofs/header_buffer_credit.sby`` outside CI, and it fails
 unless each task ends as listed below. Each task has a timeout in the ``.sby`` file, and an error or a timeout
-fails the target. Results go to ``build/proofs`` (``PROOF_BUILD``). The times are from a run beside other jobs.
+fails the target. Results go to ``build/proofs`` (``PROOF_BUILD``). The figures are from commit 20470c1, run
+beside other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -666,29 +669,27 @@ fails the target. Results go to ``build/proofs`` (``PROOF_BUILD``). The times ar
      - Time
    * - ``prove``
      - ``smtbmc z3``, k-induction to depth 6
-     - PASS. The buffer holds at most 16 headers (``fill_bound``), and at most 17 are outstanding at the pins
-       (``pin_rule``).
-     - 16 s
+     - PASS. After each edge the buffer keeps at most 16 headers (``fill_bound``), and at most 18 are outstanding
+       at the pins (``pin_rule``).
+     - 38 s
    * - ``reach``
-     - ``smtbmc yices``, cover to depth 44
-     - PASS. 17 headers are outstanding at the pins at step 37, a header is appended at position 15 at step 39,
-       and entry 14 is valid at step 41.
-     - 35 s
+     - ``smtbmc yices``, cover to depth 50
+     - PASS. 18 headers are outstanding at the pins at step 39, a header is appended at position 16 at step 41,
+       and entry 15 is valid at step 43.
+     - 53 s
    * - ``overfill``
      - ``abc bmc3``, depth 50
-     - FAIL of ``fill_bound`` with one credit more than ``bank_link`` counts (step 41).
-     - 91 s
-   * - ``last_entry``
-     - ``abc pdr``, bank pins free
-     - PASS. Entry 15 never becomes valid.
-     - 1 s
+     - FAIL of ``fill_bound`` with one credit more than ``bank_link`` counts (step 43).
+     - 123 s
    * - ``pin_rule``
      - ``abc pdr``, bank pins free under the rule of the Interface document
-     - PASS. The buffer holds at most 16 headers.
-     - 6 s
+     - PASS. The buffer keeps at most 16 headers after each edge.
+     - 49 s
 
-For the extra credit of ``overfill`` a spare header enters H2 once without a take. The ``prove`` task also proves
-the lemmas that make the bound inductive:
+``fill_bound`` counts the valid entries and the headers in the bank's ingress register, less the head and the
+second header that B0 issues at the edge: what the buffer keeps after it. For the extra credit of ``overfill`` a
+spare header enters H2 once without a take. The ``prove`` task also proves the lemmas that make the bound
+inductive:
 
 - the valid entries stay packed from entry 0
 - every credit is in the counter or held by exactly one header between H2 and the top's ``credit_return`` register
@@ -698,27 +699,59 @@ the lemmas that make the bound inductive:
 - with 3 valid entries the bank's ``credit_return`` holds a credit, with 4 the top's does too, and with 4 + k
   the top's register held one in each of the last k cycles
 
-With them the bound is inductive at depth 6, which takes in the two-cycle reset. ``abc pdr`` on the same harness
-ended in TIMEOUT at 300 s with 14 outputs proved, so the task runs on k-induction. It uses Z3, which was slower
-than Yices on an earlier version of the harness (11 s against 2 s) and gave the same result. The cover task stays
-on Yices, which is sound here because the harness holds no 64-bit sum.
+With them the bound is inductive at depth 6, which takes in the two-cycle reset. ``abc pdr`` on an earlier
+version of the harness ended in TIMEOUT at 300 s with 14 outputs proved, so the task runs on k-induction. It uses
+Z3, which was slower than Yices on an earlier version of the harness (11 s against 2 s) and gave the same result.
+The cover task stays on Yices, which is sound here because the harness holds no 64-bit sum.
 
-Together the tasks show the count at both ends. With 23 credits the buffer reaches 16 headers and never more, and
-with one credit more it loses a header. The ``pin_rule`` assertion shows that the top keeps the rule of the
-Interface document, and the ``pin_rule`` task that the rule alone keeps the buffer within 16 headers. Entry 15
-never becomes valid, whatever arrives at the pins, because B0 removes the head at the edge at which a header is
-appended at position 15. Its registers take no header in functional operation (see Other weaknesses).
+Together the tasks show the count at both ends. With 24 credits all 16 entries take a header through the top's
+own credit loop and no header is lost, and with one credit more a header is lost. The ``pin_rule`` assertion
+shows that the top keeps the rule of the Interface document, and the ``pin_rule`` task that the rule alone keeps
+the buffer within its 16 entries.
 
-The target runs at ``BANK_DEPTH`` 16 only. We also ran the harness on copies of the package at other depths,
-with the count that ``bank_link`` computes for each. The ``prove`` task passed at depths 8, 9 and 10 with induction over 14 steps and
-at 11 and 24 over 6 steps, and the cover of an append at the last position was reached at 8 (13 credits) and 24
-(31 credits). One credit more broke the pin rule in a bounded check at 9, 10 and 11, and overfilled the buffer
-at 8. A count of ``BANK_DEPTH + 7`` broke the pin rule at depths 8 and 9, which is why ``bank_link`` uses
-``2 * BANK_DEPTH - 3`` below 10 entries.
+The target runs at ``BANK_DEPTH`` 16 only. We also ran the four tasks on copies of the package at depths 8, 9,
+10 and 11 with the count that ``bank_link`` computes for each (14, 16, 18 and 19), outside the repository:
 
-We saw the checks fail. While the harness was written, ``last_entry`` failed on a lemma that does not apply with
-free pins, and ``make proof-buffer`` stopped there (sby exit 2). In a copy of the harness that allows 18 headers
-outstanding at the pins, ``pin_rule`` failed ``fill_bound`` at step 55. We did not run the target without
+.. list-table::
+   :header-rows: 1
+
+   * - BANK_DEPTH
+     - Credits
+     - ``prove``
+     - Last entry valid (``reach``)
+     - One credit more (``overfill``)
+   * - 8
+     - 14
+     - PASS
+     - step 27
+     - no loss within 50 steps
+   * - 9
+     - 16
+     - PASS
+     - step 29
+     - no loss within 50 steps
+   * - 10
+     - 18
+     - PASS
+     - step 31
+     - header lost at step 31
+   * - 11
+     - 19
+     - PASS
+     - step 33
+     - header lost at step 33
+
+At 10 entries and more the count is the largest that loses no header. At 8 and 9 it is one lower than that: the
+``prove`` task also passed at depth 8 with 15 credits and at depth 9 with 17. ``bank_link`` keeps the lower
+count there, which the proof shows safe and which still fills the last entry. Depth 24 was not rerun with this
+change.
+
+We saw the checks fail. The first ``prove`` run of the changed buffer failed ``credits_held`` at induction: when a
+second header issued with 16 entries valid and a header appended at position 16, the collapse copied that header
+into both entries 14 and 15, since entry 15 never moved down by two. Commit 20470c1 fixes the collapse with it.
+Earlier, while the harness was first written, a task with free pins failed on a lemma that does not apply there,
+and ``make proof-buffer`` stopped there (sby exit 2). In a copy of that harness that allowed 18 headers outstanding
+at the pins under the old buffer, ``pin_rule`` failed ``fill_bound`` at step 55. We did not run the target without
 ``sby`` on the path.
 
 Gate-level simulation
@@ -799,12 +832,12 @@ Other weaknesses
   at the done store, and the rule that a group clear finds every done bit at 0 is assumed there, not proved.
 - The second-pick steps of ``lockstep`` and the fills of ``drops`` depend on the fill timing of the credit loop.
   A change to the credit count or the pipeline between H1 and the bank moves them, and the positions must then be
-  checked again (one second from each of positions 1 to 7, and a ready that falls in every fill).
-- Entry 15 of every bank's header buffer never becomes valid, with any input (Header buffer proof). Its 79
-  flops and its clock gate take no header in functional operation. Using them, or removing them, needs a
-  change of the bank's RTL.
-- The bank bench spends ``BANK_DEPTH`` credits at the pins, one fewer than the rule of the Interface document
-  allows, so no bench run fills a bank's buffer to position 15 from its pins.
+  checked again (one second from each of positions 1 to 7, and a ready that falls in every fill). With 24 credits
+  a probe outside the repository saw second picks from each of positions 1 to 7 in every bank during
+  ``lockstep`` (at least 12 from each), and all 16 entries valid in every bank during ``lockstep`` and ``drops``
+  (commit 20470c1). The bench itself checks neither.
+- No bench run checks that entry 15 holds a header; the cover of the header buffer proof shows that it can, and
+  the probes above saw it.
 - The moving fault checks the first-row capture of five macros only (pointer macro 5, mask copy 1, and bitmap
   macro 2 of bank 2, 0 of bank 1 and 3 of bank 3). The same capture for another macro is reported only when that
   macro is the lowest failing one.

@@ -139,3 +139,103 @@ What was not checked
 - The bank bench still spends ``BANK_DEPTH`` credits at the pins, one fewer than the new rule allows, and does
   not reach position 15.
 - The physical flow was not run on the new RTL.
+
+All sixteen entries
+-------------------
+
+With 23 credits the buffer took a sixteenth header only at the edge at which B0 removed the head, and the
+collapse dropped the appended list above position 15, so entry 15 never held a header and its 79 flops and clock
+gate served no function. Commit 20470c1 changes the bank's RTL (after freeze, on the reason of that proof):
+
+- ``header_buffer`` appends the lanes' headers over ``BANK_DEPTH + 2`` positions, two more than the buffer has.
+  With 15 entries valid, a header appended at position 16 moves into entry 15 as the head issues.
+- Entry 15 now moves down by two whenever a second header issues (``takes_two``). The first run of the ``prove``
+  task failed ``credits_held`` at induction without this: the header at position 17 was lost and the one at
+  position 16 was copied into both entries 14 and 15. With 16 positions that case could not arise.
+- ``bank_link`` gives each bank ``BANK_DEPTH + 8`` credits, 24 at 16 entries, and ``2 * BANK_DEPTH - 2`` below 10
+  entries. A full buffer leaves eight credits outside it: the head that issues at the next edge, one in each
+  ``credit_return`` register, and five between the top's counter and the bank pins.
+- The rule at the bank pins (Interface document, section Bank ports) is now at most ``BANK_DEPTH + 2`` headers
+  outstanding.
+
+The harness bound is now on what stays after the edge: the entries and the headers appended in the cycle, less
+the head and the second header that B0 issues, at most ``BANK_DEPTH``. The ``last_entry`` task, which proved
+entry 15 empty, is gone, and the cover task must reach entry 15. ``make proof-buffer`` on commit 20470c1:
+
+::
+
+   header_buffer_credit prove: as required, 38 s
+     reached cover statement header_buffer_credit.pins_full at header_buffer_credit.sv:336.7-336.68 step 39
+     reached cover statement header_buffer_credit.append_16 at header_buffer_credit.sv:334.7-334.62 step 41
+     reached cover statement header_buffer_credit.entry_15_valid at header_buffer_credit.sv:335.7-335.60 step 43
+   header_buffer_credit reach: as required, 53 s
+     engine_0 (abc bmc3) returned FAIL
+     failed assertion header_buffer_credit.fill_bound at header_buffer_credit.sv:314.7-314.56 step 43
+   header_buffer_credit overfill: as required, 123 s
+   header_buffer_credit pin_rule: as required, 49 s
+
+So with 24 credits all 16 entries fill through the top's own credit loop, no header is lost, and one credit
+more (25) loses one. The ``prove`` task stays inductive at depth 6 with the same lemmas.
+
+On copies of the package and of ``bank_link`` outside the repository, the same four tasks at other depths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - BANK_DEPTH
+     - Credits
+     - Result
+   * - 8, 9
+     - 14, 16 (``2 * BANK_DEPTH - 2``)
+     - ``prove`` passed; the last entry valid at steps 27 and 29; one credit more lost no header within 50 steps
+   * - 10, 11
+     - 18, 19 (``BANK_DEPTH + 8``)
+     - ``prove`` passed; the last entry valid at steps 31 and 33; one credit more lost a header at steps 31 and 33
+   * - 8, 9
+     - 15, 17 (one more)
+     - ``prove`` passed with the pin rule, so at these depths the count is one below the largest safe count
+   * - 8
+     - 16 (two more)
+     - ``prove`` failed the pin rule at induction (not decided in a bounded check)
+
+Benches on commit 20470c1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``tclsh flow/bench.tcl designs/window_engine.json`` (6 threads): 12 of 12 runs pass. Sustained workload 1.873
+  headers per cycle and lockstep 2.000, as with 23 credits.
+- ``signoff run signoff/window_bank.toml --only bench -j 4``: 15 of 15 items passed (142 s).
+- The bank bench's ``+test=fill`` (Verilator, RTL) keeps the new pin rule: 18 credits in use at most and all in
+  use for 35 cycles of each of the four fills; BENCH PASS.
+
+Probes kept outside the repository counted the valid entries of each bank's buffer in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Deepest fill, banks 0 to 3
+     - Cycles with all 16 entries valid, banks 0 to 3
+   * - top bench ``lockstep``
+     - 16, 16, 16, 16
+     - 1,029, 1,029, 1,029, 1,030
+   * - top bench ``drops``
+     - 16, 16, 16, 16
+     - 19, 86, 19, 86
+   * - top bench ``resets``
+     - 3, 3, 2, 16
+     - 0, 0, 0, 135
+   * - bank bench ``fill``
+     - 16
+     - 280
+
+The other nine runs of the top's bench stay at 4 entries or fewer. In ``lockstep`` the second picks came from
+each of positions 1 to 7 in every bank (1,006 to 1,262 from position 1, at least 12 from each other position).
+
+Size
+~~~~
+
+Entry 15's registers now take headers, so synthesis keeps its multiplexers: the bank synthesizes to 24,298 cells
+and 2,869.3 um2 of cell area, from 23,577 and 2,810.3 um2 (the release build's synthesis reports). The held bank
+outline, 77.76 x 105.3 um, the largest that the die goal of 8,200 um2 allows on the placement grid, holds that
+area at 53.02% of its core against the starting 53%. The outline script stopped on that at first, and commit
+cb82017 gives the bank the 0.1 point that the top's band already had.

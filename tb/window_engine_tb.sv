@@ -831,7 +831,7 @@ module window_engine_tb;
     bit [15:0] filler_start[8];
     bit [15:0] second_start[7];
     // The fill does not deepen evenly, so these steps were found by trial. With BANK_DEPTH 16 and the bank's
-    // BANK_DEPTH + 7 credits, they put one second at each of positions 1 to 7 in every bank and for both pairs.
+    // BANK_DEPTH + 8 credits, they put one second at each of positions 1 to 7 in every bank and for both pairs.
     second_at = '{0, 2, 4, 6, 8, 11, 27};
     for (int index = 0; index < 8; index++)
       uses[index] = 0;
