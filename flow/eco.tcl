@@ -263,7 +263,53 @@ set route_options {}
 if {[info exists ::env(ROUTE_PASSES)]} {
   lappend route_options -droute_end_iter $::env(ROUTE_PASSES)
 }
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_options
+# The router can stop in its first pass with DRT-1231, a pin without an access point, on a net that
+# the ECO did not touch. The router prints the pin before it stops, so the stage reads the pins from
+# its own log, takes the wiring off every net of each such cell, and routes again. A stop without a
+# new pin, or a fourth stop, fails the stage.
+set eco_log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$build/logs/eco.log"}]
+set access_pins {}
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 {*}$route_options} message]} {
+    break
+  }
+  if {![string match "*DRT-1231*" $message] || ![file readable $eco_log] || $round > 3} {
+    error "eco: detailed route stopped in round $round: $message"
+  }
+  set channel [open $eco_log]
+  set log_text [read $channel]
+  close $channel
+  set new_pins {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+    if {$pin ni $access_pins && $pin ni $new_pins} {
+      lappend new_pins $pin
+    }
+  }
+  if {![llength $new_pins]} {
+    error "eco: detailed route stopped with DRT-1231 in round $round, and its log names no new pin"
+  }
+  set cleared 0
+  foreach pin $new_pins {
+    lappend access_pins $pin
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $pin that has no access point"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco: round $round stopped on [llength $new_pins] pins without access points ([join $new_pins {, }]);\
+    $cleared nets of their cells routed again"
+}
 check_placement -verbose
 write_db $build/eco.odb
 
