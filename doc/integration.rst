@@ -407,7 +407,11 @@ Estimated:
   timing paths through the macros, power and IR drop.
 - The power figures use activity from a simulation without cell delays, so glitch power is left out.
 
-Open (the project's own row in the sign-off pending list, which no sign-off check counts):
+The figures in these notes are those of release 1.0, in which entry 15 of each bank's header buffer never holds a
+header, so each bank carries 79 flops and a clock gate that serve no function there.
 
-- Entry 15 of each bank's header buffer never holds a header, so each bank carries 79 flops and a clock gate
-  that serve no function (a bank RTL change and rebuild, not done).
+Open at the head (rows in the sign-off pending list): the head puts all 16 entries into use and gives each bank 24
+credits, which moves the rule at the bank pins to ``BANK_DEPTH + 2`` headers outstanding (Interface document,
+section Bank ports). Its bank signs off. Its top misses three items of sign-off on its first build: hold -3.0 ps at
+FF on one scan input path, static IR drop of 1.803% (VDD) and 1.855% (VSS) against 1.8%, and clock slew 64.5 ps
+against 60 ps at one clock pin. Hand-off views of the head are not to be taken until its top signs off.

@@ -836,6 +836,9 @@ Other weaknesses
   a probe outside the repository saw second picks from each of positions 1 to 7 in every bank during
   ``lockstep`` (at least 12 from each), and all 16 entries valid in every bank during ``lockstep`` and ``drops``
   (commit 20470c1). The bench itself checks neither.
+- In the top's draw on the build of all 16 entries (Release 1.1 record), ``header_buffer.sv:174``, ``macro_of[38]``
+  stuck at 1 in bank 3, survives the top's bench; release 1.0's draw caught it (then ``header_buffer.sv:165``). It
+  has no better test yet, and the draw still meets its bar (29 of 30).
 - No bench run checks that entry 15 holds a header; the cover of the header buffer proof shows that it can, and
   the probes above saw it.
 - The moving fault checks the first-row capture of five macros only (pointer macro 5, mask copy 1, and bitmap

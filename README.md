@@ -15,28 +15,41 @@ files, and the opening in M8 and M9 over the clock pin at the south-west bump si
 
 ## Status
 
-**Release 1.0 is commit c8f8ee0, and both levels sign off.** `make signoff` ran once on it from an empty `build/`
-in a clean checkout, and then `signoff run --release` on each level's result ended **SIGNOFF PASS** for
-`window_bank` (29 checks passed) and for `window_engine` (30 checks passed), with nothing pending in either run
-(runs/release-1.0.rst). Of the 13 steps of `make signoff`, 12 passed in 4 h 33 min. The step that failed is the top's own
-channel check, whose list of planned widths predated the band floorplan and so flagged the planned 1.08 um gap
-between each register-file group and its bank; with that gap in the plan (commit b5c51fa, a check change only) all
-19 channels pass on the same databases. The script's tally at c8f8ee0 also expected one step too many, so
-it would have ended non-zero even with every step passing (fixed in 1fde9e4). Later commits change documents,
-records and the project's own scripts, not the design, its flow, its constraints or its sign-off configuration.
+**The head puts all 16 entries of each bank's header buffer into use, and its top does not sign off yet.**
+Commit 20470c1 changes the bank's RTL and the top's credit count (24 credits per bank), on the reason of the header
+buffer proof, which now shows entry 15 filled through the top's credit loop, the bound of 16 entries, and a lost
+header with one credit more (runs/credit-rule.rst, section All sixteen entries). Both levels were built again from
+an empty `build/` (runs/release-1.1.rst). The bank signs off: `signoff run --release` ended **SIGNOFF PASS** for
+`window_bank` (29 checks passed). The top's sign-off on that build ended **SIGNOFF FAIL** on three items, each now
+a row in `signoff/pending`:
 
-One item of the project's own stays open in `signoff/pending`: entry 15 of each bank's header buffer, 79 flops and
-a clock gate, never holds a header, since the buffer takes its sixteenth header only in the edge that removes the
-head (runs/credit-rule.rst). Using or removing it is a bank RTL change and rebuild, not done. No sign-off check
-counts it.
+- hold -3.0 ps at FF on one scan input path (`scan_in[12]` to a BIST status flop's scan input),
+- static IR drop VDD 1.803% and VSS 1.855% against 1.8% (estimates),
+- clock slew 64.5 ps against 60 ps at one of 6,040 clock pins.
+
+Release 1.1 is therefore not cut. **Release 1.0 (commit c8f8ee0, tag `v1.0`) is the signed-off release**, and the
+figures in the table below are its figures unless a row names another run. In release 1.0 entry 15 of each bank's
+header buffer never holds a header.
+
+**Release 1.0.** `make signoff` ran once on commit c8f8ee0 from an empty `build/` in a clean checkout, and then
+`signoff run --release` on each level's result ended **SIGNOFF PASS** for `window_bank` (29 checks passed) and
+for `window_engine` (30 checks passed), with nothing pending in either run (runs/release-1.0.rst). Of the 13 steps
+of `make signoff`, 12 passed in 4 h 33 min. The step that failed is the top's own channel check, whose list of
+planned widths predated the band floorplan and so flagged the planned 1.08 um gap between each register-file group
+and its bank; with that gap in the plan (commit b5c51fa, a check change only) all 19 channels pass on the same
+databases. The script's tally at c8f8ee0 also expected one step too many, so it would have ended non-zero even
+with every step passing (fixed in 1fde9e4).
 
 RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the planned 16 (runs/depth-16-and-top-route.rst).
-Two RTL changes followed, each resting on a failing proof or simulation:
+Three RTL changes followed, each resting on a failing proof or simulation:
 
 - Commits 4572da8 and 1748aaf give each bank 23 credits in the top's `bank_link` (`BANK_DEPTH + 7`), where it had
   16, because the header buffer proof showed that the old count never let a bank's buffer fill. `make proof-buffer`
-  now shows the fill to 16 headers and an overflow with one credit more (runs/credit-rule.rst). Entry 15's own
-  registers still never hold a header, since B0 removes the head in the edge that appends the sixteenth.
+  showed the fill to 16 headers and an overflow with one credit more (runs/credit-rule.rst). Entry 15's own
+  registers still never held a header, since B0 removed the head in the edge that appended the sixteenth.
+- Commit 20470c1 lets the header buffer append over two positions more than it has entries and gives each bank
+  24 credits (`BANK_DEPTH + 8`), so that all 16 entries fill; the rule at the bank pins is now `BANK_DEPTH + 2`
+  headers outstanding (runs/credit-rule.rst, section All sixteen entries).
 - Commit 497d68d resets the completion port's release queue and expansion register, whose unwritten state the
   gate-level read multiplexer carried into the first released sequence in four-state simulation.
 
@@ -51,12 +64,15 @@ The top's static IR drop on VSS was 1.875% against its 1.8% share with M7 straps
 table stops M7 at 0.544 um, so the release build draws the M7 straps every 2.7 um: VDD 1.536% and VSS 1.673%
 (estimates; runs/top-grid-m7.rst, runs/release-1.0.rst).
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure. The table gives release 1.0's figures except where
+a row names the head's build (runs/release-1.1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload | at least 1.6 headers per cycle | 1.873 | bench `+test=workload`, 23 credits per bank (runs/credit-rule.rst) |
-| Lockstep pattern | (recorded) | 2.000 headers per cycle (1.780 with 16 credits) | bench `+test=lockstep` (runs/credit-rule.rst) |
+| Sustained workload | at least 1.6 headers per cycle | 1.873 (the same with 23 credits in release 1.0) | bench `+test=workload`, 24 credits per bank, commit 20470c1 (runs/credit-rule.rst) |
+| Lockstep pattern | (recorded) | 2.000 headers per cycle (1.780 with 16 credits) | bench `+test=lockstep`, commit 20470c1 (runs/credit-rule.rst) |
+| Header buffer fill | 16 entries | all 16 entries fill through the top's credit loop; one credit more loses a header | `make proof-buffer`, commit 20470c1 |
+| Bank sign-off, head | SIGNOFF PASS | 29 passed; 24,298 cells synthesized, 26,344 placed; setup +31.4 ps, hold +7.4 ps; IR 0.213% (estimate) | `signoff run --release`, runs/release-1.1.rst |
 | Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; the two survivors are equivalent in legal use (`make proof-done`) | `signoff run ... --only bench,mutants`, commit 05ea553 |
 | Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 with the bank bench, 28 and 18 by the design's own | bank sign-off, release 1.0 (as at commit bf9b2e9) |
 | Line and branch coverage | 90% | bank 100% and 100% | bank sign-off, release 1.0 (as at commit bf9b2e9) |
