@@ -50,13 +50,52 @@ foreach inst [$block getInsts] {
 
 # CLOCK GATE CLONES
 # A group clock gate of the top drives registers that the placer spreads over up to 90 um, so its
-# subtree took about 100 ps and the gate's enable lost that much against its registers. Each gate
-# with more than clock_gate_fanout registers is cloned once for every further share of them, in
-# order along the strip, and each clone stands among its own registers. The clones share the
-# gate's clock, enable and test enable, so every register still sees the same gated clock.
+# subtree took about 100 ps and the gate's enable lost that much against its registers. The gate's
+# registers are split into shares of at most clock_gate_fanout registers, each within
+# clock_gate_diameter um (the bounding box's half perimeter), and each share gets a clone of the
+# gate among its registers. A share is cut in two across the longer side of its box: in proportion
+# to the shares that it still needs while it holds too many registers, else at the widest gap. Shares cut along the strip by count alone left a
+# register of group 53 28 um west and 16 um north of its share's other registers; its leaf wire
+# reached 64.5 ps of clock slew at the typical corner against 60. The clones share the gate's clock,
+# enable and test enable, so every register still sees the same gated clock.
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_sinks {sinks fanout diameter} {
+  lassign [sink_span $sinks] width height
+  set count [llength $sinks]
+  set needed [expr {int(ceil(double($count) / $fanout))}]
+  if {$needed < 2 && ($width + $height <= $diameter || $count < 2)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis [lsort -integer -index [expr {1 - $axis}] $sinks]]
+  if {$needed >= 2} {
+    set first [expr {max(1, min($count - 1, int(round(double($count) * ($needed / 2) / $needed))))}]
+  } else {
+    # Few enough registers but too far apart: the cut goes where they lie farthest apart.
+    set first 1
+    set widest -1
+    for {set index 1} {$index < $count} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set first $index
+      }
+    }
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $fanout $diameter] \
+    [split_sinks [lrange $sorted $first end] $fanout $diameter]]
+}
+
 set clones 0
 if {$clock_gate_fanout > 0} {
   set clone_master [[ord::get_db] findMaster $clock_gate_master]
+  set diameter [ord::microns_to_dbu $clock_gate_diameter]
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
@@ -69,14 +108,12 @@ if {$clock_gate_fanout > 0} {
         lappend sinks [list $x $y $iterm]
       }
     }
-    set shares [expr {int(ceil(double([llength $sinks]) / $clock_gate_fanout))}]
-    if {$shares < 2} {
+    set shares [split_sinks $sinks $clock_gate_fanout $diameter]
+    if {[llength $shares] < 2} {
       continue
     }
-    set sinks [lsort -integer -index 0 $sinks]
-    set size [expr {int(ceil(double([llength $sinks]) / $shares))}]
-    for {set share 0} {$share < $shares} {incr share} {
-      set members [lrange $sinks [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
+    set share 0
+    foreach members $shares {
       set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
       set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
       if {$share == 0} {
@@ -100,6 +137,7 @@ if {$clock_gate_fanout > 0} {
       $clone swapMaster $clone_master
       $clone setLocation $x $y
       $clone setPlacementStatus PLACED
+      incr share
     }
   }
   global_connect

@@ -4,6 +4,15 @@ read_timing
 read_db $build/route.odb
 set block [ord::get_db_block]
 
+# ROUTED TIMING
+# The parasitics were extracted in a session of their own, because extraction rewrites the wires
+# and drops the router's patches from the database that is written. They are read before the
+# constraints: the port budgets refer to the register whose clock arrives nearest the mean, and
+# that register is chosen when the constraints are read. Read on bare wires, the choice differed
+# from sign-off's, and a scan input that passed here missed hold by 3.0 ps at sign-off.
+foreach corner $corners {
+  read_spef -corner $corner $build/route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports $test_enables]
@@ -13,13 +22,6 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# ROUTED TIMING
-# The parasitics were extracted in a session of their own, because extraction rewrites the wires
-# and drops the router's patches from the database that is written.
-foreach corner $corners {
-  read_spef -corner $corner $build/route.spef
 }
 read_wire_rc
 report_worst_slack -max

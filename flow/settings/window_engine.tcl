@@ -37,7 +37,13 @@ set clock_bump_opening 14.0
 set block_layers {M1 M2 M3 M4 M5 M6}    ;# the banks' own layers, kept clear of the band's grid
 set pdn_pin_layer M9
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# M5 straps every 2.7 um. The band's rails reach M5 only at its straps, and a 10.8 um channel between
+# two facing register files held one strap at 5.4 um: cells at the channel's ends drew their current
+# 3.4 um along the rails. With the clock buffers of the register files and of the tree gathered
+# there, the static drop reached 1.803% on VDD and 1.855% on VSS against 1.8%; without those buffers'
+# current the channel read 1.05% on VSS. The same routed database with its grid drawn again at 2.7 um read 1.39% and
+# 1.60% (worst then at u_bank0), at the same bump map and power.
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 # M7 straps every 2.7 um. Beside M9 they carry the current of the bumps over the banks into the band,

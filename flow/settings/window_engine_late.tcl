@@ -8,6 +8,7 @@ set macro_clock_names {wclk rclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L  ;# two clock pins of 25 fF each
 set macro_clock_levels_up 2
 set clock_gate_fanout 16                 ;# registers a group clock gate drives before it is cloned
+set clock_gate_diameter 30              ;# um, half perimeter of the box of one clone's registers
 set clock_gate_master ICGx2_ASAP7_75t_R
 
 # TIMING REPAIR
