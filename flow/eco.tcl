@@ -57,8 +57,26 @@ foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $marker_text] {
 }
 puts "eco: the route left $markers markers on [dict size $marker_nets] signal nets"
 
+# PORT HOLD
+# Flat timing of the engine refers the port budgets to the register nearest the mean arrival over
+# both levels' registers, which came 8.5 ps (SS) and 3.7 ps (FF) earlier than the top's own choice.
+# Hold paths from the input ports therefore keep the level's port_hold_margin here.
+proc short_port_ends {margin} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    lappend pins [get_property $end endpoint]
+  }
+  return $pins
+}
+set short_ports 0
+if {[info exists port_hold_margin]} {
+  set short_ports [llength [short_port_ends $port_hold_margin]]
+  puts "eco: $short_ports port hold endpoints within $port_hold_margin ps"
+}
+
 # A clean route passes unchanged, so that the stage costs only the extraction.
-set clean [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $markers == 0}]
+set clean [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $markers == 0 && $short_ports == 0}]
 if {$clean || !$::env(ECO_REPAIR)} {
   if {!$clean} {
     puts "eco: the route passes unrepaired with the violations above"
@@ -195,6 +213,26 @@ foreach end [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0
   incr leftovers
 }
 puts "eco: $leftovers hold cells in front of leftover endpoints"
+
+# Each round puts one hold cell in front of every port endpoint still within the margin.
+if {[info exists port_hold_margin]} {
+  set port_cells 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins [short_port_ends $port_hold_margin]
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      insert_buffer -buffer_cell [get_name [lindex [get_lib_cells [lindex $hold_cells 0]] 0]] -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name eco_port_hold_$port_cells \
+        -net_name eco_port_hold_net_$port_cells
+      incr port_cells
+    }
+  }
+  puts "eco: $port_cells hold cells on port paths,\
+    [llength [short_port_ends $port_hold_margin]] endpoints still within $port_hold_margin ps"
+}
 
 # LEGALIZATION
 # Every cell that kept its master is locked, so that only new and resized cells move. A neighbour

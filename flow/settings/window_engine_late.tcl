@@ -15,6 +15,7 @@ set clock_gate_master ICGx2_ASAP7_75t_R
 # Hold keeps 10 ps in hand, since hold inside a bank reads a few ps worse in flat timing.
 set setup_margin 10
 set hold_margin 10
+set port_hold_margin 12                  ;# ps at the ECO, for the flat timing's earlier reference register
 set hold_buffer_percent 12                ;# of instances; the area bar (8% of cell area) is checked on its own
 set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
