@@ -33,7 +33,10 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Where a level's settings ask for it, setup repair keeps every buffer. On the top, a buffer removed
+# during the incremental route left an edge's usage below zero, and the router stopped (GRT-0228).
+set setup_options [expr {[info exists route_setup_repair_options] ? $route_setup_repair_options : {}}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
 # The kit's hold buffers (HB*xp67) give more delay for their area than plain buffers.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -26,6 +26,7 @@ set route_congestion_iterations 30
 set route_congestion_options {-allow_congestion}
 # The kit has no antenna rules, so no antenna repair runs.
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set route_setup_repair_options {-skip_buffer_removal}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # BANK TRUNK
