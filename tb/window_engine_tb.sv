@@ -812,15 +812,47 @@ module window_engine_tb;
   endtask
 
   // SECOND PICKS IN A FILLING BUFFER
-  // Fillers of eight groups, all for bitmap macro head_macro of one bank and each for a word of its own, fill
-  // the bank's buffer at two headers a cycle until its credits run out, because B0 can pair none of them.
-  // Headers for second_macro of seven more groups arrive between them and are picked from buffer positions 1
-  // to 7. Every filler slot is then completed, so a header that is lost or doubled leaves a release missing.
-  // A second header also sent to another pipe either moves its own done bit or, where the slot index merges
-  // back into its own, clears a word that rank C has filled ahead. Rank B therefore runs up to offset reach,
-  // past every word that a wrong pipe of this pair of macros can reach.
+  // Fillers of eight groups, all for bitmap macro head_macro of one bank and one word per group, arrive at two
+  // headers a cycle. Headers for second_macro of seven more groups arrive between them and are picked from
+  // buffer positions 1 to 7. Every filler slot is then completed, so a header that is lost or doubled leaves a
+  // release missing. A second header also sent to another pipe either moves its own done bit or, where the slot
+  // index merges back into its own, clears a word that rank C has filled ahead. Rank B therefore runs up to
+  // offset reach, past every word that a wrong pipe of this pair of macros can reach.
   function automatic int filler_rank(int index, int count);
     return 8 * (count / 4) + 4 * (index % 2) + count % 4;
+  endfunction
+
+  // B0 of the filling bank, one step of the fill per cycle from an empty buffer. The head issues, and with it
+  // the oldest of entries 1 to 7 that targets the other macro or the head's word. Two fillers of one group
+  // share a word, so B0 merges them once they lie within seven entries, and the buffer stops deepening after
+  // a few steps. That is why the position of a second depends on every step before it.
+  function automatic void second_positions(int filler_index[2][$], int second_at[7], output int position[7]);
+    int entry[$];                      // filler index, or 8 + second
+    int step;
+    step = 0;
+    position = '{default: 0};
+    while (step < filler_index[0].size() || entry.size() > 0) begin
+      if (entry.size() > 0) begin
+        for (int i = 1; i < entry.size() && i < 8; i++)
+          if ((entry[i] >= 8) != (entry[0] >= 8) || entry[i] == entry[0]) begin
+            if (entry[i] >= 8)
+              position[entry[i] - 8] = i;
+            entry.delete(i);
+            break;
+          end
+        void'(entry.pop_front());
+      end
+      if (step < filler_index[0].size()) begin
+        for (int lane = 0; lane < 2; lane++)
+          if (filler_index[lane][step] >= 0)
+            entry.push_back(filler_index[lane][step]);
+          else
+            for (int pick = 0; pick < 7; pick++)
+              if (second_at[pick] == step)
+                entry.push_back(8 + pick);
+        step++;
+      end
+    end
   endfunction
 
   task automatic second_picks(int bank, int head_macro, int second_macro, int reach);
@@ -830,9 +862,16 @@ module window_engine_tb;
     int uses[8];
     bit [15:0] filler_start[8];
     bit [15:0] second_start[7];
-    // The fill does not deepen evenly, so these steps were found by trial. With BANK_DEPTH 16 and the bank's
-    // BANK_DEPTH + 8 credits, they put one second at each of positions 1 to 7 in every bank and for both pairs.
-    second_at = '{0, 2, 4, 6, 8, 11, 27};
+    int position[7];
+    bit [7:0] positions_seen;
+    string planned;
+    int fill_ticket[2][$];
+    int first_cycle;
+    bit late_step;
+    // Steps of the seven seconds, chosen with the model below, which must place them at positions 1 to 7 once
+    // each. They lie in the first 13 steps, long before the bank runs out of credits, and the run checks that
+    // the ports took those steps two a cycle, as the model assumes.
+    second_at = '{0, 2, 4, 6, 9, 11, 12};
     for (int index = 0; index < 8; index++)
       uses[index] = 0;
     for (int step = 0; step < 48; step++)
@@ -844,6 +883,18 @@ module window_engine_tb;
         if (index >= 0)
           uses[index]++;
       end
+
+    // Planned positions
+    second_positions(filler_index, second_at, position);
+    positions_seen = '0;
+    planned = "";
+    foreach (position[pick]) begin
+      positions_seen[position[pick]] = 1'b1;
+      planned = $sformatf("%s %0d", planned, position[pick]);
+    end
+    if (positions_seen != 8'hFE)
+      fail($sformatf("second picks: the fill model places the seconds at positions%s, not at each of 1 to 7",
+                     planned));
 
     // Fillers are groups 48 to 55 on lane index % 2 with a closing rank held back. Seconds are groups 56 to 62,
     // with rank B on lane 1 and rank C, which runs ahead, on lane index % 2.
@@ -882,10 +933,11 @@ module window_engine_tb;
         if (index < 0) begin
           for (int pick = 0; pick < 7; pick++)
             if (second_at[pick] == step)
-              void'(push(1, data_packet(56 + pick, 8 * pick + 5, second_start[pick])));
+              fill_ticket[1].push_back(push(1, data_packet(56 + pick, 8 * pick + 5, second_start[pick])));
         end
         else
-          void'(push(lane, data_packet(48 + index, filler_rank(index, filler_use[lane][step]), filler_start[index])));
+          fill_ticket[lane].push_back(push(lane, data_packet(48 + index, filler_rank(index, filler_use[lane][step]),
+                                                             filler_start[index])));
       end
 
     // Completion of every slot
@@ -898,6 +950,17 @@ module window_engine_tb;
       wait_seen(48 + index, 1, 1000);
     for (int index = 0; index < 7; index++)
       wait_seen(56 + index, reach + 1, 1000);
+
+    // Fill timing at the ports
+    // A lane that stalls at H1 drops its ready one cycle later, so two steps past the last second are checked.
+    first_cycle = taken_cycle[0][fill_ticket[0][0]];
+    for (int step = 0; step <= second_at[6] + 2; step++)
+      for (int lane = 0; lane < 2; lane++)
+        if (taken_cycle[lane][fill_ticket[lane][step]] != first_cycle + step && !late_step) begin
+          late_step = 1'b1;
+          fail($sformatf("second picks in bank %0d: fill step %0d taken on lane %0d in cycle %0d, not %0d", bank,
+                         step, lane, taken_cycle[lane][fill_ticket[lane][step]], first_cycle + step));
+        end
   endtask
 
   // ONE SLOT OF EVERY GROUP AT ONCE
