@@ -28,14 +28,15 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS. All twelve pass
      - 12,497
    * - ``lockstep``
      - every rank of a group on one sequence; prints ``FIGURE lockstep_headers_per_cycle``. Then, in each bank,
-       eight filler groups fill the header buffer at two headers a cycle until the bank's credits run out, while
-       headers for a second bitmap macro are picked from buffer positions 1 to 7, one from each. Two pairs of head
-       and second macro, (3, 1) and (0, 2), leave every macro once as the spare one. Every slot is completed
-       afterwards, so a header that is lost, doubled or written through a wrong pipe leaves a release missing or
-       early. The steps at which the seconds arrive were found by trial for ``BANK_DEPTH`` 16 with
-       ``BANK_DEPTH`` + 7 credits. Last, all 64 groups complete the same slot index of each bank within a few
-       cycles, so most of them wait in the advance unit while the others release that slot index.
-     - 15,008
+       eight filler groups send two headers a cycle to one bitmap macro, while headers for a second bitmap macro
+       are picked from buffer positions 1 to 7, one from each. Two pairs of head and second macro, (3, 1) and
+       (0, 2), leave every macro once as the spare one. Every slot is completed afterwards, so a header that is
+       lost, doubled or written through a wrong pipe leaves a release missing or early. A model of B0 in the bench
+       places the seconds, and the run fails unless it puts one at each of positions 1 to 7 and the ports took
+       the fill at two headers a cycle up to two steps past the last second. Last, all 64 groups complete the
+       same slot index of each bank within a few cycles, so most of them wait in the advance unit while the
+       others release that slot index.
+     - 15,005
    * - ``repeats``
      - one rank and ranks of one pointer row repeated 1 to 4 cycles apart on one lane and across lanes, same-row
        bitmap pairs, resends after a drop and after a lost header, the idle latencies. A counter read, an open and
@@ -172,7 +173,8 @@ as an extra bench (see The partition's own draw), and its figures by the top's b
 parentheses. Commit 18be38b has the RTL frozen at commit 667b11c, with ``BANK_DEPTH`` credits per bank. Commit
 6a63e61 adds the credit change of commit 4572da8 (``BANK_DEPTH`` + 7 credits per bank) and the bench changes below,
 commit 8805630 adds the last step of ``lockstep``, and commit 05ea553 merges the count for shallow buffers, which
-keeps 23 credits at this depth.
+keeps 23 credits at this depth. Commit bd00901 runs the RTL of commit 20470c1 (all 16 entries, 24 credits per
+bank) with the second-pick steps of ``lockstep`` set again for that count.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +233,12 @@ keeps 23 credits at this depth.
      - 20 of 20 (18 of 20)
      - none
      - 877 s (``-j 1``)
+   * - ``window_engine``
+     - bd00901
+     - 30 of 30
+     - 18 of 20, and one more that sign-off proved equivalent
+     - ``done_store.sv:96``, ``done_store.sv:92``
+     - 536 s (``-j 4``)
 
 On commit 6a63e61 the top's bench alone lost one control mutant of the bank's draw, ``done_store.sv:91`` (the
 release compare of group 50 stuck at 1, so that every release also clears group 50's bits in the released
@@ -256,14 +264,24 @@ top's bench, and the other two are proved to change nothing at the bank's pins i
    * - Mutant
      - What it changes
      - Fate
-   * - ``header_buffer.sv:165``, ``macro_of[38]`` of bank 3 stuck at 1 (top's draw)
+   * - ``header_buffer.sv:174`` (``header_buffer.sv:165`` before commit 20470c1), ``macro_of[38]`` of bank 3
+       stuck at 1 (top's draw)
      - bit 38 is macro 2 of entry 6, so a second pick of another macro from entry 6 is also written through
        pipe 2
      - caught by ``lockstep``, as ``macro_of[48]`` was at depth 21. At depth 16 the fill of ``second_picks``
        deepened unevenly, and its seconds were picked from positions 1, 2, 3, 4, 4, 4 and 7, so entry 6 never
-       gave one. The steps at which the seconds arrive are now set so that every bank and both pairs of macros
-       take one second from each of positions 1 to 7. With the mutant, ``lockstep`` on commit 05ea553 waits in
-       vain for the releases of group 62, whose second is picked from entry 6 of bank 3 (0 of 29 seen).
+       gave one. The steps were then set by trial so that every bank and both pairs of macros took one second
+       from each of positions 1 to 7 with 23 credits, and ``lockstep`` on commit 05ea553 failed with the mutant.
+       With 24 credits (commit 20470c1) the same steps gave positions 1, 2, 3, 4, 5, 7 and 7, and the mutant
+       survived the top's draw on the Release 1.1 build. The fillers of one group share a word, which B0 merges
+       once two of them lie within seven entries, so the buffer settles at about eight entries and the position
+       of each second depends on every step before it. Commit bd00901 sends the seconds at steps 0, 2, 4, 6, 9,
+       11 and 12, which a model of B0 in the bench places at positions 1, 2, 3, 4, 6, 7 and 5. The run fails
+       unless the model gives each of positions 1 to 7 once and the ports took the fill at two headers a cycle up
+       to step 14, so a change of the credit loop that stalls the fill earlier shows as a failure. A probe
+       outside the repository saw exactly the model's positions in every bank and for both pairs, with 24
+       credits and with 23. In the draw on commit bd00901 the mutant fails ``lockstep``, which waits in vain for
+       the releases of group 60, whose second is picked from entry 6 of bank 3 (0 of 29 seen).
    * - ``done_store.sv:96``, the registered ``rst_n`` of bank 2 stuck at 1 in the clock-gate enable of group 12
        (top's draw)
      - the group's eight done bits keep their values through a reset
@@ -830,15 +848,18 @@ Other weaknesses
 - The equivalence of the depth-21 survivors rests on the reasoning given and on simulation probes, not on a
   proof. The probes are not part of the repository. The two done-store survivors at depth 16 are proved, but only
   at the done store, and the rule that a group clear finds every done bit at 0 is assumed there, not proved.
-- The second-pick steps of ``lockstep`` and the fills of ``drops`` depend on the fill timing of the credit loop.
-  A change to the credit count or the pipeline between H1 and the bank moves them, and the positions must then be
-  checked again (one second from each of positions 1 to 7, and a ready that falls in every fill). With 24 credits
-  a probe outside the repository saw second picks from each of positions 1 to 7 in every bank during
-  ``lockstep`` (at least 12 from each), and all 16 entries valid in every bank during ``lockstep`` and ``drops``
-  (commit 20470c1). The bench itself checks neither.
-- In the top's draw on the build of all 16 entries (Release 1.1 record), ``header_buffer.sv:174``, ``macro_of[38]``
-  stuck at 1 in bank 3, survives the top's bench; release 1.0's draw caught it (then ``header_buffer.sv:165``). It
-  has no better test yet, and the draw still meets its bar (29 of 30).
+- The fills of ``drops`` depend on the fill timing of the credit loop. A change to the credit count or the
+  pipeline between H1 and the bank moves them, and they must then be checked again (a ready that falls in every
+  fill). With 24 credits a probe outside the repository saw all 16 entries valid in every bank during
+  ``lockstep`` and ``drops`` (commit 20470c1). The bench does not check this.
+- The second picks of ``lockstep`` are checked by the bench through its own model of B0 and the fill's timing at
+  the ports, not inside the bank. The model holds the search over entries 1 to 7 of the RTL, which the
+  Specification does not state. We saw both checks fail outside the repository: the model check with the steps
+  of commit 20470c1, and the port check with 23 credits and the last second at step 20, where lane 1 took step
+  22 of bank 0's fill one cycle late.
+- The earlier probe of commit 20470c1 counted picks from each of positions 1 to 7 in every bank. A probe of the
+  same RTL and bench for this change found that every pick from entry 6 in ``lockstep`` merged two headers of one
+  word, which no ``macro_of`` mutant changes.
 - No bench run checks that entry 15 holds a header; the cover of the header buffer proof shows that it can, and
   the probes above saw it.
 - The moving fault checks the first-row capture of five macros only (pointer macro 5, mask copy 1, and bitmap
