@@ -867,11 +867,16 @@ module window_engine_tb;
     string planned;
     int fill_ticket[2][$];
     int first_cycle;
+    int last_second;
     bit late_step;
     // Steps of the seven seconds, chosen with the model below, which must place them at positions 1 to 7 once
-    // each. They lie in the first 13 steps, long before the bank runs out of credits, and the run checks that
-    // the ports took those steps two a cycle, as the model assumes.
+    // each. They lie in the first 13 steps, before the bank's credits run short, and the run checks that the
+    // ports took those steps two a cycle, as the model assumes.
     second_at = '{0, 2, 4, 6, 9, 11, 12};
+    last_second = 0;
+    foreach (second_at[pick])
+      if (second_at[pick] > last_second)
+        last_second = second_at[pick];
     for (int index = 0; index < 8; index++)
       uses[index] = 0;
     for (int step = 0; step < 48; step++)
@@ -954,7 +959,7 @@ module window_engine_tb;
     // Fill timing at the ports
     // A lane that stalls at H1 drops its ready one cycle later, so two steps past the last second are checked.
     first_cycle = taken_cycle[0][fill_ticket[0][0]];
-    for (int step = 0; step <= second_at[6] + 2; step++)
+    for (int step = 0; step <= last_second + 2; step++)
       for (int lane = 0; lane < 2; lane++)
         if (taken_cycle[lane][fill_ticket[lane][step]] != first_cycle + step && !late_step) begin
           late_step = 1'b1;
