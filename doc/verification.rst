@@ -173,8 +173,8 @@ as an extra bench (see The partition's own draw), and its figures by the top's b
 parentheses. Commit 18be38b has the RTL frozen at commit 667b11c, with ``BANK_DEPTH`` credits per bank. Commit
 6a63e61 adds the credit change of commit 4572da8 (``BANK_DEPTH`` + 7 credits per bank) and the bench changes below,
 commit 8805630 adds the last step of ``lockstep``, and commit 05ea553 merges the count for shallow buffers, which
-keeps 23 credits at this depth. Commit bd00901 runs the RTL of commit 20470c1 (all 16 entries, 24 credits per
-bank) with the second-pick steps of ``lockstep`` set again for that count.
+keeps 23 credits at this depth. Commit 165ccbd runs the RTL of commit 20470c1 (all 16 entries, 24 credits per
+bank) with the second-pick steps of ``lockstep`` that commit bd00901 set for that count.
 
 .. list-table::
    :header-rows: 1
@@ -234,11 +234,17 @@ bank) with the second-pick steps of ``lockstep`` set again for that count.
      - none
      - 877 s (``-j 1``)
    * - ``window_engine``
-     - bd00901
+     - 165ccbd
      - 30 of 30
      - 18 of 20, and one more that sign-off proved equivalent
      - ``done_store.sv:96``, ``done_store.sv:92``
-     - 536 s (``-j 4``)
+     - 564 s (``-j 4``)
+   * - ``window_bank``
+     - 165ccbd
+     - 30 of 30 (28 of 30)
+     - 20 of 20 (18 of 20)
+     - none
+     - 383 s (``-j 4``)
 
 On commit 6a63e61 the top's bench alone lost one control mutant of the bank's draw, ``done_store.sv:91`` (the
 release compare of group 50 stuck at 1, so that every release also clears group 50's bits in the released
@@ -280,8 +286,9 @@ top's bench, and the other two are proved to change nothing at the bank's pins i
        unless the model gives each of positions 1 to 7 once and the ports took the fill at two headers a cycle up
        to step 14, so a change of the credit loop that stalls the fill earlier shows as a failure. A probe
        outside the repository saw exactly the model's positions in every bank and for both pairs, with 24
-       credits and with 23. In the draw on commit bd00901 the mutant fails ``lockstep``, which waits in vain for
-       the releases of group 60, whose second is picked from entry 6 of bank 3 (0 of 29 seen).
+       credits and with 23. In the top's draws on commits bd00901 and 165ccbd the mutant fails ``lockstep``,
+       which waits in vain for the releases of group 60, whose second is picked from entry 6 of bank 3 (0 of 29
+       seen).
    * - ``done_store.sv:96``, the registered ``rst_n`` of bank 2 stuck at 1 in the clock-gate enable of group 12
        (top's draw)
      - the group's eight done bits keep their values through a reset
