@@ -230,6 +230,9 @@ Probes kept outside the repository counted the valid entries of each bank's buff
 
 The other nine runs of the top's bench stay at 4 entries or fewer. In ``lockstep`` the second picks came from
 each of positions 1 to 7 in every bank (1,006 to 1,262 from position 1, at least 12 from each other position).
+Those counts include the merges of two fillers of one word. Counting only seconds of the other macro, position 6
+gave none at 24 credits, and ``macro_of[38]`` of bank 3 stuck at 1 survived the top's draw until the bench's
+seconds were moved (Verification, Draws at BANK_DEPTH 16, commit bd00901).
 
 Size
 ~~~~
