@@ -296,7 +296,10 @@ the register files' typical-only model are estimates.
      - ``lockstep`` takes a second pick from each of buffer positions 1 to 7, which kills the ``macro_of[38]``
        mutant. The two done-store mutants are equivalent in legal use.
      - Top draw 30 of 30 and 18 of 20; ``make proof-done`` (the clear proof assumes no done bit is set when a
-       group clear arrives, which is argued, not proved).
+       group clear arrives, which is argued, not proved). With all 16 entries in use the ``macro_of[38]`` mutant
+       survived again, since position 6 gave no second of the other macro. The seconds' steps now come from a
+       model of B0 that the bench checks, with the fill's timing at the ports (commit 165ccbd: 30 of 30 and 18 of
+       20 again).
 
 Fourth round
 ------------

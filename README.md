@@ -73,7 +73,7 @@ a row names the head's build (runs/release-1.1.rst).
 | Lockstep pattern | (recorded) | 2.000 headers per cycle (1.780 with 16 credits) | bench `+test=lockstep`, commit 20470c1 (runs/credit-rule.rst) |
 | Header buffer fill | 16 entries | all 16 entries fill through the top's credit loop; one credit more loses a header | `make proof-buffer`, commit 20470c1 |
 | Bank sign-off, head | SIGNOFF PASS | 29 passed; 24,298 cells synthesized, 26,344 placed; setup +31.4 ps, hold +7.4 ps; IR 0.213% (estimate) | `signoff run --release`, runs/release-1.1.rst |
-| Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; the two survivors are equivalent in legal use (`make proof-done`) | `signoff run ... --only bench,mutants`, commit 05ea553 |
+| Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; the two survivors are equivalent in legal use (`make proof-done`) | `signoff run ... --only bench,mutants`, commit 165ccbd (all 16 entries; `macro_of[38]` of bank 3, which survived the first 16-entry build's draw, fails `lockstep`) |
 | Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 with the bank bench, 28 and 18 by the design's own | bank sign-off, release 1.0 (as at commit bf9b2e9) |
 | Line and branch coverage | 90% | bank 100% and 100% | bank sign-off, release 1.0 (as at commit bf9b2e9) |
 | Bank size | about 27,000 cells | 23,577 synthesized, 25,799 placed | bank sign-off, release 1.0 (as at commit bf9b2e9) |
