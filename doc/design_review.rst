@@ -225,7 +225,9 @@ the register files' typical-only model are estimates.
        ideal in turn the worst drop fell by 0.75 to 0.94 points, and the kit's width table stops M7 at 0.544 um, so the
        M7 straps now stand every 2.7 um.
      - The release build's sign-off: 1.536% on VDD and 1.673% on VSS, ir passes (Static IR drop at the top: M7
-       straps every 2.7 um; Release 1.0; estimates).
+       straps every 2.7 um; Release 1.0; estimates). With all 16 entries the drop rose to 1.803% and 1.855% in a
+       register-file channel that held one M5 strap; with M5 every 2.7 um it is 1.393% and 1.599% (Top closure
+       with all 16 entries).
    * - 22
      - The 64 group clock gates of ``window_state`` have no tree behind them
      - Each gate drives its group's flops directly. Clock slew reaches 157.2 ps at TT against 60 ps (228 of 6,040
@@ -236,7 +238,9 @@ the register files' typical-only model are estimates.
      - Every clock gate with more than 16 registers is cloned among them before the tree is built (ICGx2), and
        the lockup latches stay on the top's tree instead of the banks' trunk branches.
      - The top's sign-off (clocks pass) and ``make flat-timing``: skew 75.1 ps and insertion 406.3 ps at slow,
-       hold +2.7 ps at fast (Flat timing repaired).
+       hold +2.7 ps at fast (Flat timing repaired). The clones now take registers within 30 um as well, after a
+       clone's 44 um leaf wire reached 64.5 ps of clock slew; flat skew on that build is 102.7 ps at slow, open
+       (Top closure with all 16 entries).
    * - 23
      - Signal slew repaired on the wrong resistance, and the ECO reroute does not close
      - Global routing repaired slew on estimated wires, whose resistance is about half the routed one, and 64 pins
@@ -264,7 +268,10 @@ the register files' typical-only model are estimates.
        scan input.
      - minor
      - The ECO stage repairs hold on the routed database against its extracted parasitics.
-     - The ECO stage gives each hold leftover a hold cell; the top's sign-off gives +2.7 ps at FF.
+     - The ECO stage gives each hold leftover a hold cell; the top's sign-off gives +2.7 ps at FF. The path
+       missed again (-3.0 ps) with all 16 entries, because the ECO stage chose the port budgets' reference
+       register before it read the routed parasitics. It now reads them first and keeps 12 ps on port hold
+       paths: +5.5 ps at FF overall, flat hold met (Top closure with all 16 entries).
    * - 26
      - Completion data unknown after reset
      - The four-state simulation of the top's final and placed netlists finds ``cpl_data`` bits 77 and 74 (bits 13

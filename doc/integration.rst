@@ -410,8 +410,8 @@ Estimated:
 The figures in these notes are those of release 1.0, in which entry 15 of each bank's header buffer never holds a
 header, so each bank carries 79 flops and a clock gate that serve no function there.
 
-Open at the head (rows in the sign-off pending list): the head puts all 16 entries into use and gives each bank 24
-credits, which moves the rule at the bank pins to ``BANK_DEPTH + 2`` headers outstanding (Interface document,
-section Bank ports). Its bank signs off. Its top misses three items of sign-off on its first build: hold -3.0 ps at
-FF on one scan input path, static IR drop of 1.803% (VDD) and 1.855% (VSS) against 1.8%, and clock slew 64.5 ps
-against 60 ps at one clock pin. Hand-off views of the head are not to be taken until its top signs off.
+Open at the head: the head puts all 16 entries into use and gives each bank 24 credits, which moves the rule at
+the bank pins to ``BANK_DEPTH + 2`` headers outstanding (Interface document, section Bank ports). Its bank signs
+off, and its top passes every sign-off check (Top closure with all 16 entries). Flat timing through both levels
+meets setup, hold and insertion, but its skew is 102.7 ps at slow against 100 ps, so the head is not released.
+Hand-off views of the head are not to be taken until it is.

@@ -858,8 +858,8 @@ setting for the top stays at 36,000 cells, twice the first estimate.
 The release build's top holds 43,604 placed cells and each bank 25,799 (Release 1.0), so the engine comes to
 146,800 placed cells, 16.5% more than 126,000. Synthesis gave 40,185 and 23,577, 134,493 in all, and the placed
 count adds the clock trees, the taps and the hold and slew buffers. With all 16 header-buffer entries in use
-(Release 1.1 record, a build whose top does not yet sign off) the bank synthesizes to 24,298 cells and places
-26,344, and the top places 44,097 (40,276 synthesized), 149,473 placed cells for the engine, 18.6% over 126,000.
+the bank synthesizes to 24,298 cells and places 26,344 (Release 1.1 record), and the top places 44,273 (40,276
+synthesized; Top closure with all 16 entries record), 149,649 placed cells for the engine, 18.8% over 126,000.
 
 ``BANK_DEPTH`` moves the size most. Each header buffer entry holds 79 bits (group, slot, rank and mask) and costs
 about 790 cells with its multiplexers and clock gate (Bank depth sizing), so the accepted range of 8 to 24
