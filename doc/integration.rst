@@ -412,6 +412,6 @@ header, so each bank carries 79 flops and a clock gate that serve no function th
 
 Open at the head: the head puts all 16 entries into use and gives each bank 24 credits, which moves the rule at
 the bank pins to ``BANK_DEPTH + 2`` headers outstanding (Interface document, section Bank ports). Its bank signs
-off, and its top passes every sign-off check (Top closure with all 16 entries). Flat timing through both levels
+off, and so does its top (SIGNOFF PASS with ``--release``, Top closure with all 16 entries). Flat timing through both levels
 meets setup, hold and insertion, but its skew is 102.7 ps at slow against 100 ps, so the head is not released.
 Hand-off views of the head are not to be taken until it is.

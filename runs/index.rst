@@ -359,7 +359,7 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      - 0 after 3 iterations
      - 0
      - 5,969
-   * - Top closure with all 16 entries (commit 331e120 on the bank of Release 1.1; every sign-off check passes, flat skew 102.7 ps)
+   * - Top closure with all 16 entries (commit 331e120 on the bank of Release 1.1; SIGNOFF PASS with --release, flat skew 102.7 ps)
      - window_engine
      - sign-off
      - +0.026

@@ -177,6 +177,19 @@ figures that the run wrote were committed with them. Every other check passed, r
 
 The IR figures equal those of the copy with its grid drawn again at 2.7 um above.
 
+With the rows gone and the figures recorded, ``signoff run signoff/window_engine.toml --release -j 6`` on the same
+build, in an output folder of its own (2,996 s beside the own checks):
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed
+   PASS  clocks       32 of 32 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS window_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Own checks
 ----------
 

@@ -15,9 +15,9 @@ files, and the opening in M8 and M9 over the clock pin at the south-west bump si
 
 ## Status
 
-**The head puts all 16 entries of each bank's header buffer into use. Both levels pass their sign-off checks on
-its build, but the flat timing of the engine misses its skew limit by 2.7 ps, so the head is not signed off as a
-release.** Commit 20470c1 changes the bank's RTL and the top's credit count (24 credits per bank), on the reason of
+**The head puts all 16 entries of each bank's header buffer into use. `signoff run --release` ends SIGNOFF PASS
+at both levels on its build, but the project's flat timing of the engine misses its skew limit by 2.7 ps, so the
+head is not released.** Commit 20470c1 changes the bank's RTL and the top's credit count (24 credits per bank), on the reason of
 the header buffer proof, which shows entry 15 filled through the top's credit loop, the bound of 16 entries, and
 a lost header with one credit more (runs/credit-rule.rst, section All sixteen entries).
 
@@ -27,8 +27,9 @@ a lost header with one credit more (runs/credit-rule.rst, section All sixteen en
   and fixed at its cause (runs/top-closure-1.1.rst): the ECO stage chose the port budgets' reference register
   before it read the routed parasitics, a channel between two register files held one M5 strap, and a clock-gate
   clone's registers spanned 44 um. On the top built again with those fixes every check of `signoff run --record`
-  passed except four pending rows whose items now pass, and the rows were removed: setup +26.0 ps, hold +5.5 ps,
-  IR 1.393% and 1.599% (estimates), clock slew 46.3 ps.
+  passed except four pending rows whose items now pass, and the rows were removed. `signoff run --release` then
+  ended **SIGNOFF PASS** for `window_engine` (30 checks passed): setup +26.0 ps, hold +5.5 ps, IR 1.393% and
+  1.599% (estimates), clock slew 46.3 ps.
 - Flat timing through both levels: setup and hold are met in every mode at both corners, and insertion is within
   595 ps, but skew is 102.7 ps at slow against 100 ps. The bank trunk's balance stops within 15 ps of the top's mean
   arrival, and it stopped 9.8 ps short where the last build stopped 4.6 ps short. This miss stands open.
@@ -80,7 +81,7 @@ a row names the head's build (runs/release-1.1.rst, runs/top-closure-1.1.rst).
 | Lockstep pattern | (recorded) | 2.000 headers per cycle (1.780 with 16 credits) | bench `+test=lockstep`, commit 20470c1 (runs/credit-rule.rst) |
 | Header buffer fill | 16 entries | all 16 entries fill through the top's credit loop; one credit more loses a header | `make proof-buffer`, commit 20470c1 |
 | Bank sign-off, head | SIGNOFF PASS | 29 passed; 24,298 cells synthesized, 26,344 placed; setup +31.4 ps, hold +7.4 ps; IR 0.213% (estimate) | `signoff run --release`, runs/release-1.1.rst |
-| Top sign-off, head | SIGNOFF PASS | every check passed but four pending rows whose items pass (removed); setup +26.0 ps, hold +5.5 ps, IR 1.393% and 1.599% (estimate), clock slew 46.3 ps; 40,276 cells synthesized, 44,273 placed | `signoff run --record`, commit 331e120 build, runs/top-closure-1.1.rst |
+| Top sign-off, head | SIGNOFF PASS | 30 passed with `--release`; setup +26.0 ps, hold +5.5 ps, IR 1.393% and 1.599% (estimate), clock slew 46.3 ps; 40,276 cells synthesized, 44,273 placed | `signoff run --record`, then `--release`, commit 331e120 build, runs/top-closure-1.1.rst |
 | Flat timing, head | insertion 595 ps, skew 100 ps | setup +26.0 ps, hold +15.2 ps, insertion 463.1 ps, **skew 102.7 ps (fails)** at slow; setup +274.7 ps, hold +4.2 ps, insertion 295.4 ps, skew 81.0 ps at fast; every mode, 19,415 of 19,415 clock pins | `make flat-timing`, commit 331e120 build, runs/top-closure-1.1.rst |
 | Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; the two survivors are equivalent in legal use (`make proof-done`) | `signoff run ... --only bench,mutants`, commit 165ccbd (all 16 entries; `macro_of[38]` of bank 3, which survived the first 16-entry build's draw, fails `lockstep`) |
 | Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 with the bank bench, 28 and 18 by the design's own | bank sign-off, release 1.0 (as at commit bf9b2e9) |
