@@ -33,6 +33,8 @@ a lost header with one credit more (runs/credit-rule.rst, section All sixteen en
 - Flat timing through both levels: setup and hold are met in every mode at both corners, and insertion is within
   595 ps, but skew is 102.7 ps at slow against 100 ps. The bank trunk's balance stops within 15 ps of the top's mean
   arrival, and it stopped 9.8 ps short where the last build stopped 4.6 ps short. This miss stands open.
+- The top's build of commit 331e120 continues the Release 1.1 build folder, whose stages rerun when their inputs'
+  content changes; `make signoff` from an empty `build/` was not run on the head.
 
 Release 1.1 is therefore not cut. **Release 1.0 (commit c8f8ee0, tag `v1.0`) is the signed-off release**, and the
 figures in the table below are its figures unless a row names another run. In release 1.0 entry 15 of each bank's
