@@ -37,7 +37,7 @@ Static IR drop
 
 Both rails failed at the same place, the north end of the 10.8 um channel between the south pointer files
 ``u_regfile2`` and ``u_regfile3`` (57.97, 138.5 um). The band's rails reach M5 only at its straps, and with M5
-every 5.4 um that channel held one strap, 3.4 um from the cells at its ends. In this build the clock tree put two
+every 5.4 um that channel held one strap, 3.4 um from the cells at its ends. In that build the clock tree put two
 level-4 buffers and six leaf buffers there, beside the two register files' own clock buffers: 0.42 mW in the
 channel against 0.19 mW in release 1.0.
 
