@@ -227,7 +227,7 @@ the register files' typical-only model are estimates.
      - The release build's sign-off: 1.536% on VDD and 1.673% on VSS, ir passes (Static IR drop at the top: M7
        straps every 2.7 um; Release 1.0; estimates). With all 16 entries the drop rose to 1.803% and 1.855% in a
        register-file channel that held one M5 strap; with M5 every 2.7 um it is 1.393% and 1.599% (Top closure
-       with all 16 entries).
+       with all 16 entries), and 1.394% and 1.599% in Release 1.1's sign-off (Release 1.1, second build).
    * - 22
      - The 64 group clock gates of ``window_state`` have no tree behind them
      - Each gate drives its group's flops directly. Clock slew reaches 157.2 ps at TT against 60 ps (228 of 6,040
@@ -242,7 +242,8 @@ the register files' typical-only model are estimates.
        clone's 44 um leaf wire reached 64.5 ps of clock slew; flat skew on that build was 102.7 ps at slow
        (Top closure with all 16 entries). One bank pin came 16 ps late there, since the router took the trunk
        branch to two bank pins as a leaf net. With a leaf buffer beside each bank pin, flat skew is 74.1 ps at
-       slow and 54.6 ps at fast, hold +5.7 ps at fast (Bank trunk leaf buffers).
+       slow and 54.6 ps at fast, hold +5.7 ps at fast (Bank trunk leaf buffers), the same in Release 1.1
+       (Release 1.1, second build).
    * - 23
      - Signal slew repaired on the wrong resistance, and the ECO reroute does not close
      - Global routing repaired slew on estimated wires, whose resistance is about half the routed one, and 64 pins
@@ -263,7 +264,9 @@ the register files' typical-only model are estimates.
        the V4 marker.
      - serious
      - The ECO stage now routes clean after a repair and routes the nets of any marker again (The ECO stage).
-     - The band routed to 0 markers in nine passes; the top's sign-off passes routing, DRC and LVS.
+     - The band routed to 0 markers in nine passes; the top's sign-off passes routing, DRC and LVS. In
+       Release 1.1 ten passes left 14 markers, the last four counts 18, 17, 17 and 14, and the ECO stage
+       routed them to 0 (Release 1.1, second build).
    * - 25
      - Hold miss at a scan input
      - Hold is -3.4 ps at FF (-2.4 ps at SS, -2.2 ps at TT) in every mode, from ``scan_in[12]`` to one group flop's

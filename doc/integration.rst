@@ -8,9 +8,9 @@ switch carries eight engines, one per ingress pipeline pair, and each is the sam
 behaviour behind them are in the Interface document, and the structure and the budgets are derived in the
 Specification.
 
-Release 1.0 signs off at both levels: ``signoff run --release`` ends SIGNOFF PASS for the bank and for the top on
-the build that ``make signoff`` made from an empty build folder (Release 1.0). The figures below are that build's
-unless a row names another run. The items still open are listed at the end. Figures that rest on the register
+Release 1.1 signs off at both levels: ``signoff run --release`` ends SIGNOFF PASS for the bank and for the top on
+the build that ``make signoff RELEASE=1`` made from an empty build folder (Release 1.1, second build). The figures
+below are that build's unless a row names another run. The items still open are listed at the end. Figures that rest on the register
 files' typical-only model are estimates, and they are marked so.
 
 Outline
@@ -142,7 +142,7 @@ buffer's load enable at the inputs and the AND with ``rst_n`` on ``hdr0_ready``,
 
 The constraints take a BUFx4_ASAP7_75t_R as the driver of every input and 5 fF as the load of every output. The
 neighbours' registers must be clocked at the engine's mean port-register arrival (see Clock) for these shares to
-hold. Flat timing gives the spread of the port registers' arrivals within the 75.1 ps skew at SS.
+hold. Sign-off puts every port register within 25.3 ps of that mean at SS (limit 58.8 ps).
 
 The handshakes, the packet and record formats and the behaviour of the ready and valid signals around a reset are
 in the Interface document, section Handshakes.
@@ -156,7 +156,7 @@ branch, each between the pair of bank clock pins on that edge of the band, and e
 beside each of its two pins. Each bank has its own tree behind its pin at the middle of its pin edge. The top's registers and register files are balanced to the banks' mean
 arrival at the slow corner. The lockup latches in front of the banks' scan inputs hang on the top's tree like
 its registers, and every group clock gate of ``window_state`` with more than 16 registers is cloned among them
-before the tree is built (184 clones at the head). The figures are those of the routed top in the band, from flat timing of
+before the tree is built (184 clones). The figures are those of the routed top in the band, from flat timing of
 both final netlists with every parasitic file read (``make flat-timing``) and from sign-off.
 
 .. list-table::
@@ -167,20 +167,20 @@ both final netlists with every parasitic file read (``make flat-timing``) and fr
      - Value
      - Source
    * - Insertion delay, ``clk`` pin to every register and register file, flat through both levels
-     - 411.9 ps at slow, 254.4 ps at fast (limit 595 ps)
+     - 456.0 ps at slow, 281.7 ps at fast (limit 595 ps)
      - ``make flat-timing``, release build
    * - Skew, flat, in every mode
-     - 80.0 ps at slow, 54.6 ps at fast (limit 100 ps)
+     - 74.1 ps at slow, 54.6 ps at fast (limit 100 ps)
      - ``make flat-timing``, release build
    * - Setup and hold, flat
-     - setup +32.6 ps at slow, hold +4.3 ps at fast (shift: setup +133.6 ps)
+     - setup +9.6 ps at slow, hold +5.7 ps at fast (shift: setup +156.4 ps)
      - ``make flat-timing``, release build
    * - Bank tree, pin to registers
-     - 227.7 ps, skew 36.0 ps
+     - 233.6 ps at SS, skew 47.8 ps
      - bank sign-off, release build
    * - Top's registers against the banks' mean at the tree stage
-     - 432.2 ps against 444.6 ps at SS (estimate)
-     - runs/top-band.rst
+     - 474.5 ps against 489.2 ps at SS (placement estimate)
+     - tree stage's log, release build
 
 The constraints give ``clk`` and ``tck`` no source latency and no input transition. Each is driven by a
 BUFx4_ASAP7_75t_R, like every other input, so the slew at the pin follows from that cell and the pin's load. A
@@ -246,12 +246,12 @@ The drops of the two levels add, so the bank has 0.6% and the top 1.8%.
      - Run
    * - Bank
      - 0.6%
-     - 0.213% (1.5 mV)
-     - The bank at its new outline
+     - 0.213% VDD (1.5 mV), 0.209% VSS (1.5 mV)
+     - Release 1.1, second build
    * - Top
      - 1.8%
-     - 1.536% VDD (10.8 mV), 1.673% VSS (11.7 mV), both in the band's west half
-     - Release 1.0
+     - 1.394% VDD (9.8 mV) at pointer file 1, 1.599% VSS (11.2 mV) at the centre of ``u_bank0``
+     - Release 1.1, second build
 
 Both are estimates, since most of the current is that of the register files' typical-only model. The
 south-west bank stands under the clock's corner, so only three power sites stand near it; with M7 straps every
@@ -269,20 +269,20 @@ release build:
      - Power
      - Note
    * - Engine, ``func``
-     - 152.5 mW
+     - 153.7 mW
      - estimate
    * - Four banks
-     - 95.0 mW
-     - 23.75 mW each from the bank's own run, with its register files at their Liberty power
+     - 95.7 mW
+     - 23.9 mW each from the bank's own run, with its register files at their Liberty power
    * - Top, its logic and its ten register files
-     - 57.5 mW
+     - 58.0 mW
      - the register files at about 4.7 mW each from their typical-only Liberty
 
 The eight engines of the switch come to about 1.2 W (estimate).
 
 Power by mode, from ``make power-modes``: both levels' final netlists linked flat at the typical corner with
 their extracted parasitics, each mode's constraints and a vectorless activity on every net that no clock drives
-(estimates; run on the release build's sign-off outputs, and the same to 0.1 mW on the band's earlier build):
+(estimates; run on the sign-off outputs of Release 1.1's second build):
 
 .. list-table::
    :header-rows: 1
@@ -296,26 +296,26 @@ their extracted parasitics, each mode's constraints and a vectorless activity on
    * - ``func``
      - 850 MHz
      - 0.10
-     - 186 mW
+     - 187 mW
      - 123 mW
    * - ``shift``
      - 200 MHz
      - 0.50
-     - 63 mW
+     - 64 mW
      - 32 mW
    * - ``capture``
      - 850 MHz
      - 0.50
-     - 256 mW
+     - 259 mW
      - 124 mW
    * - ``bist``
      - 850 MHz
      - 0.10
-     - 186 mW
+     - 187 mW
      - 123 mW
 
 The register files are clocked in every cycle of every mode, and at 1.345 pJ an edge they set the floor. The
-``func`` row at a flat 0.10 lies above the workload's 152.5 mW, which comes from simulated activity. ``capture``
+``func`` row at a flat 0.10 lies above the workload's 153.7 mW, which comes from simulated activity. ``capture``
 lasts one or two cycles of ``clk`` in a pattern, so its row is a peak for those cycles, not a mean. In ``bist``
 the March engines drive the register files' pins while the rest of the logic waits, so 0.10 overstates it.
 
@@ -407,12 +407,9 @@ Estimated:
   timing paths through the macros, power and IR drop.
 - The power figures use activity from a simulation without cell delays, so glitch power is left out.
 
-The figures in these notes are those of release 1.0, in which entry 15 of each bank's header buffer never holds a
-header, so each bank carries 79 flops and a clock gate that serve no function there.
+Open items, none of which a sign-off check or an own check misses:
 
-Open at the head: the head puts all 16 entries into use and gives each bank 24 credits, which moves the rule at
-the bank pins to ``BANK_DEPTH + 2`` headers outstanding (Interface document, section Bank ports). Its bank signs
-off, and so does its top (SIGNOFF PASS with ``--release``, Bank trunk leaf buffers). Flat timing through both
-levels meets every limit: skew 74.1 ps and insertion 456.0 ps at slow, 54.6 ps and 281.7 ps at fast. The head
-is not released until ``make signoff`` has run on it from an empty build, and hand-off views of the head are not
-to be taken until then.
+- The global-route stage reads the constraints before it has parasitics, so its port budgets rest on a reference
+  register chosen on bare wires. The ECO stage sets them again on the routed database.
+- The trunk is balanced on placement estimates, which put the top's registers 55 ps and the bank pins 27 ps later
+  than extraction does. The flat skew of the routed engine (74.1 ps at slow) is the figure that holds.

@@ -857,11 +857,10 @@ window bases and drop counters with their read multiplexers. The top is now plan
 (5,174 um2), so the engine is planned at 147,800 cells against the statement of work's 126,000. Sign-off's size
 setting for the top stays at 36,000 cells, twice the first estimate.
 
-The release build's top holds 43,604 placed cells and each bank 25,799 (Release 1.0), so the engine comes to
-146,800 placed cells, 16.5% more than 126,000. Synthesis gave 40,185 and 23,577, 134,493 in all, and the placed
-count adds the clock trees, the taps and the hold and slew buffers. With all 16 header-buffer entries in use
-the bank synthesizes to 24,298 cells and places 26,344 (Release 1.1 record), and the top places 44,303 (40,276
-synthesized; Bank trunk leaf buffers record), 149,679 placed cells for the engine, 18.8% over 126,000.
+In Release 1.1 (second build) the top holds 44,303 placed cells and each bank 26,344, so the engine comes to
+149,679 placed cells, 18.8% more than 126,000. Synthesis gave 40,276 and 24,298, 137,468 in all, and the placed
+count adds the clock trees, the taps and the hold and slew buffers. Release 1.0, in which entry 15 of each
+header buffer never held a header, placed 43,604 and 25,799 cells, 146,800 in all.
 
 ``BANK_DEPTH`` moves the size most. Each header buffer entry holds 79 bits (group, slot, rank and mask) and costs
 about 790 cells with its multiplexers and clock gate (Bank depth sizing), so the accepted range of 8 to 24

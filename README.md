@@ -15,104 +15,79 @@ files, and the opening in M8 and M9 over the clock pin at the south-west bump si
 
 ## Status
 
-**The head puts all 16 entries of each bank's header buffer into use. `signoff run --release` ends SIGNOFF PASS
-at both levels on its build, and every own check passes, flat timing of the engine included. `make signoff` has
-not yet run on the head from an empty `build/`, so the head is not released.** Commit 20470c1 changes the bank's RTL and the top's credit count (24 credits per bank), on the reason of
-the header buffer proof, which shows entry 15 filled through the top's credit loop, the bound of 16 entries, and
-a lost header with one credit more (runs/credit-rule.rst, section All sixteen entries).
+**Release 1.1 (commit 5ba090c, tag `v1.1`) is signed off.** `make signoff RELEASE=1` ran on it from an empty
+`build/` and passed all 13 steps in 3 h 58 min: `signoff run --release` ended **SIGNOFF PASS** for `window_bank`
+(29 checks passed) and for `window_engine` (30 checks passed), with `signoff/pending` empty, and every own check
+passed, flat timing of the engine included (runs/release-1.1-second-build.rst). `signoff run --record` on the
+same build passed at both levels and left runs/signoff.csv unchanged. The commits after 5ba090c change documents
+and records only. The table below gives that build's figures unless a row names another run.
 
-- The bank: `signoff run --release` ended **SIGNOFF PASS** for `window_bank` (29 checks passed) on the build made
-  from an empty `build/` (runs/release-1.1.rst).
-- The top: that build's top missed hold at one scan input, static IR drop and clock slew at one pin. Each was read
-  and fixed at its cause (runs/top-closure-1.1.rst): the ECO stage chose the port budgets' reference register
-  before it read the routed parasitics, a channel between two register files held one M5 strap, and a clock-gate
-  clone's registers spanned 44 um. On the top built again with those fixes every check of `signoff run --record`
-  passed except four pending rows whose items now pass, and the rows were removed. `signoff run --release` then
-  ended **SIGNOFF PASS** for `window_engine` (30 checks passed): setup +26.0 ps, hold +5.5 ps, IR 1.393% and
-  1.599% (estimates), clock slew 46.3 ps.
-- Flat timing of that top missed skew, 102.7 ps at slow against 100 ps. One bank's clock pin came 16 ps after the
-  others, because the trunk branch that drove two bank pins was routed as a leaf net, on M2 to one bank and over
-  the other. Each bank pin now has a leaf buffer of its own (commit ddcb5f0, runs/trunk-leaf-buffers.rst). On the
-  top built again from its tree stage, `signoff run --record` and then `--release` end **SIGNOFF PASS**
-  (30 checks with `--release`): setup +9.6 ps, hold +5.7 ps, IR 1.394% and 1.599% (estimates), clock slew 35.9 ps.
-  Flat timing meets every limit in every mode: skew 74.1 ps and insertion 456.0 ps at slow, 54.6 ps and 281.7 ps
-  at fast, setup +9.6 ps, hold +15.2 ps at slow and +5.7 ps at fast.
-- The top's build of commit ddcb5f0 continues the Release 1.1 build folder, whose stages rerun when their inputs'
-  content changes; `make signoff` from an empty `build/` was not run on the head.
-
-Release 1.1 is therefore not cut. **Release 1.0 (commit c8f8ee0, tag `v1.0`) is the signed-off release**, and the
-figures in the table below are its figures unless a row names another run. In release 1.0 entry 15 of each bank's
-header buffer never holds a header.
-
-**Release 1.0.** `make signoff` ran once on commit c8f8ee0 from an empty `build/` in a clean checkout, and then
-`signoff run --release` on each level's result ended **SIGNOFF PASS** for `window_bank` (29 checks passed) and
-for `window_engine` (30 checks passed), with nothing pending in either run (runs/release-1.0.rst). Of the 13 steps
-of `make signoff`, 12 passed in 4 h 33 min. The step that failed is the top's own channel check, whose list of
-planned widths predated the band floorplan and so flagged the planned 1.08 um gap between each register-file group
-and its bank; with that gap in the plan (commit b5c51fa, a check change only) all 19 channels pass on the same
-databases. The script's tally at c8f8ee0 also expected one step too many, so it would have ended non-zero even
-with every step passing (fixed in 1fde9e4).
-
-RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the planned 16 (runs/depth-16-and-top-route.rst).
-Three RTL changes followed, each resting on a failing proof or simulation:
+Release 1.1 puts all 16 entries of each bank's header buffer into use, where in release 1.0 (commit c8f8ee0, tag
+`v1.0`) entry 15 never held a header. RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the
+planned 16 (runs/depth-16-and-top-route.rst). Three RTL changes followed, each resting on a failing proof or
+simulation:
 
 - Commits 4572da8 and 1748aaf give each bank 23 credits in the top's `bank_link` (`BANK_DEPTH + 7`), where it had
-  16, because the header buffer proof showed that the old count never let a bank's buffer fill. `make proof-buffer`
-  showed the fill to 16 headers and an overflow with one credit more (runs/credit-rule.rst). Entry 15's own
-  registers still never held a header, since B0 removed the head in the edge that appended the sixteenth.
+  16, because the header buffer proof showed that the old count never let a bank's buffer fill (runs/credit-rule.rst).
 - Commit 20470c1 lets the header buffer append over two positions more than it has entries and gives each bank
-  24 credits (`BANK_DEPTH + 8`), so that all 16 entries fill; the rule at the bank pins is now `BANK_DEPTH + 2`
+  24 credits (`BANK_DEPTH + 8`), so that all 16 entries fill. The rule at the bank pins is now `BANK_DEPTH + 2`
   headers outstanding (runs/credit-rule.rst, section All sixteen entries).
 - Commit 497d68d resets the completion port's release queue and expansion register, whose unwritten state the
   gate-level read multiplexer carried into the first released sequence in four-state simulation.
 
+The first release build of these changes signed off the bank and missed four items at the top (runs/release-1.1.rst).
+Each was fixed at its cause (runs/top-closure-1.1.rst), and the flat skew miss that followed was closed with a leaf
+buffer beside each bank clock pin (commit ddcb5f0, runs/trunk-leaf-buffers.rst).
+
 The specification's die goal (48,500 um2 at the top, 8,200 um2 for the bank) and the 2:1 outline give a bank of
 77.76 x 105.3 um and a die of 48,373 um2. In one row of banks the top's 50.22 um strip did not finish global
 routing at 52% in five arrangements (runs/top-floorplan-52.rst). The die stands upright, 155.52 x 311.04 um, with
-the banks in two rows of two, the south row mirrored, and the top at 51.6% of the 100.44 um band between them,
-where global routing ends with no overflow (runs/top-band.rst, commits c0124c8 and d85b8e1; Design review, fourth
-round).
+the banks in two rows of two, the south row mirrored, and the top at 51.6% of the 100.44 um band between them
+(runs/top-band.rst; Design review, fourth round). The top's M7 straps stand every 2.7 um, which brought its static
+IR drop under its 1.8% share (runs/top-grid-m7.rst).
 
-The top's static IR drop on VSS was 1.875% against its 1.8% share with M7 straps every 5.4 um. The kit's width
-table stops M7 at 0.544 um, so the release build draws the M7 straps every 2.7 um: VDD 1.536% and VSS 1.673%
-(estimates; runs/top-grid-m7.rst, runs/release-1.0.rst).
+Open, with no check missed:
 
-`signoff/pending` is empty. The table gives release 1.0's figures except where a row names the head's build
-(runs/release-1.1.rst, runs/trunk-leaf-buffers.rst).
+- The global-route stage reads the constraints before it has parasitics, so its port budgets rest on a reference
+  register chosen on bare wires. The ECO stage sets them again on the routed database.
+- The top's setup repair at global route keeps its buffers, because buffer removal once stopped the router with
+  GRT-0228. On a copy of the release's tree database the same repair with removal allowed removes no buffer and
+  finishes, so the case could not be reproduced and its cause in the router is unknown.
+- The trunk is balanced on placement estimates, which put the top's registers 55 ps and the bank pins 27 ps later
+  than extraction does. The flat skew of the routed engine is the figure that holds.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload | at least 1.6 headers per cycle | 1.873 (the same with 23 credits in release 1.0) | bench `+test=workload`, 24 credits per bank, commit 20470c1 (runs/credit-rule.rst) |
-| Lockstep pattern | (recorded) | 2.000 headers per cycle (1.780 with 16 credits) | bench `+test=lockstep`, commit 20470c1 (runs/credit-rule.rst) |
+| Sustained workload | at least 1.6 headers per cycle | 1.873 | bench `+test=workload`, sign-off of both levels |
+| Lockstep pattern | (recorded) | 2.000 headers per cycle (1.780 with 16 credits) | bench `+test=lockstep`, sign-off of both levels |
 | Header buffer fill | 16 entries | all 16 entries fill through the top's credit loop; one credit more loses a header | `make proof-buffer`, commit 20470c1 |
-| Bank sign-off, head | SIGNOFF PASS | 29 passed; 24,298 cells synthesized, 26,344 placed; setup +31.4 ps, hold +7.4 ps; IR 0.213% (estimate) | `signoff run --release`, runs/release-1.1.rst |
-| Top sign-off, head | SIGNOFF PASS | 30 passed with `--release`; setup +9.6 ps, hold +5.7 ps, IR 1.394% and 1.599% (estimate), clock slew 35.9 ps, port skew 25.3 ps; 40,276 cells synthesized, 44,303 placed | `signoff run --record`, then `--release`, commit ddcb5f0 build, runs/trunk-leaf-buffers.rst |
-| Flat timing, head | insertion 595 ps, skew 100 ps | setup +9.6 ps, hold +15.2 ps, insertion 456.0 ps, skew 74.1 ps at slow; setup +276.6 ps, hold +5.7 ps, insertion 281.7 ps, skew 54.6 ps at fast; every mode, 19,415 of 19,415 clock pins | `make flat-timing`, commit ddcb5f0 build, runs/trunk-leaf-buffers.rst |
-| Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; the two survivors are equivalent in legal use (`make proof-done`) | `signoff run ... --only bench,mutants`, commit 165ccbd (all 16 entries; `macro_of[38]` of bank 3, which survived the first 16-entry build's draw, fails `lockstep`) |
-| Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 with the bank bench, 28 and 18 by the design's own | bank sign-off, release 1.0 (as at commit bf9b2e9) |
-| Line and branch coverage | 90% | bank 100% and 100% | bank sign-off, release 1.0 (as at commit bf9b2e9) |
-| Bank size | about 27,000 cells | 23,577 synthesized, 25,799 placed | bank sign-off, release 1.0 (as at commit bf9b2e9) |
-| Bank outline | 2:1 die at 53%, at most 8,200 um2 | 77.76 x 105.3 um, 8,188 um2, 57.3% | bank sign-off, `make checks` |
-| Bank setup and hold, every mode | met at SS and FF | +45.2 ps at SS, +7.8 ps at FF | bank sign-off, release 1.0 |
-| Bank clock latency, skew, slew | within the Specification's budget | 227.7 ps at SS, 36.0 ps, 33.6 ps | bank sign-off, release 1.0 |
-| Bank slew, DRC, LVS | met | met, 0, pass | bank sign-off, release 1.0 |
-| Static IR drop, bank | 0.6% | 0.213% (estimate) | bank sign-off, release 1.0 |
-| SLVT share, hold buffers, chains, bank | at most 32%, under 8% of area, within 2% | 0%, 5.83%, 837 to 838 | `make checks LEVEL=window_bank` |
-| Die | 2:1, at most 48,500 um2 | 155.52 x 311.04 um, 48,373 um2 | top sign-off (goals), release 1.0 |
-| Top utilization | 52% at the start | 51.6% planned, 52.9% placed | runs/top-band.rst, `make check-floorplan-top` |
-| Top global route | no overflow | 0 after 4 extra iterations | release build, runs/release-1.0.rst |
-| Top detailed route | no markers | 0 after eight passes (5,835 s) | release build, runs/release-1.0.rst |
-| Top setup and hold, every mode | met at SS and FF | +32.6 ps at SS (shift +133.6 ps), +3.4 ps at FF | top sign-off, release 1.0 |
-| Top's own size | 39,800 cells planned | 40,185 synthesized, 43,604 placed | top sign-off, release 1.0 |
-| Power at TT, sustained workload | (recorded) | 152.5 mW for the engine (estimate) | top sign-off, release 1.0 |
-| Power by mode (vectorless) | (recorded) | func 186, shift 63, capture 256, bist 186 mW (estimates) | `make power-modes` on the release build |
-| Top clock latency, skew, slew | within the Specification's budget | 370.6 ps at SS, 73.3 ps, 38.2 ps | top sign-off, release 1.0 |
-| Clock through both levels, flat, every mode | insertion 595 ps, skew 100 ps | 411.9 ps and 80.0 ps at slow, 254.4 ps and 54.6 ps at fast; setup +32.6 ps, hold +4.3 ps | `make signoff` step flat-timing, release 1.0 |
-| Top slew, DRC, LVS | met | met, 0, pass | top sign-off, release 1.0 |
-| Static IR drop, top | 1.8% | VDD 1.536%, VSS 1.673% (estimate) | top sign-off, release 1.0 |
-| Scan shift, final netlists | every chain | bank 4 of 4, top 16 of 16 through the banks | `make signoff` steps bank-scan, top-scan, release 1.0 |
-| Four-state reset simulation, final netlists | outputs known | bank 7, top 21 control outputs known for 400 cycles | `make signoff` steps bank-xsim, top-xsim, release 1.0 |
-| March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 7 of 7 cases: clean, failing rows in macros 5, 9 and 19 reported, `trst_n` and `rst_n` in mid-BIST | `make signoff` step top-bist, release 1.0 |
+| Mutants, top's draw | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; the two survivors are equivalent in legal use (`make proof-done`) | top sign-off |
+| Mutants, bank's draw | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 by the top's bench, which binds at a release; 30 of 30 and 20 of 20 with the bank bench | bank sign-off with `--release`, and with `--record` |
+| Line and branch coverage | 90% | bank 100% and 100%, top 98.6% and 97.2% | sign-off of both levels |
+| Bank size | about 27,000 cells | 24,298 synthesized, 26,344 placed | bank sign-off |
+| Bank outline | 2:1 die at 53%, at most 8,200 um2 | 77.76 x 105.3 um, 8,188 um2, 57.81% of the core used | bank sign-off, `make checks LEVEL=window_bank` |
+| Bank setup and hold, every mode | met at SS and FF | +31.4 ps at SS, +7.4 ps at FF | bank sign-off |
+| Bank clock latency, skew, slew | within the Specification's budget | 233.6 ps at SS, 47.8 ps, 32.1 ps | bank sign-off |
+| Bank slew, DRC, LVS | met | met, 0, pass | bank sign-off |
+| Static IR drop, bank | 0.6% | 0.213% VDD, 0.209% VSS (estimates) | bank sign-off |
+| SLVT share, hold buffers, chains, bank | at most 32%, under 8% of area, within 2% | 0%, 5.33%, 837 to 838 | `make checks LEVEL=window_bank` |
+| Die | 2:1, at most 48,500 um2 | 155.52 x 311.04 um, 48,373 um2 | top sign-off (goals) |
+| Top utilization | 52% at the start | 51.6% planned, 56.57% of the core outside the banks at the end | runs/top-band.rst, `make checks LEVEL=window_engine` |
+| Top global route | no overflow | 0 after 10 extra iterations | top flow |
+| Top detailed route | no markers | 14 after ten passes, 0 after the ECO stage | top flow |
+| Top setup and hold, every mode | met at SS and FF | +9.6 ps at SS (shift +156.4 ps), +5.7 ps at FF | top sign-off |
+| Top's own size | 39,800 cells planned | 40,276 synthesized, 44,303 placed | top sign-off |
+| Engine size | about 126,000 placed cells (estimate) | 149,679 placed | top and bank sign-off |
+| Power at TT, sustained workload | (recorded) | 153.7 mW for the engine (estimate) | top sign-off |
+| Power by mode (vectorless) | (recorded) | func 187, shift 64, capture 259, bist 187 mW (estimates) | `make power-modes` on the release build |
+| Top clock latency, skew, slew | within the Specification's budget | 415.8 ps at SS, 97.3 ps, 35.9 ps; port registers within 25.3 ps of their mean | top sign-off |
+| Clock through both levels, flat, every mode | insertion 595 ps, skew 100 ps | 456.0 ps and 74.1 ps at slow, 281.7 ps and 54.6 ps at fast; setup +9.6 ps, hold +15.2 ps at slow and +5.7 ps at fast; 19,415 of 19,415 clock pins | `make signoff` step flat-timing |
+| Top slew, DRC, LVS | met | met, 0, pass | top sign-off |
+| Static IR drop, top | 1.8% | VDD 1.394%, VSS 1.599% (estimates) | top sign-off |
+| Scan shift, final netlists | every chain | bank 4 of 4, top 16 of 16 through the banks | `make signoff` steps bank-scan, top-scan |
+| Four-state reset simulation, final netlists | outputs known | bank 7, top 21 control outputs known for 400 cycles | `make signoff` steps bank-xsim, top-xsim |
+| March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 7 of 7 cases: clean, failing rows in macros 5, 9 and 19 reported, `trst_n` and `rst_n` in mid-BIST | `make signoff` step top-bist |
+| Hand-off views | read back | 104 items per level | `make signoff` step handoff |
 
 Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
 
