@@ -154,7 +154,8 @@ with a clean working tree and the SHA-256 of the final database that the views c
 Not run or not read
 -------------------
 
-- ``.ci/run`` passed on commit 5ba090c in 527 s. It was not run on the documents that follow it.
+- ``.ci/run`` passed on commit 5ba090c in 527 s, and in a fresh clone of commit c8d9364, the documents that
+  follow it, under ``env -i`` with an empty HOME: 11 of 11 steps in 12 min 3 s.
 - The GRT-0228 case of the top's setup repair could not be reproduced. A scratch copy of the tree database (the
   same bytes as the release's) ran the global-route stage with buffer removal allowed, at 4 threads: its setup
   repair removed no buffer and the stage finished. The cause in the router is still unknown, and the top keeps
