@@ -242,6 +242,9 @@ Every bit not listed is 0.
    * - 79:64
      - released sequence
      - 0
+   * - 32
+     - last release of the advance
+     - 0
    * - 31:16
      - 0
      - out-of-window count
@@ -250,6 +253,9 @@ Every bit not listed is 0.
      - stale count
 
 An advance of ``k`` slots produces ``k`` release records with consecutive sequences, starting at the old base.
+Bit 32 is 1 on the ``k``-th of them and 0 on the others, so an advance of one slot has it set. The reduction unit
+sees from it where an advance ends without counting records. Counter responses between the records of an advance
+do not change this, and the bit leaves unchanged when ``cpl_ready`` holds a record in the skid register.
 
 Latency at the ports
 --------------------
@@ -498,7 +504,7 @@ IDCODE
      - Source
    * - 31:28
      - version
-     - 4'h1
+     - 4'h2
      - held in the RTL
    * - 27:12
      - part number
@@ -507,16 +513,18 @@ IDCODE
    * - 11:1
      - manufacturer identity
      - 11'h000
-     - placeholder, set by the integrator
+     - one pair of tie cells per bit, set in metal
    * - 0
      - fixed
      - 1
      - IEEE 1149.1
 
-The whole word is one constant of the RTL package (``IDCODE`` in ``window_pkg``). The RTL carries no
-manufacturer identity. Bits 11:1 are 0, which is no JEDEC code, and the integrator writes the JEDEC code there
-(the number of continuation codes in bits 11:8 and the code without its parity bit in bits 7:1) before the top is
-synthesized.
+Bits 31:12 and bit 0 are constants of the RTL package (``IDCODE`` in ``window_pkg``). Version 2 carries the
+last-release flag of the completion record. Each bit of the manufacturer identity comes from its own
+``tie_strap`` wrapper in the TAP, which holds a TIEHI and a TIELO cell, and the bit is whichever of the two its
+wire joins. The release joins every bit to its TIELO cell, so bits 11:1 read 0, which is no JEDEC code. The
+integrator sets the JEDEC code (the number of continuation codes in bits 11:8 and the code without its parity bit
+in bits 7:1) by a metal-only change of the released top, with no new synthesis or placement.
 
 BYPASS
 ~~~~~~

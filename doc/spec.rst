@@ -234,9 +234,12 @@ Top units
   path to and from the banks.
 - ``advance_unit`` runs the window-advance loop.
 - ``completion_port`` holds the response queue (four entries, reserved at H1), the release queue (eight entries of
-  group, first sequence and count, reserved at A0), the expansion register that sends one release record per cycle,
-  and the output and skid registers at the east edge.
-- ``tap_controller`` and ``bist_controller`` are the test logic. Wrappers hold the reset synchronizers, the
+  group, first sequence and count, reserved at A0), the expansion register that sends one release record per cycle
+  and marks the last one of each advance (bit 32, while its remaining count is 1), and the output and skid
+  registers at the east edge.
+- ``tap_controller`` and ``bist_controller`` are the test logic. The TAP takes the manufacturer identity of its
+  IDCODE from eleven ``tie_strap`` wrappers, each a TIEHI and a TIELO cell placed beside the TAP, so that a bit is
+  changed in metal and vias only. Wrappers hold the reset synchronizers, the
   2-flop synchronizers, the clock gates (ICGx1), the lockup latches (DLLx1) and each macro with its BIST
   multiplexer.
 

@@ -15,6 +15,7 @@ set library_args {}
 foreach model [kit_models] {
   lappend library_args -v $model
 }
+lappend library_args -v $platform_dir/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 set include_args {}
 foreach directory [concat [dict get $design inc] [dict get $bench inc]] {
   lappend include_args -I$directory

@@ -1,0 +1,111 @@
+{
+  "top": "window_engine",
+  "files": [
+    "build/eco/src/rtl/common/window_pkg.sv",
+    "build/eco/src/rtl/common/clock_gate.sv",
+    "build/eco/src/rtl/common/regfile_128x64.sv",
+    "build/eco/src/rtl/common/march_engine.sv",
+    "build/eco/src/rtl/common/sync_2ff.sv",
+    "build/eco/src/rtl/common/reset_sync.sv",
+    "build/eco/src/rtl/common/lockup_latch.sv",
+    "build/eco/src/rtl/common/tie_strap.sv",
+    "build/eco/src/rtl/common/regfile_64x64.sv",
+    "build/eco/src/rtl/bank/bank_ingress.sv",
+    "build/eco/src/rtl/bank/header_buffer.sv",
+    "build/eco/src/rtl/bank/bitmap_pipe.sv",
+    "build/eco/src/rtl/bank/done_store.sv",
+    "build/eco/src/rtl/bank/bank_bist.sv",
+    "build/eco/src/rtl/bank/window_bank.sv",
+    "build/eco/src/rtl/top/onehot_mux.sv",
+    "build/eco/src/rtl/top/issue_arbiter.sv",
+    "build/eco/src/rtl/top/header_lane.sv",
+    "build/eco/src/rtl/top/pointer_store.sv",
+    "build/eco/src/rtl/top/mask_store.sv",
+    "build/eco/src/rtl/top/window_state.sv",
+    "build/eco/src/rtl/top/header_path.sv",
+    "build/eco/src/rtl/top/config_unit.sv",
+    "build/eco/src/rtl/top/bank_link.sv",
+    "build/eco/src/rtl/top/advance_unit.sv",
+    "build/eco/src/rtl/top/completion_port.sv",
+    "build/eco/src/rtl/top/tap_controller.sv",
+    "build/eco/src/rtl/top/bist_controller.sv",
+    "build/eco/src/rtl/top/window_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "window_engine_tb",
+    "files": [
+      "build/eco/src/tb/models/macro_fault_pkg.sv",
+      "build/eco/src/tb/models/fakeregfile_128x64.sv",
+      "build/eco/src/tb/models/fakeregfile_64x64.sv",
+      "build/eco/src/tb/window_random.sv",
+      "build/eco/src/tb/window_stimulus.sv",
+      "build/eco/src/tb/window_ref.sv",
+      "build/eco/src/tb/window_traffic.sv",
+      "build/eco/src/tb/window_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=random",
+      "+test=lockstep",
+      "+test=repeats",
+      "+test=drops",
+      "+test=open",
+      "+test=counters",
+      "+test=edges",
+      "+test=resets",
+      "+test=crossings",
+      "+test=tap",
+      "+test=bist",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "window_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/window_engine.tcl",
+    "sdc": [
+      "constraints/window_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_headers_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
