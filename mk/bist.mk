@@ -8,12 +8,13 @@ BIST_BANK_NETLIST ?= $(BANK)/final.v
 BIST_FAULTS ?= 5:100 9:40 19:77
 BIST_JOBS ?= 3
 BIST_WORK ?= $(BUILD)/bist_sim
+BIST_PACKAGE ?= rtl/common/window_pkg.sv
 
 .PHONY: bist-sim bist-sim-bad-input final-sims
 
 bist-sim:
 	tclsh scripts/bist_sim $(BIST_TOP_NETLIST) $(BIST_BANK_NETLIST) -work $(BIST_WORK) -faults "$(BIST_FAULTS)" \
-	  -jobs $(BIST_JOBS)
+	  -jobs $(BIST_JOBS) -package $(BIST_PACKAGE)
 
 # The faulty run is checked against macro 18 while macro 19 fails, and must fail for that reason.
 bist-sim-bad-input:

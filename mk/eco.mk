@@ -29,3 +29,97 @@ $(ECO_SRC)/applied.txt: $(ECO)/stamps/src.hash
 
 eco-bench: $(ECO_SRC)/applied.txt
 	tclsh flow/bench.tcl eco/window_engine.json $(ECO)/bench $(THREADS)
+
+# RESYNTHESIS
+# The patched RTL is synthesized as the flow synthesizes the top. The netlist is what the sign-off
+# command proves the changed layout equal to, and no layout is built from it.
+ECO_TOP := $(ECO)/window_engine
+
+$(ECO)/stamps/synth.hash: $(ECO_SRC)/applied.txt FORCE
+	@$(stamp) flow/synth.tcl $(call settings,window_engine) eco/window_engine.json $(ECO_SRC)/applied.txt
+
+$(ECO)/synth/synth.v: $(ECO)/stamps/synth.hash
+	@mkdir -p $(@D)/logs
+	@echo "eco: synth"
+	@LEVEL=window_engine BUILD_DIR=$(@D) DESIGN_JSON=eco/window_engine.json yosys -c flow/synth.tcl > $(@D)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
+
+# FUNCTIONAL ECO
+# Release 1.1's final top, its extraction and its chain report are the start. The stage writes the
+# changed top to $(ECO_TOP) under the flow's final names.
+$(ECO)/window_bank:
+	@mkdir -p $(ECO)
+	ln -sfn ../window_bank $@
+
+$(ECO_TOP)/stamps/functional.hash: $(TOP)/final.odb $(TOP)/eco.spef $(TOP)/reports/scan_chains.txt FORCE
+	@mkdir -p $(@D)
+	@$(stamp) -value "threads $(ROUTE_THREADS_window_engine)" flow/eco_functional.tcl flow/extract.tcl flow/open.tcl \
+	  $(call late_settings,window_engine) $(call sdc_files,window_engine) $(filter-out FORCE,$^)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/stamps/functional.hash | $(ECO)/window_bank
+	$(call run,eco/window_engine,functional,$(call level_env,window_engine) BUILD_ROOT=$(ECO) START_DB=$(TOP)/final.odb \
+	  START_SPEF=$(TOP)/eco.spef START_CHAINS=$(TOP)/reports/scan_chains.txt ECO_LOG=$(ECO_TOP)/logs/functional.log \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS_window_engine) flow/eco_functional.tcl)
+	$(call run,eco/window_engine,gds,flow/gds.sh window_engine $(ECO_TOP))
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb ;
+
+.PHONY: eco-synth eco-functional
+eco-synth: $(ECO)/synth/synth.v
+eco-functional: $(ECO_TOP)/final.odb $(ECO)/synth/synth.v
+
+# MANUFACTURER IDENTITY
+# A metal-only change of the ECO's top: each IDCODE bit 11:1 that MANUFACTURER sets moves to its
+# strap's TIEHI cell. The RTL that the result is proved against is the patched copy with
+# MANUFACTURER set in window_pkg, so that sign-off compares like with like.
+MANUFACTURER ?= 0x000
+IDENTITY := $(BUILD)/identity
+IDENTITY_TOP := $(IDENTITY)/window_engine
+manufacturer_bits = $(shell printf "11'h%03X" $$(($(MANUFACTURER))))
+
+$(IDENTITY)/stamps/src.hash: $(ECO_SRC)/applied.txt FORCE
+	@mkdir -p $(@D)
+	@$(stamp) -value "manufacturer $(MANUFACTURER)" $(ECO_SRC)/applied.txt $(ECO_SRC)/rtl/common/window_pkg.sv
+
+$(IDENTITY)/src/applied.txt: $(IDENTITY)/stamps/src.hash
+	rm -rf $(IDENTITY)/src
+	mkdir -p $(IDENTITY)/src
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(IDENTITY)/src/
+	sed -i "s/MANUFACTURER = 11'h000;/MANUFACTURER = $(manufacturer_bits);/" $(IDENTITY)/src/rtl/common/window_pkg.sv
+	grep -q "MANUFACTURER = $(manufacturer_bits);" $(IDENTITY)/src/rtl/common/window_pkg.sv
+	echo "manufacturer $(manufacturer_bits)" > $@
+
+$(IDENTITY)/stamps/synth.hash: $(IDENTITY)/src/applied.txt FORCE
+	@$(stamp) flow/synth.tcl $(call settings,window_engine) eco/window_engine_identity.json $(IDENTITY)/src/applied.txt
+
+$(IDENTITY)/synth/synth.v: $(IDENTITY)/stamps/synth.hash
+	@mkdir -p $(@D)/logs
+	@echo "identity: synth"
+	@LEVEL=window_engine BUILD_DIR=$(@D) DESIGN_JSON=eco/window_engine_identity.json yosys -c flow/synth.tcl \
+	  > $(@D)/logs/synth.log 2>&1 || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
+
+$(IDENTITY)/window_bank:
+	@mkdir -p $(IDENTITY)
+	ln -sfn ../window_bank $@
+
+$(IDENTITY_TOP)/stamps/identity.hash: $(ECO_TOP)/final.odb FORCE
+	@mkdir -p $(@D)
+	@$(stamp) -value "manufacturer $(MANUFACTURER) threads $(ROUTE_THREADS_window_engine)" flow/eco_identity.tcl \
+	  flow/open.tcl $(call late_settings,window_engine) $(filter-out FORCE,$^)
+
+$(IDENTITY_TOP)/final.odb: $(IDENTITY_TOP)/stamps/identity.hash | $(IDENTITY)/window_bank
+	$(call run,identity/window_engine,identity,$(call level_env,window_engine) BUILD_ROOT=$(IDENTITY) START_DB=$(ECO_TOP)/final.odb \
+	  MANUFACTURER=$(MANUFACTURER) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS_window_engine) flow/eco_identity.tcl)
+	@mkdir -p $(IDENTITY_TOP)/reports
+	cp $(ECO_TOP)/reports/scan_chains.txt $(IDENTITY_TOP)/reports/
+	$(call run,identity/window_engine,gds,flow/gds.sh window_engine $(IDENTITY_TOP))
+
+$(IDENTITY_TOP)/final.gds: $(IDENTITY_TOP)/final.odb ;
+
+.PHONY: idcode idcode-signoff
+idcode: $(IDENTITY_TOP)/final.gds $(IDENTITY)/synth/synth.v
+	@cat $(IDENTITY_TOP)/reports/eco_identity.txt
+
+# The identity's sign-off reads the bank's verdict from build/signoff/window_bank like the top's.
+idcode-signoff: idcode
+	signoff run signoff/window_engine_identity.toml -j $(THREADS) --out $(IDENTITY)/signoff/window_engine $(SIGNOFF_OPTIONS)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS from the committed files, runs the sign-off command on each level and
-# then the project's own checks, and ends with the count of steps.
+# Builds both levels to GDS from the committed files, applies the release 1.2 ECO to the top, runs
+# the sign-off command on the bank and the changed top and then the project's own checks, and ends
+# with the count of steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,22 +45,29 @@ step bank-flow make bank THREADS="$threads"
 bank_steps=$!
 
 # TOP
+# Release 1.1's top is rebuilt from the frozen files, and the release 1.2 ECO changes it in build/eco,
+# a build folder of its own that links the bank.
 step top-flow make top THREADS="$threads"
+step eco-flow make eco-functional THREADS="$threads"
 wait "$bank_steps"
-step top-signoff signoff run signoff/window_engine.toml -j "$jobs" "${release[@]}"
-step top-checks make checks LEVEL=window_engine THREADS="$threads"
-step top-scan make scan-sim LEVEL=window_engine SCAN_STAGE=final
-step top-xsim make xsim LEVEL=window_engine
-step top-bist make bist-sim
+eco=build/eco
+mkdir -p $eco/signoff
+ln -sfn ../../signoff/window_bank $eco/signoff/window_bank
+step top-signoff signoff run signoff/window_engine_eco.toml -j "$jobs" --out $eco/signoff/window_engine "${release[@]}"
+step top-checks make checks LEVEL=window_engine BUILD=$eco THREADS="$threads"
+step top-scan make scan-sim LEVEL=window_engine SCAN_STAGE=final BUILD=$eco
+step top-xsim make xsim LEVEL=window_engine BUILD=$eco
+step top-bist make bist-sim BUILD=$eco BIST_PACKAGE=$eco/src/rtl/common/window_pkg.sv
+step top-idcode make idcode-read IDCODE_NETLIST=$eco/window_engine/final.v
 
 # ACROSS THE HIERARCHY
-step flat-timing make flat-timing THREADS="$threads"
+step flat-timing make flat-timing BUILD=$eco THREADS="$threads"
 
 # HAND-OFF VIEWS
-step handoff make handoff THREADS="$threads"
+step handoff make handoff HANDOFF_TOP_DIR=$eco/window_engine THREADS="$threads"
 
-# Thirteen steps: a background step that never reported counts as a failure.
+# Fifteen steps: a background step that never reported counts as a failure.
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
-echo "$passed passed, $failed failed of 13 steps"
-[ "$passed" -eq 13 ] && [ "$failed" -eq 0 ]
+echo "$passed passed, $failed failed of 15 steps"
+[ "$passed" -eq 15 ] && [ "$failed" -eq 0 ]
