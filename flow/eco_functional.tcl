@@ -377,80 +377,30 @@ for {set round 1} {1} {incr round} {
   }
   note "route round $round stopped on [llength $new_pins] pins without access points"
 }
-write_db $build/eco_routed.odb
-
-# FILL AND VIEWS
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_pg.v
 
 # CHANGE COUNTS
 set added 0
 set moved 0
+set present [dict create]
 foreach inst [$block getInsts] {
+  dict set present [$inst getName] 1
   set name [$inst getName]
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
-    continue
-  }
   if {![dict exists $cells_before $name]} {
     incr added
   } elseif {[lrange [dict get $cells_before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
     incr moved
   }
 }
-note "cells added $added, moved $moved, nets routed again [dict size $rerouted]"
-
-# SCAN CHAIN REPORT
-# Each new register sits just ahead of its neighbour in the neighbour's chain, which gains a flop and
-# an inversion.
-set channel [open $::env(START_CHAINS)]
-set lines [split [string trimright [read $channel] "\n"] "\n"]
-close $channel
-set chain_of [dict create]
-set current {}
-foreach line $lines {
-  if {[regexp {^chain ([0-9]+) } $line -> current]} {
-    continue
-  }
-  if {$current ne {} && [regexp {^  (\S+)$} $line -> name]} {
-    dict set chain_of $name $current
+set removed 0
+dict for {name cell} $cells_before {
+  if {![dict exists $present $name] && ![string match FILLER* [lindex $cell 0]]} {
+    incr removed
   }
 }
-set grown [dict create]
-set insert_before [dict create]
+note "cells added $added, removed $removed, moved $moved, nets routed again [dict size $rerouted]"
+
 dict for {name neighbour} $chain_inserts {
-  if {![dict exists $chain_of $neighbour]} {
-    error "eco: $neighbour is in no chain of $::env(START_CHAINS)"
-  }
-  dict incr grown [dict get $chain_of $neighbour]
-  dict set insert_before $neighbour $name
+  puts $eco_report "scan: $name ahead of $neighbour"
 }
-set channel [open $build/reports/scan_chains.txt w]
-foreach line $lines {
-  if {[regexp {^([0-9]+)(\s+)([0-9]+)(\s+)([0-9]+)(\s+)([01])(\s.*)$} $line -> chain s1 flops s2 cycles s3 inverts rest]
-      && [dict exists $grown $chain]} {
-    set count [dict get $grown $chain]
-    set line [format "%-8s %-6s %-6s %s%s" $chain [expr {$flops + $count}] [expr {$cycles + $count}] \
-      [expr {$inverts ^ ($count % 2)}] $rest]
-  } elseif {[regexp {^  (\S+)$} $line -> name] && [dict exists $insert_before $name]} {
-    puts $channel "  [dict get $insert_before $name]"
-  }
-  puts $channel $line
-}
-close $channel
-dict for {chain count} $grown {
-  note "scan chain $chain: $count flops added"
-}
-
-# ROUTED TIMING
-set spef_file $build/final.spef
-source flow/extract.tcl
-note "routed: setup [slack_ps max] ps, hold [slack_ps min] ps"
-report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -format full_clock_expanded
-report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_*]] -format full_clock_expanded
 close $eco_report
+write_db $build/eco_routed.odb

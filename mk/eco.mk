@@ -51,15 +51,23 @@ $(ECO)/window_bank:
 	@mkdir -p $(ECO)
 	ln -sfn ../window_bank $@
 
-$(ECO_TOP)/stamps/functional.hash: $(TOP)/final.odb $(TOP)/eco.spef $(TOP)/reports/scan_chains.txt FORCE
+$(ECO_TOP)/stamps/functional.hash: $(TOP)/final.odb $(TOP)/eco.spef FORCE
 	@mkdir -p $(@D)
 	@$(stamp) -value "threads $(ROUTE_THREADS_window_engine)" flow/eco_functional.tcl flow/extract.tcl flow/open.tcl \
 	  $(call late_settings,window_engine) $(call sdc_files,window_engine) $(filter-out FORCE,$^)
 
-$(ECO_TOP)/final.odb: $(ECO_TOP)/stamps/functional.hash | $(ECO)/window_bank
+$(ECO_TOP)/eco_routed.odb: $(ECO_TOP)/stamps/functional.hash | $(ECO)/window_bank
 	$(call run,eco/window_engine,functional,$(call level_env,window_engine) BUILD_ROOT=$(ECO) START_DB=$(TOP)/final.odb \
-	  START_SPEF=$(TOP)/eco.spef START_CHAINS=$(TOP)/reports/scan_chains.txt ECO_LOG=$(ECO_TOP)/logs/functional.log \
+	  START_SPEF=$(TOP)/eco.spef ECO_LOG=$(ECO_TOP)/logs/functional.log \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS_window_engine) flow/eco_functional.tcl)
+
+$(ECO_TOP)/stamps/finish.hash: $(ECO_TOP)/eco_routed.odb $(TOP)/reports/scan_chains.txt FORCE
+	@$(stamp) flow/eco_finish.tcl flow/extract.tcl flow/open.tcl flow/gds.sh $(call late_settings,window_engine) \
+	  $(call sdc_files,window_engine) $(ECO_TOP)/reports/eco_functional.txt $(filter-out FORCE,$^)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/stamps/finish.hash
+	$(call run,eco/window_engine,finish,$(call level_env,window_engine) BUILD_ROOT=$(ECO) \
+	  START_CHAINS=$(TOP)/reports/scan_chains.txt $(call stage_openroad,window_engine) flow/eco_finish.tcl)
 	$(call run,eco/window_engine,gds,flow/gds.sh window_engine $(ECO_TOP))
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb ;

@@ -28,6 +28,12 @@ step() {
 step function signoff run signoff/window_engine.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
   --out build/signoff/ci-function
 
+# RELEASE 1.2 FUNCTION
+# The ECO's patches applied to a copy of the frozen RTL and bench, which the function checks read.
+step eco-src make eco-src
+step eco-function signoff run signoff/window_engine_eco.toml --only design,bench,mutants,coverage -j "$jobs" \
+  --out build/signoff/ci-eco-function
+
 # BANK THROUGH PLACEMENT
 # The placement stage stops on warnings while the constraints are read, on unconstrained
 # endpoints, on illegal placement and on supply pins that reach no grid.
