@@ -120,6 +120,9 @@ proc add_cell {name master_name reference pins} {
 }
 set new_cells {}
 
+# A new gate's output net takes the gate's name with _y, since a netlist reader refuses a cell and a
+# net of the same name.
+
 proc flop {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -173,7 +176,7 @@ set cpl_q_n [new_net "$port.cpl_data_q_n\\\[32\\\]"]
 set skid_q_n [new_net "$port.skid_data_q_n\\\[32\\\]"]
 set last_nets {}
 foreach name {count_bit0 count_low count_high last_count last_release skid_bit skid_next select output_next} {
-  dict set last_nets $name [new_net eco_last_$name]
+  dict set last_nets $name [new_net eco_last_${name}_y]
 }
 proc last {name} {
   global last_nets
@@ -263,7 +266,7 @@ foreach bit {0 1 2 3} {
 }
 set shift0 "$tap.dr_shift\\\[0\\\]\$_DFFE_PP_"
 foreach name {state_low capture_upper capture capture_n} {
-  dict set id_nets $name [new_net eco_idcode_$name]
+  dict set id_nets $name [new_net eco_idcode_${name}_y]
 }
 proc id {name} {
   global id_nets

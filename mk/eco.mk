@@ -82,6 +82,8 @@ eco-functional: $(ECO_TOP)/final.odb $(ECO)/synth/synth.v
 # MANUFACTURER set in window_pkg, so that sign-off compares like with like.
 MANUFACTURER ?= 0x000
 IDENTITY := $(BUILD)/identity
+# Six strap nets reroute in one pass, and fewer router threads keep its memory below half the machine's.
+IDENTITY_THREADS ?= 6
 IDENTITY_TOP := $(IDENTITY)/window_engine
 manufacturer_bits = $(shell printf "11'h%03X" $$(($(MANUFACTURER))))
 
@@ -112,12 +114,12 @@ $(IDENTITY)/window_bank:
 
 $(IDENTITY_TOP)/stamps/identity.hash: $(ECO_TOP)/final.odb FORCE
 	@mkdir -p $(@D)
-	@$(stamp) -value "manufacturer $(MANUFACTURER) threads $(ROUTE_THREADS_window_engine)" flow/eco_identity.tcl \
+	@$(stamp) -value "manufacturer $(MANUFACTURER) threads $(IDENTITY_THREADS)" flow/eco_identity.tcl \
 	  flow/open.tcl $(call late_settings,window_engine) $(filter-out FORCE,$^)
 
 $(IDENTITY_TOP)/final.odb: $(IDENTITY_TOP)/stamps/identity.hash | $(IDENTITY)/window_bank
 	$(call run,identity/window_engine,identity,$(call level_env,window_engine) BUILD_ROOT=$(IDENTITY) START_DB=$(ECO_TOP)/final.odb \
-	  MANUFACTURER=$(MANUFACTURER) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS_window_engine) flow/eco_identity.tcl)
+	  MANUFACTURER=$(MANUFACTURER) openroad -no_init -no_splash -exit -threads $(IDENTITY_THREADS) flow/eco_identity.tcl)
 	@mkdir -p $(IDENTITY_TOP)/reports
 	cp $(ECO_TOP)/reports/scan_chains.txt $(IDENTITY_TOP)/reports/
 	$(call run,identity/window_engine,gds,flow/gds.sh window_engine $(IDENTITY_TOP))
