@@ -40,7 +40,15 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
    endtask
  
    // BIST_CTRL capture returns the request as it stands
-@@ -1538,6 +1545,107 @@
+@@ -1528,6 +1535,7 @@
+     traffic.kind = window_traffic::NONE;
+     cpl_mode = CPL_HIGH;
+     wait_quiet();
++    last_release_flags();
+     for (int rank = 0; rank < 64; rank++)
+       model.plan_lane[62][rank] = rank == 0 ? 0 : 1;
+     open_window(0, 62, 16'h1234, 64'h1);
+@@ -1538,6 +1546,107 @@
      finish_run();
    endtask
  
@@ -148,7 +156,7 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
    // SEQUENCE EDGE TEST
    // Each group stays on one lane, so that its base cannot move unseen
    task automatic test_edges();
-@@ -1683,6 +1791,7 @@
+@@ -1683,6 +1792,7 @@
        void'(push(lane, data_packet(group, rank_b, 16'h0008)));
        wait_seen(group, 33);
      end
@@ -156,7 +164,7 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
      finish_run();
    endtask
  
-@@ -2018,20 +2127,20 @@
+@@ -2018,20 +2128,20 @@
      tap_vector(3, 128'h3, '0, result);
      tap_disturbed = 1'b0;
      tap_dr(32, '0, captured);
@@ -180,7 +188,7 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
        fail($sformatf("IDCODE scan of 64 bits read %h", captured));
  
      // BYPASS delay for its code and for unused codes
-@@ -2049,7 +2158,7 @@
+@@ -2049,7 +2159,7 @@
      tap_ir(IR_IDCODE);
      tap_vector(41, (128'd1 << 0) | (128'd1 << 12) | (128'd1 << 15) | (128'd1 << 38) | (128'd1 << 39), '0, result);
      word = {result[38:17], result[12:3]};
@@ -189,7 +197,7 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
        fail($sformatf("IDCODE scan with a pause read %h", word));
  
      // IR shifts its capture out ahead of the new code
-@@ -2057,7 +2166,7 @@
+@@ -2057,7 +2167,7 @@
      if (result[11:4] != 8'hf5)
        fail($sformatf("IR scan of 8 bits read %h, expected f5", result[11:4]));
      tap_dr(32, '0, captured);
@@ -198,7 +206,7 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
        fail($sformatf("IDCODE after an IR scan of 8 bits read %h", captured[31:0]));
  
      // In test_mode both reset pins drive their domains directly, so the TAP leaves Test-Logic-Reset at the first edge
-@@ -2066,7 +2175,7 @@
+@@ -2066,7 +2176,7 @@
      tap_vector(1, '0, '0, result);
      tap_disturbed = 1'b0;
      tap_dr(32, '0, captured);
@@ -207,7 +215,7 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
        fail($sformatf("IDCODE after trst_n in test_mode read %h", captured[31:0]));
      pulse_rst(8, 0.3 * period_ns);
      wait_ready(1000);
-@@ -2187,7 +2296,7 @@
+@@ -2187,7 +2297,7 @@
      wait_ready(5000);
      tap_reset_tms();
      tap_dr(32, '0, word);
@@ -216,7 +224,7 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
        fail($sformatf("IDCODE after trst_n in mid-BIST read %h", word[31:0]));
      bist_read(status);
      check_status("trst_n in mid-BIST", status, 1, 1, 0, 0, 0, '0);
-@@ -2303,6 +2412,7 @@
+@@ -2303,6 +2413,7 @@
      readies_low = 0;
      readies_low_max = 0;
      log_releases = 1'b0;
