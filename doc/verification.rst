@@ -837,6 +837,134 @@ record offered with ``cpl_ready`` low must stay until it is taken, and ``BIST_ST
 fail for that reason. ``make final-sims`` runs the scan shift of both levels' final netlists and then
 ``bist-sim``.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds the last-release flag, bit 32 of a release record (Interface document, section Completion
+record), and IDCODE 32'h25E0_1001 with the manufacturer identity on tie straps (section IDCODE). The bench of
+release 1.1 stays in ``tb/`` and still passes on the frozen RTL. The release 1.2 bench is ``eco/bench.patch``,
+which ``make eco-src`` applies to the copy in ``build/eco/src`` after ``eco/rtl.patch``. ``make eco-bench`` runs
+it on the patched RTL. The twelve runs and their plusargs are the same as before.
+
+Last-release flag
+~~~~~~~~~~~~~~~~~
+
+The reference model now reads bit 32 of every release record and still holds it at 0 in a counter response,
+together with every other unused bit. It checks the flag in three ways.
+
+- When the record of sequence ``s`` is taken, the model knows whether slot ``s + 1`` of the same window was
+  complete, that is whether the header that completed it was taken at an earlier edge. If it was not, no advance
+  can hold ``s + 1``, so bit 32 must be 1. This covers the last record before an open as well.
+- The expansion register sends the records of one advance one after another (Specification, section Top
+  units). After a record with bit 32 at 0, the next release record must be the next sequence of the same group.
+  Counter responses may come between them. An advance that is still open at the end of a run fails it.
+- Where slot ``s + 1`` was already complete, the bit depends on when the advance loop read the done bits, which
+  the ports do not show. The model then takes either value, unless a directed step has given it the exact split
+  with ``expect_advance``. Every expected record must arrive with exactly that bit.
+
+The directed step ``last_release_flags`` runs at the end of ``edges`` and again in ``counters``, before its
+saturation part. Every group in it expects one rank, so each header completes a slot.
+
+- With ``cpl_ready`` high, group 43 completes two slots one at a time, which gives two one-slot advances.
+- With ``cpl_ready`` low, group 20 completes two slots 30 cycles apart and group 21 one slot. Each is picked on
+  its own, so the release queue holds two advances of one group and then one of another, back to back.
+- Groups 22 to 35 then complete one slot each, 30 cycles apart. The release queue (eight entries), the expansion
+  register and the output and skid registers hold eleven one-slot advances, so A0 stops picking with six groups
+  still pending.
+- Groups 40, 41 and 42 then complete 32, 5 and 2 slots, which A0 cannot pick until the queue has room, so each
+  becomes one advance. The 32-slot advance uses the full count.
+- ``cpl_ready`` turns random (60%) and records pass through the skid register. Once group 40's fourth record is
+  taken, ``cpl_ready`` is held low while eight counter reads wait on each lane, so that the port alternates the
+  responses with the rest of group 40's records. The step fails unless at least one response came between the
+  first and the last of them (16 did in our runs).
+
+All 58 records of the step are checked against an exact bit 32. The runs ``tap`` and ``bist`` now compare every
+IDCODE read with the bench's own constant 32'h25E0_1001, taken from the Interface document, where release 1.1's
+bench compared it with the package constant. A strap joined to the wrong cell therefore fails them.
+
+Results
+~~~~~~~
+
+``make eco-bench THREADS=4`` passes all twelve runs with this patch, on ``eco/rtl.patch`` of commit 29e9cdb and
+on that of commit 3567b2c. The step adds 1,027 cycles to ``edges`` (13,447) and 1,021 to ``counters`` (8,461).
+The twelve runs took 20.2 s together in our run, on a machine shared with other jobs. ``make bench THREADS=4``
+still passes all twelve runs of release 1.1's bench on the frozen RTL.
+
+We planted four faults in copies of the patched sources and ran ``flow/bench.tcl`` on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault in ``completion_port.sv``
+     - Runs that fail
+     - First message
+   * - ``record[LAST_BIT]`` stuck at 0
+     - all twelve
+     - bit 32 at 0, but the next sequence was not complete
+   * - ``record[LAST_BIT]`` stuck at 1
+     - ``counters``, ``edges``
+     - bit 32 at 1 on group 40, expected 0
+   * - ``record[LAST_BIT] = expand_left[0]``
+     - ``counters``, ``edges``
+     - bit 32 at 1, expected 0
+   * - bit 32 cleared in ``skid_data``
+     - ``random``, ``open``, ``counters``, ``edges``, ``resets``, ``bist``
+     - bit 32 at 0, but the next sequence was not complete
+
+The two stuck-at faults are the ones that the ECO's sign-off configuration plants by ``sed`` on
+``build/eco/src/rtl/top/completion_port.sv``. With ``MANUFACTURER`` set to 11'h001 in the package, ``tap``,
+``bist`` and ``resets`` fail.
+
+We also ran the ECO's sign-off configuration of commit 3567b2c with ``--only design,bench,mutants,coverage -j 4``,
+on a copy of the sources patched with that commit's RTL patch and this bench patch. All four groups passed. The
+bench passed 12 of 12 runs, coverage reached 98.6% of lines and 97.2% of branches, and the default draw caught 30
+of 30 and 18 of 20, with one more proved equivalent (mutant step 560 s). The two survivors are ``done_store.sv:96``
+and ``done_store.sv:92``, the same as in release 1.1, which ``make proof-done`` shows to change nothing in legal
+use (Done store in legal use). No mutant of this draw lies in the new logic, so the faults above stand for it.
+
+TAP read on a netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+``make idcode-read`` reads IDCODE through the TAP of a gate-level top. ``tb/idcode_read_tb.sv`` is built in Icarus
+with the top's netlist (``IDCODE_NETLIST``, by default the ECO's ``build/eco/window_engine/final.v``), four copies
+of the bank's (``IDCODE_BANK_NETLIST``) and the models that ``make bist-sim`` uses. It runs in ``func`` with
+``clk`` at 1.176 ns and ``tck`` at 20 ns, releases both resets and reads IDCODE twice, after Test-Logic-Reset by
+TMS and after an instruction scan of 4'h1. Each read shifts 64 bits, so the pattern on ``tdi`` must come out
+behind exactly 32 bits. The value must equal ``IDCODE_EXPECT`` (32'h25E01001 by default). The target fails on a
+FAIL line, a missing netlist, a compile error, a missing summary or a time-out (``IDCODE_TIMEOUT``, 1,200 s).
+``make idcode-read-bad-input`` expects ``IDCODE_EXPECT`` with bit 28 inverted and must fail on that mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Top netlist
+     - ``IDCODE_EXPECT``
+     - Result
+   * - release 1.1, final
+     - 32'h15E01001
+     - PASS, 3.157 us simulated in 91 s with the compile
+   * - release 1.1, final, ``idcode-read-bad-input``
+     - 32'h15E01001
+     - fails as it must, read 15e01001 against 05e01001
+   * - release 1.2, synthesized by ``make eco-synth``
+     - 32'h25E01001
+     - PASS, 68 s
+   * - release 1.2, synthesized, ``idcode-read-bad-input``
+     - 32'h25E01001
+     - fails as it must, read 25e01001 against 35e01001
+   * - release 1.2, final (ECO stage)
+     - 32'h25E01001
+     - did not compile
+   * - release 1.2, final, 11 instances renamed
+     - 32'h25E01001
+     - PASS, 87 s
+
+Every run used release 1.1's final bank. Icarus refused the ECO's final netlist because 11 of the cells that the
+ECO stage adds carry the names of their own output nets (``eco_last_select`` and others), and a module's nets and
+instances share one name space. The copy with those instances renamed was made outside the repository.
+
 Other weaknesses
 ----------------
 
@@ -886,3 +1014,11 @@ Other weaknesses
   netlists).
 - ``make bist-sim`` injects one stuck read bit per faulty run, with the default faults in one pointer macro, one
   mask copy and one bitmap macro. ``trst_n`` and ``rst_n`` come at one point of the run each.
+- Outside the directed step of ``edges`` and ``counters``, bit 32 is checked only where it must be 1 and by the
+  order of records, because the split of done slots into advances depends on the loop's timing. A flag that is
+  set too often is caught by those two runs alone.
+- The directed step relies on eleven one-slot advances filling the completion port, as the queue depths of the
+  Specification give. If the port grows, groups 40 to 42 can be picked before all their slots are done, and the
+  step then fails on a split advance rather than passing.
+- ``make idcode-read`` checks IDCODE and its length only. The other TAP registers are read on a netlist by
+  ``make bist-sim``.
