@@ -255,7 +255,7 @@ Every bit not listed is 0.
 An advance of ``k`` slots produces ``k`` release records with consecutive sequences, starting at the old base.
 Bit 32 is 1 on the ``k``-th of them and 0 on the others, so an advance of one slot has it set. The reduction unit
 sees from it where an advance ends without counting records. Counter responses between the records of an advance
-do not change this, and the bit leaves unchanged when ``cpl_ready`` holds a record in the skid register.
+do not change this, and a record held in the skid register while ``cpl_ready`` is low keeps its bit.
 
 Latency at the ports
 --------------------
@@ -473,7 +473,7 @@ The instruction register is 4 bits wide. Capture-IR loads 0101, so the first two
    * - 4'h1
      - IDCODE
      - 32
-     - 32'h15E0_1001
+     - 32'h25E0_1001 with the manufacturer identity in bits 11:1
      - none
    * - 4'h8
      - BIST_CTRL

@@ -5,8 +5,8 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
  
    import window_pkg::*;
  
-+  // IDCODE of release 1.2 with the manufacturer straps of the release, from the Interface document
-+  localparam logic [31:0] IDCODE_EXPECTED = 32'h25e0_1001;
++  // IDCODE of release 1.2 from the Interface document, with the identity that the straps are set to
++  localparam logic [31:0] IDCODE_EXPECTED = {4'h2, 16'h5e01, MANUFACTURER, 1'b1};
 +
    // RUN SETTINGS
    string test_name;
