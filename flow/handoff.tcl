@@ -1,5 +1,8 @@
 source flow/open.tcl
 source flow/settings/${level}_late.tcl
+
+# The database may come from another folder than build/LEVEL, such as an ECO'd top.
+set build $::env(BUILD_DIR)
 set view $::env(VIEW)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff

@@ -1,4 +1,4 @@
-lassign $argv level folder database
+lassign $argv level folder database records
 source flow/settings/$level.tcl
 source flow/settings/${level}_late.tcl
 set corners {slow typical fast}
@@ -46,10 +46,28 @@ foreach corner $corners {
   lappend rows [list ${level}_$corner.spef parasitics [dict get $corner_text $corner]]
 }
 foreach mode $modes {
-  lappend rows [list ${level}_$mode.sdc constraints $mode]
+  lappend rows [list ${level}_$mode.sdc constraints "$mode, every corner"]
 }
-lappend rows [list ${level}_common.sdc constraints "every mode, sourced by each mode file"]
 lappend rows [list readback.txt "read-back results" {}]
+
+# REFERENCE REGISTERS
+# The port budgets of each mode count from one register clock pin, as flow/handoff_sdc.tcl found it.
+set references {}
+foreach mode $modes {
+  set channel [open $records/${level}_$mode.txt]
+  set record [read $channel]
+  close $channel
+  foreach {-> clock pin} [regexp -all -inline -line {^reference (\S+) (.+)$} $record] {
+    set times {}
+    foreach corner $corners {
+      if {![regexp -line "^arrival $clock $corner pin (\\S+) mean (\\S+)\$" $record -> arrival mean]} {
+        error "no $corner arrival of $clock in $records/${level}_$mode.txt"
+      }
+      lappend times [format "%s %.1f ps" $corner $arrival]
+    }
+    lappend references "  $mode, $clock: $pin" "    arrival [join $times {, }]"
+  }
+}
 
 set lines [list "$level hand-off views" "" "Built from $source," "and from $database (sha256 [sha256 $database])." ""]
 lappend lines [format "%-26s %-18s %-36s %12s  %s" File View "Corner or mode" Bytes SHA-256]
@@ -80,9 +98,11 @@ if {$same_parasitics} {
 } else {
   lappend lines "- The SPEF files of the three corners differ beyond their *DATE line."
 }
-lappend lines "- Each mode's SDC sources ${level}_common.sdc from its own folder, which sources /opt/signoff/sdc.tcl," \
-  "  the sign-off command's port budget procedures (at_mean_arrival). They must be read after the" \
-  "  parasitics, with ::clock_tree_built set to 1, and followed by set_propagated_clock \[all_clocks\]." \
+lappend lines "- Each mode's SDC is plain SDC, written by the timer (flow/handoff_sdc.tcl) from the mode's" \
+  "  constraints over this netlist and SPEF with all three corners loaded. Times are in ps and loads" \
+  "  in fF (set_units). The clocks are propagated, so it is read after the parasitics." \
+  "- The port budgets count from the clock arrival at one register clock pin, named by -reference_pin:" \
+  {*}$references \
   "- The register files are empty cells in the GDS, since the kit has no layout for them, and their" \
   "  Liberty is typical-only, so timing through them is an estimate."
 

@@ -1,6 +1,6 @@
 source scripts/checks/common.tcl
 set options [read_options {
-  level window_bank corner slow mode func directory build/handoff report ""
+  level window_bank corner slow mode func directory build/handoff report "" original none
 }]
 set level [dict get $options level]
 set corner [dict get $options corner]
@@ -15,18 +15,20 @@ if {$check_report eq ""} {
 
 # INPUTS
 # The hand-off folder holds the level's own views; the top's netlist also needs the bank's
-# Liberty view of the same corner from the bank's hand-off folder.
+# Liberty view of the same corner from the bank's hand-off folder. The original timing is the
+# record that flow/handoff_sdc.tcl kept when it wrote the flat SDC.
 set netlist $folder/$level.v
 set view $folder/${level}_$corner.lib
 set spef $folder/${level}_$corner.spef
 set sdc $folder/${level}_$mode.sdc
+set original [dict get $options original]
 source flow/platform.tcl
 source flow/settings/$level.tcl
 source flow/settings/${level}_late.tcl
 set block_views [lmap block $hard_blocks {
   string cat [dict get $options directory]/$block/${block}_$corner.lib
 }]
-foreach path [concat [list $netlist $view $spef $sdc] $block_views] {
+foreach path [concat [list $netlist $view $spef $sdc $original] $block_views] {
   require_file $path
 }
 
@@ -66,11 +68,19 @@ proc read_step {step script} {
 }
 
 # KIT
-# The kit's own Liberty warnings are left out of the steps.
+# The kit's own Liberty warnings are left out of the steps. The sequential libraries are read with
+# the clock gates' GCLK conditions removed, as the flat SDC was written.
+source flow/handoff_liberty.tcl
 define_corners $corner
-foreach lib [concat [kit_libs $corner {L R SL}] [macro_libs]] {
+set library_copies [file rootname $check_report]_liberty
+if {[catch {handoff_kit_libs $corner $library_copies} kit_files]} {
+  item $name/clock_gates 0 $kit_files "the clock gates timed transparent when SE is held at 1"
+  finish
+}
+foreach lib $kit_files {
   read_liberty $lib
 }
+file delete -force $library_copies
 
 # VIEWS AND NETLIST
 read_step liberty {
@@ -143,11 +153,27 @@ item $name/annotation [expr {![llength $missing] && $partial == 0}] \
   "every loaded driver annotated"
 
 # CONSTRAINTS
-# The mode's SDC measures the clock tree for its port budgets, so it is read with the tree built.
+# The mode's SDC must be plain SDC that any timer reads alone. A Tcl word or one of the sign-off
+# command's procedures in it is a failure before it is read.
+set forbidden {source proc foreach if error at_mean_arrival get_property}
+set channel [open $sdc]
+set line_number 0
+set found {}
+while {[gets $channel line] >= 0} {
+  incr line_number
+  foreach word [split $line " \t\[\]\{\};"] {
+    if {$word in $forbidden} {
+      lappend found "line $line_number $word"
+    }
+  }
+}
+close $channel
+item $name/sdc_plain [expr {![llength $found]}] \
+  [expr {[llength $found] ? "[llength $found] Tcl words, first: [lindex $found 0]" : "no Tcl words in $line_number lines"}] \
+  "none of: $forbidden"
+
 read_step sdc {
-  set ::clock_tree_built 1
   read_sdc $sdc
-  set_propagated_clock [all_clocks]
 }
 
 # PATHS
@@ -162,4 +188,18 @@ set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 item $name/paths [expr {abs($setup_worst) < 1e9 && abs($hold_worst) < 1e9}] \
   [format "setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst] "setup and hold paths timed"
+
+# SAME TIMING
+# The flat file must time as the original constraints did at this corner.
+set channel [open $original]
+set text [read $channel]
+close $channel
+if {![regexp -line "^slack $corner setup (\\S+) hold (\\S+)\$" $text -> setup_original hold_original]} {
+  item $name/same_timing 0 "no $corner slack in $original" "within 1.0 ps of the original constraints"
+  finish
+}
+set difference [expr {max(abs($setup_worst - $setup_original), abs($hold_worst - $hold_original))}]
+item $name/same_timing [expr {$difference <= 1.0}] \
+  [format "setup %.3f against %.3f ps, hold %.3f against %.3f ps" $setup_worst $setup_original \
+    $hold_worst $hold_original] "within 1.0 ps of the original constraints"
 finish
