@@ -99,8 +99,10 @@ if {$same_parasitics} {
   lappend lines "- The SPEF files of the three corners differ beyond their *DATE line."
 }
 lappend lines "- Each mode's SDC is plain SDC, written by the timer (flow/handoff_sdc.tcl) from the mode's" \
-  "  constraints over this netlist and SPEF with all three corners loaded. Times are in ps and loads" \
-  "  in fF (set_units). The clocks are propagated, so it is read after the parasitics." \
+  "  constraints over the database above and these SPEF files, with all three corners loaded. Times" \
+  "  are in ps and loads in fF (set_units). The clocks are propagated, so it is read after the" \
+  "  parasitics. The sequential Liberty was read with the clock gates' GCLK conditions removed" \
+  "  (flow/handoff_liberty.tcl), without which shift loses the rising clock through every clock gate." \
   "- The port budgets count from the clock arrival at one register clock pin, named by -reference_pin:" \
   {*}$references \
   "- The register files are empty cells in the GDS, since the kit has no layout for them, and their" \

@@ -9,8 +9,10 @@ source flow/handoff_liberty.tcl
 source flow/settings/$level.tcl
 
 # VIEWS
-# All three corners are loaded, so that each port budget takes one reference register that lies
-# near the mean arrival at every corner, and the one flat file serves every corner.
+# The final database is read in OpenROAD, as sign-off reads it, because the port budgets leave
+# the register files and banks out of the mean arrival only where the database names them as
+# blocks. All three corners are loaded, so that each budget takes one reference register that
+# lies near the mean at every corner, and the one flat file serves every corner.
 set corners {slow typical fast}
 set library_copies [file rootname $record_file]_liberty
 define_corners {*}$corners
@@ -21,8 +23,7 @@ foreach corner $corners {
   }
 }
 file delete -force $library_copies
-read_verilog $handoff/$level/$level.v
-link_design $level
+read_db $::env(DATABASE)
 foreach corner $corners {
   read_spef -corner $corner $handoff/$level/${level}_$corner.spef
 }
@@ -35,7 +36,7 @@ sta::redirect_string_begin
 set failed [catch {read_sdc $sdc_file} message]
 set text [sta::redirect_string_end]
 puts -nonewline $text
-if {$failed || [regexp -line {^(Warning|Error).*} $text problem]} {
+if {$failed || [regexp -line {^(\[WARNING|\[ERROR|Warning|Error).*} $text problem]} {
   error "$sdc_file: [expr {$failed ? $message : $problem}]"
 }
 set_propagated_clock [all_clocks]

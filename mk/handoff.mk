@@ -36,18 +36,18 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 
 # FLAT CONSTRAINTS
-# The mode's constraints are read over the hand-off netlist and parasitics at all three corners,
-# as the flow and sign-off read them, and written back by the timer as plain SDC with every
-# reference pin, case analysis pin and exception object named. The record beside it keeps the
-# worst slack at each corner and the reference pins' arrivals for the read-back and the manifest.
+# The mode's constraints are read over the final database and the hand-off parasitics at all three
+# corners, as the flow and sign-off read them, and written back by the timer as plain SDC with
+# every reference pin, case analysis pin and exception object named. The record beside it keeps
+# the worst slack at each corner and the reference pins' arrivals for the read-back and the manifest.
 # $(call handoff_constraints,LEVEL,BLOCK VIEWS)
 define handoff_constraints
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(CONSTRAINTS)/$(1)_%.sdc $(wildcard $(CONSTRAINTS)/$(1)_common.sdc) $(HANDOFF)/$(1)/$(1).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(2) flow/handoff_sdc.tcl flow/handoff_liberty.tcl \
-  flow/platform.tcl flow/settings/$(1).tcl
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(CONSTRAINTS)/$(1)_%.sdc $(wildcard $(CONSTRAINTS)/$(1)_common.sdc) \
+  $(call handoff_source,$(1))/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(2) \
+  flow/handoff_sdc.tcl flow/handoff_liberty.tcl flow/platform.tcl flow/settings/$(1).tcl
 	@mkdir -p $(HANDOFF)/sdc
-	$$(call run,handoff,$(1)_$$*_sdc,LEVEL=$(1) MODE=$$* HANDOFF_DIR=$(HANDOFF) SDC_FILE=$$< FLAT_SDC=$$@ \
-	  RECORD=$(HANDOFF)/sdc/$(1)_$$*.txt $(HANDOFF_STA) flow/handoff_sdc.tcl)
+	$$(call run,handoff,$(1)_$$*_sdc,LEVEL=$(1) MODE=$$* HANDOFF_DIR=$(HANDOFF) DATABASE=$(call handoff_source,$(1))/final.odb \
+	  SDC_FILE=$$< FLAT_SDC=$$@ RECORD=$(HANDOFF)/sdc/$(1)_$$*.txt $(OPENROAD) flow/handoff_sdc.tcl)
 
 $(HANDOFF)/sdc/$(1)_%.txt: $(HANDOFF)/$(1)/$(1)_%.sdc ;
 endef
