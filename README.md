@@ -15,36 +15,26 @@ files, and the opening in M8 and M9 over the clock pin at the south-west bump si
 
 ## Status
 
-**Release 1.1 (commit 5ba090c, tag `v1.1`) is signed off.** `make signoff RELEASE=1` ran on it from an empty
-`build/` and passed all 13 steps in 3 h 58 min: `signoff run --release` ended **SIGNOFF PASS** for `window_bank`
-(29 checks passed) and for `window_engine` (30 checks passed), with `signoff/pending` empty, and every own check
-passed, flat timing of the engine included (runs/release-1.1-second-build.rst). `signoff run --record` on the
-same build passed at both levels and left runs/signoff.csv unchanged. The commits after 5ba090c change documents
-and records only. The table below gives that build's figures unless a row names another run.
+**Release 1.1 (commit 5ba090c) is signed off.** `make signoff RELEASE=1` ran on it from an empty `build/` and
+passed all 13 steps in 3 h 58 min. `signoff run --release` ended **SIGNOFF PASS** for `window_bank` (29 checks
+passed) and for `window_engine` (30 checks passed), with `signoff/pending` empty, and every own check passed, flat
+timing of the engine included (run record Release 1.1, second build). The table of targets gives that build's
+figures unless a row names another run.
 
-Release 1.1 puts all 16 entries of each bank's header buffer into use, where in release 1.0 (commit c8f8ee0, tag
-`v1.0`) entry 15 never held a header. RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the
-planned 16 (runs/depth-16-and-top-route.rst). Three RTL changes followed, each resting on a failing proof or
-simulation:
+| Release | Commit | What changed | Verdicts | Run record |
+|---|---|---|---|---|
+| 1.0 | c8f8ee0 | first release: the top in a band between two rows of banks, with M7 straps every 2.7 um | SIGNOFF PASS at both levels with `--release`; `make signoff` passed 12 of 13 steps, and the top's channel check failed on a list of planned widths that predated the band (fixed in commit b5c51fa) | Release 1.0 |
+| 1.1 | 5ba090c | all 16 entries of each bank's header buffer take a header, with 24 credits a bank in the top (commit 20470c1); the top closed again at that depth, with a leaf buffer beside each bank clock pin (commit ddcb5f0) | SIGNOFF PASS at both levels with `--release`; `make signoff RELEASE=1` passed 13 of 13 steps | Release 1.1, second build (the first build, which missed four items at the top: Release 1.1) |
+| 1.2 | in progress | in progress | in progress | in progress |
 
-- Commits 4572da8 and 1748aaf give each bank 23 credits in the top's `bank_link` (`BANK_DEPTH + 7`), where it had
-  16, because the header buffer proof showed that the old count never let a bank's buffer fill (runs/credit-rule.rst).
-- Commit 20470c1 lets the header buffer append over two positions more than it has entries and gives each bank
-  24 credits (`BANK_DEPTH + 8`), so that all 16 entries fill. The rule at the bank pins is now `BANK_DEPTH + 2`
-  headers outstanding (runs/credit-rule.rst, section All sixteen entries).
-- Commit 497d68d resets the completion port's release queue and expansion register, whose unwritten state the
-  gate-level read multiplexer carried into the first released sequence in four-state simulation.
-
-The first release build of these changes signed off the bank and missed four items at the top (runs/release-1.1.rst).
-Each was fixed at its cause (runs/top-closure-1.1.rst), and the flat skew miss that followed was closed with a leaf
-buffer beside each bank clock pin (commit ddcb5f0, runs/trunk-leaf-buffers.rst).
+RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the planned 16. Each RTL change after it
+rests on a failing proof or simulation (run records The bank credit rule and Simulations on the final netlists).
+In release 1.0 entry 15 of each header buffer never held a header.
 
 The specification's die goal (48,500 um2 at the top, 8,200 um2 for the bank) and the 2:1 outline give a bank of
-77.76 x 105.3 um and a die of 48,373 um2. In one row of banks the top's 50.22 um strip did not finish global
-routing at 52% in five arrangements (runs/top-floorplan-52.rst). The die stands upright, 155.52 x 311.04 um, with
-the banks in two rows of two, the south row mirrored, and the top at 51.6% of the 100.44 um band between them
-(runs/top-band.rst; Design review, fourth round). The top's M7 straps stand every 2.7 um, which brought its static
-IR drop under its 1.8% share (runs/top-grid-m7.rst).
+77.76 x 105.3 um. With the banks in one row, the top's strip did not finish global routing at 52% in five
+arrangements (run record Top floorplan at 52%), so the die stands upright with the banks in two rows of two and the
+top at 51.6% of the 100.44 um band between them (Design review, fourth round).
 
 Open, with no check missed:
 
@@ -72,7 +62,7 @@ Open, with no check missed:
 | Static IR drop, bank | 0.6% | 0.213% VDD, 0.209% VSS (estimates) | bank sign-off |
 | SLVT share, hold buffers, chains, bank | at most 32%, under 8% of area, within 2% | 0%, 5.33%, 837 to 838 | `make checks LEVEL=window_bank` |
 | Die | 2:1, at most 48,500 um2 | 155.52 x 311.04 um, 48,373 um2 | top sign-off (goals) |
-| Top utilization | 52% at the start | 51.6% planned, 56.57% of the core outside the banks at the end | runs/top-band.rst, `make checks LEVEL=window_engine` |
+| Top utilization | 52% at the start | 51.6% planned, 56.57% of the core outside the banks at the end | run record The top in a band between two rows of banks, `make checks LEVEL=window_engine` |
 | Top global route | no overflow | 0 after 10 extra iterations | top flow |
 | Top detailed route | no markers | 14 after ten passes, 0 after the ECO stage | top flow |
 | Top setup and hold, every mode | met at SS and FF | +9.6 ps at SS (shift +156.4 ps), +5.7 ps at FF | top sign-off |
@@ -87,70 +77,24 @@ Open, with no check missed:
 | Scan shift, final netlists | every chain | bank 4 of 4, top 16 of 16 through the banks | `make signoff` steps bank-scan, top-scan |
 | Four-state reset simulation, final netlists | outputs known | bank 7, top 21 control outputs known for 400 cycles | `make signoff` steps bank-xsim, top-xsim |
 | March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 7 of 7 cases: clean, failing rows in macros 5, 9 and 19 reported, `trst_n` and `rst_n` in mid-BIST | `make signoff` step top-bist |
-| Hand-off views | read back | 104 items per level | `make signoff` step handoff |
+| Hand-off views | read back | 128 items per level, the flat SDC within 1.0 ps of the original constraints in every mode and corner | `make handoff` on the release databases (Integration notes, section Hand-off views) |
 
 Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
 
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file: `common/` (package, cell wrappers, March C- engine), `top/`, `bank/` |
-| `tb/` | the self-checking testbench, its reference model, and own SRAM models with a fault hook |
-| `model/` | Murphi models of the window protocol and of the pointer and bitmap pipelines |
-| `constraints/` | SDC for each level and mode (`func`, `shift`, `capture`, `bist`) |
-| `flow/` | Yosys and OpenROAD Tcl, one script per stage, and the level settings |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface, design review, models and verification notes |
-| `runs/` | records of the runs that decided something |
-| `scripts/` | own checks (floorplan, utilization, channels, SLVT share, hold buffers, chains, flat timing, hand-off read-back), scan, four-state and BIST simulation, wire calibration, the global-route demand map, CI and sign-off steps |
-| `mk/` | make fragments for the own checks, the four-state and BIST simulations, the proofs, the hand-off views and sign-off |
-| `tests/` | bad inputs of the own checks (`cases/`) and the SBY proofs (`proofs/`) |
-
-## Tools
+## Build
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and Yosys (with read_slang),
 OpenROAD and its `sta`, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3 with the klayout module
 (`$PYTHON_EXE`) and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs Debian's
-`rumur`, and `make proof-buffer` and `make proof-done` need SymbiYosys (`sby`) with Yices and Z3. They run outside CI.
-
-## Use
+`rumur`, and the proofs need SymbiYosys (`sby`) with Yices and Z3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, coverage and lock through `signoff`, the bank through placement, early sign-off of both levels, floorplan checks, the own checks on bad inputs, four-state simulation of the placed bank |
-| `make bank`, `make top` | each level from synthesis through floorplan, power grid, placement, clock tree, global and detailed routing to `final.odb` and `final.gds`, and the bank's abstracts |
-| `make signoff` | both levels from the committed files to GDS, `signoff run` on each, then the own checks, scan shift, four-state simulation, BIST simulation, flat timing and the hand-off views (scripts/signoff.sh) |
-| `make checks LEVEL=...`, `make flat-timing` | the own checks of a level's final database, and timing across the hierarchy from both levels' final netlists and parasitics |
-| `make power-modes` | power of the engine in each mode, both final netlists linked flat at TT with a stated vectorless activity (estimates) |
-| `make xsim LEVEL=...`, `make scan-sim LEVEL=... SCAN_STAGE=final` | four-state reset simulation and scan shift simulation of a netlist |
-| `make bist-sim`, `make final-sims` | March C- from the TAP on the top's final netlist with four copies of the bank's: clean, with a failing macro row, and with `trst_n` or `rst_n` in mid-BIST. `final-sims` runs it after the scan shift of both levels' final netlists |
-| `make bench` | the testbench in Verilator outside `signoff` |
-| `make model` | the Murphi models |
-| `make proof-buffer` | the SBY proofs that the top's bank credits fill the header buffer to 16 headers and never beyond |
-| `make proof-done` | the SBY proofs that the two surviving done-store mutants change no done-vector read in legal use |
-| `make rc-calibration LEVEL=...` | fits the flow's wire values to a routed build's extracted parasitics and writes `flow/settings/LEVEL_rc.tcl` |
-| `make pictures`, `make layout-pictures` | the placement pictures and the routed pictures in `doc/images/` |
+| `make bank`, `make top` | each level from synthesis to `final.odb` and `final.gds`, and the bank's abstracts |
+| `make signoff` | both levels from the committed files to GDS, `signoff run` on each, the own checks, simulations and hand-off views |
+| `make handoff` | the views that chip integration takes, written from the final databases and read back |
+| `make ci` | the test command that runs on every landing |
 
-`build/` holds every result. Stages rerun when the content of their inputs changes, so a restored `build/` with
-a fresh checkout reruns only what changed, and an empty `build/` rebuilds everything from committed files. The
-flow's stages run at thread counts pinned for each level in the Makefile (8, and 12 for the top's detailed
-routing), since a run repeats exactly only at the same count. `THREADS` sets the checks' threads alone.
-
-## Hand-off views
-
-`make handoff` writes the views that chip integration takes for each level into `build/handoff/window_bank/` and
-`build/handoff/window_engine/`: the GDS, a LEF abstract, the routed netlist, Liberty and SPEF at the slow, typical
-and fast corners, and the SDC of each mode as signed off. It starts from the final databases, so after
-`make signoff` it builds nothing but the views. The bank's abstract and Liberty views are the files that the top's
-flow and sign-off read, and the top's Liberty views are written from its extracted parasitics, one corner per
-OpenROAD session. Each level's `manifest.txt` names every file with its corner or mode, size and SHA-256, and the
-commit that it was built from.
-
-Every view is read back before the manifest is written. OpenROAD reads the abstract and compares it with the final
-database, KLayout reads the GDS and compares it with the abstract, and sta reads the Liberty views, netlist, SPEF
-and SDC together at each corner and in each mode. An error or an unexpected warning fails the target, and
-`make handoff-bad-inputs` shows this on five damaged bank views. Note that the mode files source the sign-off
-command's `/opt/signoff/sdc.tcl` for their port budgets. Views of databases built elsewhere are made with
-`make handoff BUILD=DIR -o DIR/window_bank/final.odb ...`, as in runs/handoff-views.rst.
+`build/` holds every result, and a stage reruns only when the content of its inputs changes. The other commands,
+the layout of the repository and the hand-off views are described in the Integration notes (sections Building
+and Hand-off views).
