@@ -144,6 +144,46 @@ The constraints take a BUFx4_ASAP7_75t_R as the driver of every input and 5 fF a
 neighbours' registers must be clocked at the engine's mean port-register arrival (see Clock) for these shares to
 hold. Sign-off puts every port register within 25.3 ps of that mean at SS (limit 58.8 ps).
 
+The budgets count from one register clock pin of each clock, the register nearest the mean arrival of all
+registers at every corner (register files and banks left out). The hand-off SDC names it by ``-reference_pin``,
+and a neighbour that clocks its own registers at that pin's arrival sees exactly the shares above. The bank's
+constraints count its 65% share the same way. The same pin serves all four modes. The arrivals below are the
+midpoint of the early and late arrival with the 5% derates, read by ``flow/handoff_sdc.tcl`` in the
+``make handoff`` run on the release 1.1 databases with the hand-off parasitics (see Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 48 12 12 12
+
+   * - Level
+     - Clock
+     - Reference register clock pin
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - top
+     - ``clk``
+     - ``u_bist_controller.u_pointer_engine.first_row[5][0]$_DFFE_PP_/CLK``
+     - 416.2
+     - 309.8
+     - 249.7
+   * - top
+     - ``tck``
+     - ``u_tap_controller.state[15]$_DFF_P_/CLK``
+     - 134.5
+     - 97.8
+     - 78.1
+   * - bank
+     - ``clk``
+     - ``u_pipe0.b2_pass[49]$_DFF_P_/CLK``
+     - 233.5
+     - 170.0
+     - 134.1
+
+The mean arrivals of all registers in the same sessions are 415.8, 310.2 and 250.1 ps for the top's ``clk``,
+134.6, 97.7 and 77.9 ps for ``tck``, and 233.6, 169.6 and 133.7 ps for the bank. The bank's arrivals count from
+its own clock pin. A new layout moves these pins and figures, so the manifest of each hand-off lists them again.
+
 The handshakes, the packet and record formats and the behaviour of the ready and valid signals around a reset are
 in the Interface document, section Handshakes.
 
@@ -397,6 +437,262 @@ Placing eight engines
   clock pins at different times moves each neighbour pair with its engine.
 - Resets and test. ``rst_n``, ``trst_n``, ``test_mode`` and ``scan_en`` are per engine. The resets need the
   minimum lengths above at every engine, with ``tck`` running during ``trst_n``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration takes into ``build/handoff/window_bank/`` and
+``build/handoff/window_engine/``. It starts from the final databases, so after ``make signoff`` it builds nothing
+but the views. The top's database, netlist and GDS are taken from ``HANDOFF_TOP_DIR``, which is
+``build/window_engine`` unless it is set, so that a released top that an ECO has changed is handed off from its
+own folder (``make handoff HANDOFF_TOP_DIR=build/eco/window_engine``). Only the default has been run, since no
+ECO'd top exists yet, and the ECO's own make rules must provide its ``final.odb``, ``final.v`` and ``final.gds``.
+Views of databases built elsewhere are made with ``make handoff BUILD=DIR -o DIR/window_bank/final.odb ...``, as
+in the run record Hand-off views of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - View
+     - Files
+     - Source
+   * - Layout
+     - ``LEVEL.gds``
+     - the level's ``final.gds``; the top's contains the banks' layout, and the register files are empty cells
+   * - Abstract
+     - ``LEVEL.lef``
+     - the bank's is the abstract that the top's flow and sign-off read; the top's is written from its final
+       database
+   * - Netlist
+     - ``LEVEL.v``
+     - the level's ``final.v``; the top's holds each bank as one instance of ``window_bank``
+   * - Timing model
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - the bank's are the views that the top's flow and sign-off read; the top's are written from its extracted
+       parasitics with the ``func`` constraints, one corner in each OpenROAD session, with the test enables free
+   * - Parasitics
+     - ``LEVEL_slow.spef`` and so on
+     - the extraction behind each timing model (the kit has one process corner, so the three differ only in
+       their date)
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_bist.sdc``
+     - flat SDC of each mode for every corner, written by the timer (below)
+   * - Manifest
+     - ``manifest.txt``, ``readback.txt``
+     - every file with its corner or mode, size and SHA-256, the commit and database that it was built from, the
+       reference registers, and the read-back results
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is plain SDC that a timer reads on its own. ``flow/handoff_sdc.tcl`` reads the mode's file from
+``constraints/`` over the final database and the hand-off SPEF, with the slow, typical and fast corners loaded,
+as the flow and sign-off read it: after the parasitics and with the clock tree built. The timer then writes the
+constraints back with ``write_sdc``. Every reference pin, case analysis pin and exception object is resolved and
+named, and the file holds no ``source``, no procedure, no Tcl control flow and no call of the sign-off command.
+``set_units -time ps -capacitance fF`` follows ``current_design``, so a reader whose Liberty has other units is
+warned. The clocks are propagated, so the SDC is read after the parasitics.
+
+- The common files of ``constraints/`` are not handed off, since each mode's file is complete.
+- The port budgets of each clock count from one register clock pin, given by ``-reference_pin`` and listed under
+  Neighbours. Because all three corners are loaded, that register is the one nearest the mean arrival over all
+  of them. Sign-off loads one corner in each session and takes the register nearest the mean at that corner, so
+  on port paths the hand-off SDC can differ from sign-off by the two registers' offset (see Read-back).
+- The kit's clock gates (ICG cells) keep their rising CLK to GCLK arc in a timing group without a condition and
+  the falling arcs in groups conditioned on ENA and SE. With ``scan_en`` held at 1 by case analysis, as in
+  ``shift``, OpenSTA takes the unconditioned group for a default arc and disables it, so no rising clock edge
+  passes a clock gate. The hand-off therefore reads the kit's sequential Liberty with the conditions on the GCLK
+  pins removed (``flow/handoff_liberty.tcl``), as the flat timing check does. A reader who times ``shift`` with
+  the kit's Liberty as it is loses every register behind a clock gate.
+
+Read-back
+~~~~~~~~~
+
+Every view is read back before the manifest is written. OpenROAD reads the abstract and compares it with the final
+database, KLayout reads the GDS and compares it with the abstract, and sta reads the Liberty views, netlist, SPEF
+and flat SDC together at each corner and in each mode, with nothing from ``constraints/`` or the sign-off command.
+The target fails on an error or an unexpected warning, on one of the words ``source``, ``proc``, ``foreach``,
+``if``, ``error``, ``at_mean_arrival`` or ``get_property`` in an SDC, and on a worst setup or hold slack more than
+1.0 ps away from the one that the writing session found with the original constraints at that corner.
+``make handoff-bad-inputs`` damages one bank view at a time, and each read-back fails for its reason:
+
+.. code-block:: text
+
+   FAIL  handoff/window_bank/slow/func/liberty    Error: 164 .../window_bank_slow.lib line 3114, syntax error (first of 1)
+   FAIL  handoff/window_bank/slow/func/netlist    Warning 198: .../window_bank.v line 204717, module BUFx2_ASAP7_75t_Q not found. ...
+   FAIL  handoff/window_bank/slow/func/sdc        Warning 366: window_bank_func.sdc line 761, port 'no_such_port' not found. (first of 1)
+   FAIL  handoff/window_bank/slow/func/sdc_plain  1 Tcl words, first: line 761 source (limit: none of: source proc foreach if error at_mean_arrival get_property)
+   FAIL  handoff/window_bank/slow/func/sdc        Error: window_bank_func.sdc, 761 couldn't read file ".../window_bank_common.sdc": no such file or directory (first of 1)
+   FAIL  handoff/window_bank/slow/func/same_timing setup 29.409 against 31.409 ps, hold 20.388 against 20.388 ps (limit: within 1.0 ps of the original constraints)
+   FAIL  handoff/window_bank/lef/pins             1 differ, first: bist_done missing
+   FAIL  handoff/window_bank/gds/read             Unexpected end-of-file (position=21927558, record number=2305163, cell=window_bank) ...
+
+The damaged views are, in order: the slow Liberty view cut in half, one buffer of the netlist renamed to a cell
+that does not exist, a ``set_load`` on a port that does not exist, a ``source`` of a missing common file (both
+lines come from this one case), the setup uncertainty raised from 35 to 37 ps, a pin taken out of the abstract,
+and the GDS cut in half.
+
+``make handoff THREADS=4`` ran from an empty ``build/handoff/`` on the release 1.1 databases (built from commit
+5ba090c; the top's ``final.odb`` has SHA-256 de646325..., the bank's 4181e894...), with the flow of commit
+2cbd422. It took 29 min 26 s, of which 67 to 78 s for each flat SDC of the bank and 122 to 125 s for each of the
+top, and read back 128 items at each level. In each of the 24 sessions the flat SDC gave exactly the worst setup
+and hold slack of the original constraints (a difference of 0.000 ps), and no SDC held a Tcl word.
+``make handoff-bad-inputs THREADS=4`` then failed every damaged view for its reason. As a further read, the top's
+``func`` SDC, netlist and slow SPEF and the bank's slow Liberty view were copied to a folder outside the
+repository and read in a bare sta session with the kit's Liberty files alone. It gave setup +9.575 ps and hold
++19.839 ps, the figures of the read-back.
+
+Against sign-off of the same databases, the flat SDC gives the same worst slack where the worst path does not end
+at a port. At the port paths the reference registers differ, as explained above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Level, ``func``
+     - Corner
+     - Setup, hand-off (ps)
+     - Setup, sign-off (ps)
+     - Hold, hand-off (ps)
+     - Hold, sign-off (ps)
+   * - bank
+     - slow
+     - +31.409
+     - +31.409
+     - +20.388
+     - +20.388
+   * - bank
+     - typical
+     - +207.106
+     - +207.805
+     - +10.855
+     - +10.855
+   * - bank
+     - fast
+     - +250.501
+     - +251.315
+     - +7.399
+     - +7.399
+   * - top
+     - slow
+     - +9.575
+     - +9.575
+     - +19.839
+     - +18.644
+   * - top
+     - typical
+     - +240.502
+     - +240.632
+     - +12.951
+     - +12.951
+   * - top
+     - fast
+     - +300.991
+     - +300.032
+     - +5.694
+     - +5.694
+
+The figures that bind (setup at slow, hold at fast) are the same. The largest difference is 1.2 ps, the top's hold
+at slow, where the hold margin is 19.8 ps. ``capture`` and ``bist`` give the ``func`` figures at both levels. In
+``shift`` the differences are at most 1.2 ps as well (the top's setup at slow +156.178 against +156.406 ps, the
+bank's +1462.144 against +1462.291 ps). The sign-off figures are those of the build's ``report.json``.
+
+Building
+--------
+
+The repository builds from its own checkout with the installed tools (see the README). Every result goes to
+``build/``. Each stage reruns only when the content of its inputs changes, so a restored ``build/`` with a fresh
+checkout reruns only what changed, and an empty ``build/`` rebuilds everything from committed files. The flow's
+stages run at thread counts pinned for each level in the Makefile (8, and 12 for the top's detailed routing),
+since a run repeats exactly only at the same count. ``THREADS`` sets the threads of the checks and of the
+hand-off alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - the test command: bench, mutants, coverage and lock through ``signoff``, the bank through placement, early
+       sign-off of both levels, floorplan checks, the own checks on bad inputs, four-state simulation of the
+       placed bank
+   * - ``make bank``, ``make top``
+     - each level from synthesis through floorplan, power grid, placement, clock tree, global and detailed routing
+       to ``final.odb`` and ``final.gds``, and the bank's abstracts
+   * - ``make signoff``
+     - both levels from the committed files to GDS, ``signoff run`` on each, then the own checks, scan shift,
+       four-state simulation, BIST simulation, flat timing and the hand-off views
+   * - ``make handoff``, ``make handoff-bad-inputs``
+     - the hand-off views of both levels and their read-back (see Hand-off views), and the read-back on damaged
+       bank views
+   * - ``make checks LEVEL=...``, ``make flat-timing``
+     - the own checks of a level's final database, and timing across the hierarchy from both levels' final
+       netlists and parasitics
+   * - ``make power-modes``
+     - power of the engine in each mode, both final netlists linked flat at TT with a stated vectorless activity
+       (estimates)
+   * - ``make xsim LEVEL=...``, ``make scan-sim LEVEL=... SCAN_STAGE=final``
+     - four-state reset simulation and scan shift simulation of a netlist
+   * - ``make bist-sim``, ``make final-sims``
+     - March C- from the TAP on the top's final netlist with four copies of the bank's: clean, with a failing
+       macro row, and with ``trst_n`` or ``rst_n`` in mid-BIST. ``final-sims`` runs it after the scan shift of
+       both levels' final netlists
+   * - ``make bench``
+     - the testbench in Verilator outside ``signoff``
+   * - ``make model``
+     - the Murphi models (Debian's ``rumur``)
+   * - ``make proof-buffer``
+     - the SBY proofs that the top's bank credits fill the header buffer to 16 headers and never beyond
+   * - ``make proof-done``
+     - the SBY proofs that the two surviving done-store mutants change no done-vector read in legal use
+   * - ``make rc-calibration LEVEL=...``
+     - fits the flow's wire values to a routed build's extracted parasitics and writes
+       ``flow/settings/LEVEL_rc.tcl``
+   * - ``make pictures``, ``make layout-pictures``
+     - the placement pictures and the routed pictures in ``doc/images/``
+
+``make model``, ``make proof-buffer`` and ``make proof-done`` run outside CI.
+
+The repository holds these folders:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog, one module per file: ``common/`` (package, cell wrappers, March C- engine), ``top/``,
+       ``bank/``
+   * - ``tb/``
+     - the self-checking testbench, its reference model, and own SRAM models with a fault hook
+   * - ``model/``
+     - Murphi models of the window protocol and of the pointer and bitmap pipelines
+   * - ``constraints/``
+     - SDC for each level and mode (``func``, ``shift``, ``capture``, ``bist``), as the flow and sign-off read it
+   * - ``flow/``
+     - Yosys and OpenROAD Tcl, one script per stage, the hand-off scripts and the level settings
+   * - ``signoff/``
+     - sign-off configuration, the specification's limits and the pending list
+   * - ``designs/``
+     - design descriptions for sign-off
+   * - ``eco/``
+     - the RTL patch of an ECO on a released top
+   * - ``doc/``
+     - specification, interface, design review, models, verification and these notes
+   * - ``runs/``
+     - records of the runs that decided something
+   * - ``scripts/``
+     - own checks (floorplan, utilization, channels, SLVT share, hold buffers, chains, flat timing, hand-off
+       read-back), scan, four-state and BIST simulation, wire calibration, the global-route demand map, CI and
+       sign-off steps
+   * - ``mk/``
+     - make fragments for the own checks, the four-state and BIST simulations, the proofs, the hand-off views,
+       the ECO and sign-off
+   * - ``tests/``
+     - bad inputs of the own checks (``cases/``) and the SBY proofs (``proofs/``)
 
 Estimates and open items
 ------------------------
