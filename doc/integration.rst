@@ -514,8 +514,9 @@ database, KLayout reads the GDS and compares it with the abstract, and sta reads
 and flat SDC together at each corner and in each mode, with nothing from ``constraints/`` or the sign-off command.
 The target fails on an error or an unexpected warning, on one of the words ``source``, ``proc``, ``foreach``,
 ``if``, ``error``, ``at_mean_arrival`` or ``get_property`` in an SDC, and on a worst setup or hold slack more than
-1.0 ps away from the one that the writing session found with the original constraints at that corner.
-``make handoff-bad-inputs`` damages one bank view at a time, and each read-back fails for its reason:
+1.0 ps away from the one that the writing session found with the original constraints at that corner. The
+writing session itself stops on a warning while it reads the original constraints. ``make handoff-bad-inputs``
+damages one bank view at a time, and each read-back fails for its reason:
 
 .. code-block:: text
 
@@ -531,17 +532,24 @@ The target fails on an error or an unexpected warning, on one of the words ``sou
 The damaged views are, in order: the slow Liberty view cut in half, one buffer of the netlist renamed to a cell
 that does not exist, a ``set_load`` on a port that does not exist, a ``source`` of a missing common file (both
 lines come from this one case), the setup uncertainty raised from 35 to 37 ps, a pin taken out of the abstract,
-and the GDS cut in half.
+and the GDS cut in half. A ninth case gives the writer the bank's ``func`` constraints with a ``set_load`` on a
+port that does not exist, and it stops:
+
+.. code-block:: text
+
+   Error: handoff_sdc.tcl, 41 .../window_bank_func.sdc: [WARNING STA-0366] port 'no_such_port' not found.
 
 ``make handoff THREADS=4`` ran from an empty ``build/handoff/`` on the release 1.1 databases (built from commit
-5ba090c; the top's ``final.odb`` has SHA-256 de646325..., the bank's 4181e894...), with the flow of commit
-2cbd422. It took 29 min 26 s, of which 67 to 78 s for each flat SDC of the bank and 122 to 125 s for each of the
-top, and read back 128 items at each level. In each of the 24 sessions the flat SDC gave exactly the worst setup
-and hold slack of the original constraints (a difference of 0.000 ps), and no SDC held a Tcl word.
-``make handoff-bad-inputs THREADS=4`` then failed every damaged view for its reason. As a further read, the top's
-``func`` SDC, netlist and slow SPEF and the bank's slow Liberty view were copied to a folder outside the
-repository and read in a bare sta session with the kit's Liberty files alone. It gave setup +9.575 ps and hold
-+19.839 ps, the figures of the read-back.
+5ba090c; the top's ``final.odb`` has SHA-256 de646325..., the bank's 4181e894...), from a clean working tree at
+commit 2a5e795. It took 28 min 29 s, of which 62 to 76 s for each flat SDC of the bank and 106 to 127 s for each
+of the top, and read back 128 items at each level. An earlier run with the same flow scripts wrote the same flat
+SDC and record files, byte for byte. In each of the 24 sessions the flat SDC gave exactly the worst setup and hold
+slack of the original constraints (a difference of 0.000 ps), and no SDC held a Tcl word.
+``make handoff-bad-inputs THREADS=4`` then failed every damaged view, and the writer, for its reason.
+
+As a further read, the top's ``func`` SDC, netlist and slow SPEF and the bank's slow Liberty view were copied to a
+folder outside the repository and read in a bare sta session with the kit's Liberty files alone. It gave setup
++9.575 ps and hold +19.839 ps, the figures of the read-back.
 
 Against sign-off of the same databases, the flat SDC gives the same worst slack where the worst path does not end
 at a port. At the port paths the reference registers differ, as explained above:

@@ -126,7 +126,8 @@ $(eval $(call handoff_readback,window_engine,$(call handoff_views,window_bank)))
 
 # BAD INPUTS
 # Each case links the bank's hand-off views into a folder of its own, damages one of them, and
-# the read-back must fail on it for that reason.
+# the read-back must fail on it for that reason. The writer of the flat SDC must stop on a
+# constraint that matches nothing.
 HANDOFF_BAD := $(HANDOFF)/bad
 handoff_bad_folder = rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD)/$(1)/window_bank && \
   ln -s $(abspath $(call handoff_views,window_bank)) $(HANDOFF_BAD)/$(1)/window_bank/ && rm $(HANDOFF_BAD)/$(1)/window_bank/$(2)
@@ -158,6 +159,11 @@ handoff-bad-inputs: $(call handoff_views,window_bank) $(HANDOFF)/sdc/window_bank
 	  > $(HANDOFF_BAD)/timing/window_bank/window_bank_func.sdc
 	$(call check_expect_failure,handoff_timing,FAIL  handoff/window_bank/slow/func/same_timing .*setup [0-9.-]* against,\
 	  $(call handoff_bad_timing,timing))
+	@rm -rf $(HANDOFF_BAD)/writer && mkdir -p $(HANDOFF_BAD)/writer && cp $(CONSTRAINTS)/window_bank_common.sdc $(HANDOFF_BAD)/writer/
+	@{ cat $(CONSTRAINTS)/window_bank_func.sdc; echo 'set_load 5 [get_ports no_such_port]'; } > $(HANDOFF_BAD)/writer/window_bank_func.sdc
+	$(call check_expect_failure,handoff_writer,window_bank_func.sdc: .*port .no_such_port. not found,\
+	  LEVEL=window_bank MODE=func HANDOFF_DIR=$(HANDOFF) DATABASE=$(BANK)/final.odb SDC_FILE=$(HANDOFF_BAD)/writer/window_bank_func.sdc \
+	  FLAT_SDC=$(HANDOFF_BAD)/writer/flat.sdc RECORD=$(HANDOFF_BAD)/writer/record.txt $(OPENROAD) flow/handoff_sdc.tcl)
 	@$(call handoff_bad_folder,abstract,window_bank.lef)
 	@sed '/^  PIN bist_done$$/,/^  END bist_done$$/d' $(handoff_good_bank).lef > $(HANDOFF_BAD)/abstract/window_bank/window_bank.lef
 	$(call check_expect_failure,handoff_abstract,FAIL  handoff/window_bank/lef/pins .*bist_done missing,\

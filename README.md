@@ -77,7 +77,7 @@ Open, with no check missed:
 | Scan shift, final netlists | every chain | bank 4 of 4, top 16 of 16 through the banks | `make signoff` steps bank-scan, top-scan |
 | Four-state reset simulation, final netlists | outputs known | bank 7, top 21 control outputs known for 400 cycles | `make signoff` steps bank-xsim, top-xsim |
 | March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 7 of 7 cases: clean, failing rows in macros 5, 9 and 19 reported, `trst_n` and `rst_n` in mid-BIST | `make signoff` step top-bist |
-| Hand-off views | read back | 128 items per level, the flat SDC within 1.0 ps of the original constraints in every mode and corner | `make handoff` on the release databases (Integration notes, section Hand-off views) |
+| Hand-off views | read back | 128 items per level; the flat SDC times exactly as the original constraints (0.000 ps apart) in every mode and corner | `make handoff` on the release databases (Integration notes, section Hand-off views) |
 
 Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
 
