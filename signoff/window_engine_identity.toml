@@ -8,9 +8,9 @@ odb = "build/identity/window_engine/final.odb"
 gds = "build/identity/window_engine/final.gds"
 
 # RELEASE 1.2 START
-# The identity is set in metal alone on the ECO's top. The configuration is run with the test value
-# MANUFACTURER=0x555 (make idcode-signoff MANUFACTURER=0x555), which moves six strap nets, and the
-# RTL that it is compared with is the patched copy with that value.
+# The identity is set in metal alone on the ECO's top, and the RTL that it is compared with is the
+# patched copy with the same MANUFACTURER. At most the 11 strap nets are routed again. The test value
+# 0x555 moves six of them.
 [frozen]
 start = "build/eco/window_engine/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -30,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6
+max = 11
 
 # MODES
 [[mode]]
