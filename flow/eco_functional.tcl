@@ -155,6 +155,23 @@ proc input_net {inst pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
+# The copy also assumes which pin carries which signal: the sequence bit and the skid bit each
+# through an inverter from their register.
+proc inverted_register {net} {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match INV* [[$driver getMaster] getName]]} {
+    return {}
+  }
+  return [[[[[$driver findITerm A] getNet] getFirstOutput] getInst] getName]
+}
+set sequence_bit "$port.expand_sequence\\\[0\\\]\$_SDFFE_PN0P_"
+foreach {inst pin register} [list $select_gate B1 $sequence_bit $release_gate C $sequence_bit \
+    $select_gate A2 $skid_sequence_flop $skid_sequence_mux A2 $skid_sequence_flop] {
+  if {[inverted_register [input_net $inst $pin]] ne $register} {
+    error "eco: [$inst getName]/$pin does not take $register through an inverter"
+  }
+}
+
 # The constant driver of cpl_data[32] goes, and the output buffer stays.
 set output_buffer [[[[$block findBTerm {cpl_data[32]}] getNet] getFirstOutput] getInst]
 set output_net [input_net $output_buffer A]
