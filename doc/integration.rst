@@ -405,9 +405,30 @@ no boundary-scan register. ``tdo`` changes at the falling edge of ``tck`` and ``
 states, for the chip's ``tdo`` driver. The registers, the bit layout and the scan sequence that runs March C- on
 all 26 macros and reads the failing macro and row are in the Interface document, section TAP registers.
 
-The eight engines carry the same IDCODE. Its manufacturer field is 0 in the RTL, and the integrator sets the JEDEC
-code there before the top is synthesized. When the TAPs are chained on the chip, a tester sees eight 32-bit
-IDCODEs, or eight BYPASS bits, in the order of the chain.
+The eight engines carry the same IDCODE, 32'h25E0_1001 in release 1.2 with the manufacturer field at 0. The
+integrator sets the JEDEC code in metal on the released top (see Manufacturer identity). When the TAPs are
+chained on the chip, a tester sees eight 32-bit IDCODEs, or eight BYPASS bits, in the order of the chain.
+
+Manufacturer identity
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of IDCODE bits 11:1 comes from its own pair of tie cells (``u_tap_controller.g_manufacturer[i].u_strap``, a
+TIEHI and a TIELO cell placed beside the TAP), and release 1.2 joins every bit to its TIELO cell. The integrator
+moves the bits that are 1 to their TIEHI cells with a metal-only change of the released top:
+
+.. code-block:: text
+
+   make idcode MANUFACTURER=0x...           # build/identity/window_engine/final.{odb,def,v,gds}
+   make idcode-signoff MANUFACTURER=0x...   # sign-off of the changed top, signoff/window_engine_identity.toml
+   make idcode-read IDCODE_NETLIST=build/identity/window_engine/final.v IDCODE_EXPECT=32'h...
+   make handoff HANDOFF_TOP_DIR=build/identity/window_engine
+
+``MANUFACTURER`` is the 11-bit field, the number of continuation codes in bits 10:7 and the JEDEC code without
+its parity bit in bits 6:0. The change moves at most 11 nets from one tie output to the other and reroutes only
+those, so every cell keeps its place and the base layers stay as they are, which the sign-off configuration's
+``[frozen]`` table holds (``base_layers``, ``placement``, ``clock_tree``). That configuration proves the changed
+top equal to the patched RTL synthesized with the same ``MANUFACTURER``. The project runs it once with the test
+value 0x555 (IDCODE 32'h25E0_1AAB), and names no company.
 
 A BIST run closes every group, and it runs only from a quiet engine with ``cpl_ready`` high (the drain waits for
 the completion port to empty). With an idle engine the readies stay low for 981 ``clk`` cycles (1.15 us, bench
@@ -623,15 +644,17 @@ hand-off alone.
    * - Command
      - What it does
    * - ``make ci``
-     - the test command: bench, mutants, coverage and lock through ``signoff``, the bank through placement, early
+     - the test command: bench, mutants, coverage and lock through ``signoff`` on the frozen and on the patched
+       RTL, the bank through placement, early
        sign-off of both levels, floorplan checks, the own checks on bad inputs, four-state simulation of the
        placed bank
    * - ``make bank``, ``make top``
      - each level from synthesis through floorplan, power grid, placement, clock tree, global and detailed routing
        to ``final.odb`` and ``final.gds``, and the bank's abstracts
    * - ``make signoff``
-     - both levels from the committed files to GDS, ``signoff run`` on each, then the own checks, scan shift,
-       four-state simulation, BIST simulation, flat timing and the hand-off views
+     - both levels from the committed files to GDS, the release 1.2 ECO on the top, ``signoff run`` on the bank
+       and the changed top, then the own checks, scan shift, four-state, BIST and IDCODE simulations, flat timing
+       and the hand-off views, all on the changed top
    * - ``make handoff``, ``make handoff-bad-inputs``
      - the hand-off views of both levels and their read-back (see Hand-off views), and the read-back on damaged
        bank views
@@ -647,6 +670,16 @@ hand-off alone.
      - March C- from the TAP on the top's final netlist with four copies of the bank's: clean, with a failing
        macro row, and with ``trst_n`` or ``rst_n`` in mid-BIST. ``final-sims`` runs it after the scan shift of
        both levels' final netlists
+   * - ``make eco-src``, ``make eco-bench``, ``make eco-synth``
+     - the release 1.2 patches applied to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``, the patched bench
+       in Verilator, and the patched RTL synthesized for the equivalence proof
+   * - ``make eco-functional``
+     - the release 1.2 ECO on release 1.1's routed top, into ``build/eco/window_engine`` (a build folder of its own
+       that links the bank), which ``make signoff`` then signs off with ``signoff/window_engine_eco.toml`` and hands
+       off
+   * - ``make idcode MANUFACTURER=...``, ``make idcode-signoff``, ``make idcode-read``
+     - the metal-only identity change, its sign-off and the IDCODE read from the TAP on a netlist (see
+       Manufacturer identity)
    * - ``make bench``
      - the testbench in Verilator outside ``signoff``
    * - ``make model``
@@ -687,7 +720,7 @@ The repository holds these folders:
    * - ``designs/``
      - design descriptions for sign-off
    * - ``eco/``
-     - the RTL patch of an ECO on a released top
+     - the release 1.2 patches of the frozen RTL and bench, and the design descriptions of the patched copies
    * - ``doc/``
      - specification, interface, design review, models, verification and these notes
    * - ``runs/``
