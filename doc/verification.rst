@@ -879,8 +879,10 @@ saturation part. Every group in it expects one rank, so each header completes a 
   first and the last of them (16 did in our runs).
 
 All 58 records of the step are checked against an exact bit 32. The runs ``tap`` and ``bist`` now compare every
-IDCODE read with the bench's own constant 32'h25E0_1001, taken from the Interface document, where release 1.1's
-bench compared it with the package constant. A strap joined to the wrong cell therefore fails them.
+IDCODE read with version 2 and part number 16'h5E01 typed in from the Interface document and with the package's
+``MANUFACTURER`` in bits 11:1, where release 1.1's bench compared the whole word with the package constant. A strap
+joined to the wrong cell therefore fails them, and the same bench serves the identity's sign-off, whose RTL copy
+sets ``MANUFACTURER``.
 
 Results
 ~~~~~~~
