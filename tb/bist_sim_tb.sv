@@ -1,6 +1,8 @@
 // March C- runs from the TAP on the final netlists, with a macro fault and with resets in mid-BIST.
 `timescale 1ns/1ps
-module bist_sim_tb;
+module bist_sim_tb #(
+  parameter bit LAST_FLAG = 1'b0              // release records mark the last of an advance in bit 32
+);
 
   import window_pkg::*;
   import macro_fault_pkg::*;
@@ -203,6 +205,7 @@ module bist_sim_tb;
     result[KIND_HI:KIND_LO] = RECORD_RELEASE;
     result[GROUP_HI:GROUP_LO] = group[5:0];
     result[SEQ_HI:SEQ_LO] = sequence_number;
+    result[32] = LAST_FLAG;                    // every release here is an advance of one slot
     return result;
   endfunction
 
