@@ -16,13 +16,16 @@ start = "build/eco/window_engine/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 reason = "a strap bit moves from the TIELO to the TIEHI output of its own pair in metal and vias, and no cell changes"
 
+# The command counts a cell only while an output drives a load, so each strap that moves shows as one
+# TIEHI cell added and one TIELO cell removed, although no cell is placed, moved or taken out
+# (placement and base_layers above). Both are bounded at the 11 straps.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 11
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 11
 
 [[goal]]
 figure = "cells_moved"
