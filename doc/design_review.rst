@@ -452,6 +452,7 @@ before, 25E01001 after, 25E01AAB with the straps of 0x555).
      - The identity change is outside ``make signoff``
      - ``make signoff`` builds and signs off the ECO top but never the metal-only identity change.
      - minor
-     - None. The identity is the integrator's to set, and ``make idcode-signoff MANUFACTURER=0x555`` ran once.
+     - None. The identity is the integrator's to set, and ``make idcode-signoff MANUFACTURER=0x555`` ran once, with
+       its goals open (run record Release 1.2 ECO).
      - Run record Release 1.2 ECO.
 

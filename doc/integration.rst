@@ -8,9 +8,12 @@ switch carries eight engines, one per ingress pipeline pair, and each is the sam
 behaviour behind them are in the Interface document, and the structure and the budgets are derived in the
 Specification.
 
-Release 1.1 signs off at both levels: ``signoff run --release`` ends SIGNOFF PASS for the bank and for the top on
-the build that ``make signoff RELEASE=1`` made from an empty build folder (Release 1.1, second build). The figures
-below are that build's unless a row names another run. The items still open are listed at the end. Figures that rest on the register
+Release 1.2 signs off at both levels: ``signoff run --release`` ends SIGNOFF PASS for the bank and for the top
+that the release 1.2 ECO changed, on the build that ``make signoff RELEASE=1`` made from an empty build folder
+(Release 1.2 ECO). Against release 1.1, bit 32 of a release record now marks the last record of an advance, and
+the IDCODE is version 2 with its manufacturer identity set in metal (Interface document, sections Completion
+record and IDCODE). The figures below are release 1.1's where the ECO did not move them, and a row names its
+run otherwise. The items still open are listed at the end. Figures that rest on the register
 files' typical-only model are estimates, and they are marked so.
 
 Outline
@@ -748,5 +751,8 @@ Open items, none of which a sign-off check or an own check misses:
 
 - The global-route stage reads the constraints before it has parasitics, so its port budgets rest on a reference
   register chosen on bare wires. The ECO stage sets them again on the routed database.
+- The release 1.2 ECO's detailed route also moved 20 nets that the change did not touch, a gated clock leaf of
+  ``window_state`` and the ``tck`` lockup net into bank 3 among them. Sign-off passes with them, and keeping the
+  router off them was not tried.
 - The trunk is balanced on placement estimates, which put the top's registers 55 ps and the bank pins 27 ps later
   than extraction does. The flat skew of the routed engine (74.1 ps at slow) is the figure that holds.

@@ -15,17 +15,18 @@ files, and the opening in M8 and M9 over the clock pin at the south-west bump si
 
 ## Status
 
-**Release 1.1 (commit 5ba090c) is signed off.** `make signoff RELEASE=1` ran on it from an empty `build/` and
-passed all 13 steps in 3 h 58 min. `signoff run --release` ended **SIGNOFF PASS** for `window_bank` (29 checks
-passed) and for `window_engine` (30 checks passed), with `signoff/pending` empty, and every own check passed, flat
-timing of the engine included (run record Release 1.1, second build). The table of targets gives that build's
-figures unless a row names another run.
+**Release 1.2 adds the last-release flag and the IDCODE straps as an ECO on release 1.1's routed top.**
+`make signoff RELEASE=1` rebuilt release 1.1 from an empty `build/`, byte-identical to its release build, applied
+the ECO and ended with `signoff run --release` SIGNOFF PASS for `window_bank` (28 checks) and for the changed `window_engine` (31 checks), with `signoff/pending` empty (run record Release 1.2 ECO). One own step, the BIST simulation, failed on its testbench's release-1.1 record and passed 7 of 7 once the testbench took the flag from the package. The bank did not change.
+The ECO added 51 cells, removed one tie cell, moved none and routed 96 nets again, and the worst setup and hold
+of the top stayed at +9.6 ps and +5.7 ps. The metal-only identity change with the test value 0x555 reads 32'h25E0_1AAB from the TAP, but its sign-off is open: its goals counted each moved strap as a cell added and removed, and a whole run with the corrected goals has not been made. The table of targets
+gives the release 1.2 build's figures unless a row names another run.
 
 | Release | Commit | What changed | Verdicts | Run record |
 |---|---|---|---|---|
 | 1.0 | c8f8ee0 | first release: the top in a band between two rows of banks, with M7 straps every 2.7 um | SIGNOFF PASS at both levels with `--release`; `make signoff` passed 12 of 13 steps, and the top's channel check failed on a list of planned widths that predated the band (fixed in commit b5c51fa) | Release 1.0 |
 | 1.1 | 5ba090c | all 16 entries of each bank's header buffer take a header, with 24 credits a bank in the top (commit 20470c1); the top closed again at that depth, with a leaf buffer beside each bank clock pin (commit ddcb5f0) | SIGNOFF PASS at both levels with `--release`; `make signoff RELEASE=1` passed 13 of 13 steps | Release 1.1, second build (the first build, which missed four items at the top: Release 1.1) |
-| 1.2 | in progress | in progress | in progress | in progress |
+| 1.2 | aabc710 | ECO of release 1.1's top: last-release flag (bit 32), IDCODE version 2 with metal-set identity straps, flat hand-off SDC | SIGNOFF PASS at both levels with `--release`; `make signoff RELEASE=1` passed 14 of 15 steps from an empty build, and the BIST step passed after its testbench fix | Release 1.2 ECO |
 
 RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the planned 16. Each RTL change after it
 rests on a failing proof or simulation (run records The bank credit rule and Simulations on the final netlists).
@@ -43,6 +44,11 @@ Open, with no check missed:
 - The top's setup repair at global route keeps its buffers, because buffer removal once stopped the router with
   GRT-0228. On a copy of the release's tree database the same repair with removal allowed removes no buffer and
   finishes, so the case could not be reproduced and its cause in the router is unknown.
+- The ECO's detailed route also moved 20 nets that the change did not touch, a gated clock leaf among them. The
+  goal on nets routed again bounds them, and keeping the router off them was not tried.
+- The identity change's sign-off (`make idcode-signoff MANUFACTURER=0x555`) passed 29 checks and failed its own
+  goals on cells added and removed, which the command counts by load. The goals now bound the 11 straps, and a
+  whole run with them is still to be made.
 - The trunk is balanced on placement estimates, which put the top's registers 55 ps and the bank pins 27 ps later
   than extraction does. The flat skew of the routed engine is the figure that holds.
 
@@ -62,21 +68,23 @@ Open, with no check missed:
 | Static IR drop, bank | 0.6% | 0.213% VDD, 0.209% VSS (estimates) | bank sign-off |
 | SLVT share, hold buffers, chains, bank | at most 32%, under 8% of area, within 2% | 0%, 5.33%, 837 to 838 | `make checks LEVEL=window_bank` |
 | Die | 2:1, at most 48,500 um2 | 155.52 x 311.04 um, 48,373 um2 | top sign-off (goals) |
-| Top utilization | 52% at the start | 51.6% planned, 56.57% of the core outside the banks at the end | run record The top in a band between two rows of banks, `make checks LEVEL=window_engine` |
+| Top utilization | 52% at the start | 51.6% planned, 56.59% of the core outside the banks after the ECO | run record The top in a band between two rows of banks, `make checks LEVEL=window_engine` |
 | Top global route | no overflow | 0 after 10 extra iterations | top flow |
 | Top detailed route | no markers | 14 after ten passes, 0 after the ECO stage | top flow |
+| Release 1.2 ECO | no start cell moved, only touched nets routed | 51 cells added (40 by sign-off's count, which leaves out unloaded tie cells), 1 removed, 0 moved, 96 nets routed again (the cone's 76 and 20 neighbours that the router moved) | top sign-off (frozen, goals) |
+| Last-release flag and IDCODE | bench checks bit 32 on every release record, IDCODE read from the TAP | 12 of 12 runs on the patched RTL, both stuck-at faults on bit 32 caught, 32'h25E0_1001 read on the final netlist | top sign-off (bench, faults), `make signoff` step top-idcode |
 | Top setup and hold, every mode | met at SS and FF | +9.6 ps at SS (shift +156.4 ps), +5.7 ps at FF | top sign-off |
-| Top's own size | 39,800 cells planned | 40,276 synthesized, 44,303 placed | top sign-off |
-| Engine size | about 126,000 placed cells (estimate) | 149,679 placed | top and bank sign-off |
+| Top's own size | 39,800 cells planned | 40,276 synthesized for release 1.1 (40,212 from the patched RTL), 44,353 placed after the ECO | top sign-off |
+| Engine size | about 126,000 placed cells (estimate) | 149,729 placed | top and bank sign-off |
 | Power at TT, sustained workload | (recorded) | 153.7 mW for the engine (estimate) | top sign-off |
 | Power by mode (vectorless) | (recorded) | func 187, shift 64, capture 259, bist 187 mW (estimates) | `make power-modes` on the release build |
-| Top clock latency, skew, slew | within the Specification's budget | 415.8 ps at SS, 97.3 ps, 35.9 ps; port registers within 25.3 ps of their mean | top sign-off |
-| Clock through both levels, flat, every mode | insertion 595 ps, skew 100 ps | 456.0 ps and 74.1 ps at slow, 281.7 ps and 54.6 ps at fast; setup +9.6 ps, hold +15.2 ps at slow and +5.7 ps at fast; 19,415 of 19,415 clock pins | `make signoff` step flat-timing |
+| Top clock latency, skew, slew | within the Specification's budget | 415.8 ps at SS, 97.3 ps, 37.6 ps; port registers within 25.4 ps of their mean | top sign-off |
+| Clock through both levels, flat, every mode | insertion 595 ps, skew 100 ps | 456.0 ps and 74.1 ps at slow, 281.7 ps and 54.6 ps at fast; setup +9.6 ps, hold +14.9 ps at slow and +5.7 ps at fast; 19,417 of 19,417 clock pins | `make signoff` step flat-timing |
 | Top slew, DRC, LVS | met | met, 0, pass | top sign-off |
 | Static IR drop, top | 1.8% | VDD 1.394%, VSS 1.599% (estimates) | top sign-off |
 | Scan shift, final netlists | every chain | bank 4 of 4, top 16 of 16 through the banks | `make signoff` steps bank-scan, top-scan |
 | Four-state reset simulation, final netlists | outputs known | bank 7, top 21 control outputs known for 400 cycles | `make signoff` steps bank-xsim, top-xsim |
-| March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 7 of 7 cases: clean, failing rows in macros 5, 9 and 19 reported, `trst_n` and `rst_n` in mid-BIST | `make signoff` step top-bist |
+| March C- BIST from the TAP, final netlists | passes, reports the failing macro and row | 7 of 7 cases: clean, failing rows in macros 5, 9 and 19 reported, `trst_n` and `rst_n` in mid-BIST | `make bist-sim` on the release 1.2 top after the step top-bist failed on the testbench's old record (run record Release 1.2 ECO) |
 | Hand-off views | read back | 128 items per level; the flat SDC times exactly as the original constraints (0.000 ps apart) in every mode and corner | `make handoff` on the release databases (Integration notes, section Hand-off views) |
 
 Figures that cross a register file rest on its typical-only Liberty, so they are estimates.
