@@ -32,8 +32,18 @@ foreach file $files {
     exit 1
   }
 }
-if {[llength $files]} {
-  lappend manifest {*}[split [string trim [exec sha256sum {*}$files]] "\n"]
+# A constraint file is hashed without its comment lines: a comment changes no result, so the reason
+# written beside an exception can be amended without building again.
+foreach file $files {
+  if {[file extension $file] eq ".sdc"} {
+    set channel [open $file]
+    set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*#}]
+    close $channel
+    set digest [lindex [exec sha256sum << [join $lines "\n"]] 0]
+  } else {
+    set digest [lindex [exec sha256sum $file] 0]
+  }
+  lappend manifest "$digest  $file"
 }
 set text [join $manifest "\n"]\n
 
