@@ -257,8 +257,8 @@ Resets
 
 Each reset clears only its own domain. ``trst_n`` needs ``tck`` to run, which departs from IEEE 1149.1, so the
 chip's TAP reset sequence must clock ``tck`` while ``trst_n`` is low. In ``shift`` and ``capture``
-(``test_mode`` at 1) both reset synchronizers are bypassed, and the tester holds both resets high. The reasons for
-the lengths are in the Specification, section Resets.
+(``test_mode`` at 1) both reset synchronizers are bypassed, and the tester holds both resets high while it
+shifts. The reasons for the lengths are in the Specification, section Resets.
 
 Power
 -----
@@ -395,10 +395,10 @@ stitched in placement order.
 
 The lockup latches give every crossing into a bank and between ``tck`` and ``clk`` half a shift cycle (2.5 ns)
 of hold margin. In ``shift`` and ``capture`` ``test_mode`` bypasses both reset synchronizers, so the tester holds
-``rst_n`` and ``trst_n`` high, and ``scan_en`` opens every clock gate. The scan shift simulation of the final
-netlists shifts 16 of 16 chains through the banks (``make scan-sim LEVEL=window_engine SCAN_STAGE=final``), with
-zero-delay cell models. Chip integration connects the 16 chains of each engine to its own scan access, 128
-chains for the eight engines.
+``rst_n`` and ``trst_n`` high while it shifts, and ``scan_en`` opens every clock gate. The scan shift simulation
+of the final netlists shifts 16 of 16 chains through the banks
+(``make scan-sim LEVEL=window_engine SCAN_STAGE=final``), with zero-delay cell models. Chip integration connects
+the 16 chains of each engine to its own scan access, 128 chains for the eight engines.
 
 TAP and BIST
 ~~~~~~~~~~~~

@@ -93,7 +93,7 @@ All ``clk`` ports are sampled and driven at the rising edge of ``clk``.
      - 1
      - 
      - south
-     - TAP clock, 20 ns, asynchronous to ``clk`` (the ``clk`` waveform in ``shift``)
+     - TAP clock, 20 to 50 ns, asynchronous to ``clk`` (the ``clk`` waveform in ``shift``)
    * - ``tms``
      - in
      - 1
@@ -364,9 +364,10 @@ Opens
    * - Open of a group whose slots are done but not released
      - Done slots contiguous from the base are released before the open changes anything. Done slots beyond a
        gap are cleared by the open, and their contributions are lost without a record.
-   * - Opens at H1 of both lanes in one cycle
-     - Lane 0's first, then lane 1's. For one group the second open's mask and start stand. While lane 0
-       presents opens back to back, lane 1's open waits.
+   * - Opens at H1 of both lanes
+     - The configuration unit serves one open at a time. When it is free it takes lane 0's open if one is at H1,
+       otherwise lane 1's. An open that reaches H1 while the other is served waits. For one group the open
+       served second stands.
    * - Counter read of a group against an open of it
      - A read issued before the open returns the old counts, and its record leaves before the open writes. A read
        behind the open on the same lane returns the counts of the new window.
@@ -417,8 +418,9 @@ Test logic and resets
    * - ``trst_n`` while ``done`` crosses into ``tck``
      - The finished run stands, and ``BIST_STATUS`` shows it once the TAP is out of reset.
    * - ``rst_n`` while ``done`` crosses into ``tck``
-     - The status is cleared, and the TAP's copy of ``done`` falls within two ``tck`` cycles. The result is
-       lost.
+     - The status is cleared and the result is lost. A capture up to three ``tck`` cycles and one ``clk`` cycle
+       after ``rst_n`` falls may still read the old status. From then until a report after the sweep,
+       ``BIST_STATUS`` reads 0.
    * - ``rst_n`` and ``trst_n`` together
      - Each domain resets. The request is 0 after the sweep, so ``BIST_STATUS`` reads 0.
    * - ``rst_n`` in the middle of a header transfer
@@ -427,8 +429,9 @@ Test logic and resets
    * - ``rst_n`` in the middle of a completion transfer
      - ``cpl_valid`` is low at the edge, so the record is not transferred, and it is lost.
    * - ``rst_n`` during a TAP shift
-     - The TAP is not affected and the shift completes. ``BIST_STATUS`` reads 0 from two ``tck`` cycles after
-       the reset until a report after the sweep.
+     - The TAP is not affected and the shift completes. A capture up to three ``tck`` cycles and one ``clk``
+       cycle after ``rst_n`` falls may still read the old status. From then until a report after the sweep,
+       ``BIST_STATUS`` reads 0.
    * - ``trst_n`` during a TAP shift
      - The shift is abandoned, the TAP is in Test-Logic-Reset and IDCODE is selected.
    * - ``trst_n`` during a header or completion transfer
@@ -443,8 +446,8 @@ TAP registers
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and four data registers: IDCODE, BYPASS,
 BIST_CTRL and BIST_STATUS. There is no boundary-scan register, so SAMPLE, PRELOAD and EXTEST are not provided, and their codes select
-BYPASS like every other unused code. The TAP runs on ``tck`` alone (20 ns, asynchronous to ``clk``), and only the
-BIST request and the BIST status cross between the two clocks.
+BYPASS like every other unused code. The TAP runs on ``tck`` alone (20 to 50 ns, asynchronous to ``clk``), and
+only the BIST request and the BIST status cross between the two clocks.
 
 - ``tms`` and ``tdi`` are sampled at the rising edge of ``tck``. ``tdo`` and ``tdo_en`` change at the falling edge,
   so a tester strobes ``tdo`` before each rising edge.
@@ -453,7 +456,8 @@ BIST request and the BIST status cross between the two clocks.
 - ``tdo_en`` rises at the falling edge after the TAP enters Shift-IR or Shift-DR and falls at the falling edge
   after it leaves. Outside the shift states ``tdo`` keeps its last value, and after ``trst_n`` both are 0.
 - Test-Logic-Reset is entered by ``trst_n`` (Specification, section Resets) or by five rising edges with ``tms``
-  high. It loads IDCODE into the instruction register and clears the BIST request.
+  high. It loads IDCODE into the instruction register and clears the BIST request. Entered by ``tms``, it does
+  both at the first rising edge of ``tck`` in Test-Logic-Reset, one after the edge that enters it.
 
 Instruction register
 ~~~~~~~~~~~~~~~~~~~~
@@ -551,7 +555,8 @@ BIST_CTRL
        and Update-DR writes it at the rising edge that leaves Update-DR. ``trst_n`` and Test-Logic-Reset clear it.
 
 The ``clk`` side takes the request through a 2-flop synchronizer. It starts a run only on a request that it has
-seen at 0 since the last run or reset, so a new run needs a 0 written first (Specification, section BIST).
+seen at 0 since the last run or reset, so a new run needs a 0 written first (Specification, section BIST). A 0
+seen at any time outside the reset sweep counts, also during the wait and sweep that end a run.
 
 BIST_STATUS
 ~~~~~~~~~~~
@@ -594,8 +599,8 @@ fails reads 41'h008_0000_64A5: ``done``, ``fail``, ``fail_macro`` 20, ``fail_row
 Running BIST from the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-BIST runs in the ``bist`` mode: ``test_mode`` and ``scan_en`` at 0, ``clk`` at 1.176 ns and ``tck`` at 20 ns or
-slower. Before the request is written, ``rst_n`` must have been released and the sweep after it finished (the
+BIST runs in the ``bist`` mode: ``test_mode`` and ``scan_en`` at 0, ``clk`` at 1.176 ns and ``tck`` at 20 to
+50 ns. Before the request is written, ``rst_n`` must have been released and the sweep after it finished (the
 readies are high 135 ``clk`` cycles after the release), since a request found standing at the end of that sweep is
 reported as aborted. The header valids are held low, and ``cpl_ready`` high, so that the drain ends.
 

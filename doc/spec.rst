@@ -230,7 +230,7 @@ Top units
 - ``window_state`` holds the base of every group (64 x 16 flops) and its two saturating 16-bit drop counters
   (stale and out-of-window). Each group's flops share one clock gate, enabled by any write to that group.
 - ``config_unit`` serves opens, runs the sweep after reset and after BIST, and runs the drain before BIST.
-- ``bank_link`` holds the credit counters (23 per bank at 16 entries, see Throughput) and the registers on every
+- ``bank_link`` holds the credit counters (24 per bank at 16 entries, see Throughput) and the registers on every
   path to and from the banks.
 - ``advance_unit`` runs the window-advance loop.
 - ``completion_port`` holds the response queue (four entries, reserved at H1), the release queue (eight entries of
@@ -504,8 +504,9 @@ engine idle an open spends nine cycles at H1.
 
 Because the open waits for an idle advance unit and an empty completion port, every done slot of the old window
 that is contiguous from the base is released, and its record leaves the engine, before the open changes any state.
-Done slots beyond a gap are discarded by the bank clear without a record. Opens at H1 of both lanes in one cycle
-are served lane 0 first, then lane 1.
+Done slots beyond a gap are discarded by the bank clear without a record. The configuration unit serves one open
+at a time. When it is free it takes lane 0's open if one is at H1, otherwise lane 1's. An open that reaches H1
+while the other is served waits. For one group the open served second stands.
 
 The sweep is the same write for every group with mask 0 and start 0, two cycles per group and 128 in all. It
 leaves every group closed, with base 0, every highest-seen value at 0xFFFF, counters 0 and clean bitmaps and done
@@ -534,7 +535,8 @@ ingress, so the banks enter and leave reset two cycles after the top.
 
 After release the configuration unit waits ``RESET_WAIT`` (4) cycles, so that the banks are out of reset, and runs
 the sweep. The readies rise 135 cycles after ``rst_n`` is released: two for the synchronizer, four of waiting,
-128 of sweep and one for the ready register.
+128 of sweep and one for the ready register. With ``test_mode`` at 1 the readies rise 133 cycles after ``rst_n``
+is released.
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles. The reset reaches the last bank flop on the third edge
 after it asserts (the top's copy register, the bank's ingress register, then the flop). In the test modes the
@@ -659,8 +661,9 @@ The request is one bit in the TAP's ``BIST_CTRL`` register (``tck`` domain). The
    has seen ``done`` low. If the macros were used it then clears ``bist_mode`` and runs the sweep. An abort
    during the drain, before the engines start, runs no sweep and leaves open groups open.
 6. It loads the status fields in the edge that raises ``done``, and the readies rise.
-7. A new run is accepted only after the request has been seen at 0, so the TAP writes 0 and then 1. The status
-   stands until the next run starts.
+7. A new run is accepted only after the request has been seen at 0, so the TAP writes 0 and then 1. A 0 seen at
+   any time outside the reset sweep counts, also during the wait and sweep that end a run. The status stands
+   until the next run starts.
 
 ``rst_n`` during BIST cancels the run. The engines become idle, the ``clk`` side is reset and the reset sweep runs.
 If the synchronized request is still 1 after that sweep, the ``clk`` side reports ``done`` with ``aborted`` and
@@ -675,7 +678,10 @@ Reported result
 The result says whether the run finished or was aborted and whether any macro failed. It names the
 lowest-numbered failing macro and that macro's first failing row in March order, and it carries one fail bit per
 macro. The fields are held stable while ``done`` is 1, and the TAP captures them only once its synchronized copy
-of ``done`` is 1. The register layout is in the Interface document, section TAP registers.
+of ``done`` is 1. The ``tck`` period is bounded at 50 ns because ``rst_n`` clears ``done`` but not the fields, and
+with ``tck`` at 50 ns or faster the TAP's copy of ``done`` has fallen before the report that follows the reset
+sweep reloads them (142 ``clk`` cycles or 167 ns after ``rst_n`` falls, at the earliest). The register layout is
+in the Interface document, section TAP registers.
 
 Sizes and margins
 -----------------
