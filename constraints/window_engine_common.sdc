@@ -111,10 +111,12 @@ set_max_delay -ignore_clock_latency $clk_period -from $done_register -to $done_s
 set_false_path -hold -from $done_register -to $done_sync
 
 # The status fields are held while the synchronized done flag lets the TAP capture them, so they
-# are bounded at one clk period instead of timed.
+# are bounded at one clk period instead of timed. This holds with tck at 50 ns or faster, since the
+# TAP's copy of done has then fallen before the report after a reset sweep reloads the fields.
 set_max_delay -ignore_clock_latency $clk_period -from $status_registers -to $status_capture
 
-# The status fields do not change in the tck cycles around their capture.
+# The status fields do not change in the tck cycles around their capture while tck runs at 50 ns or
+# faster.
 set_false_path -hold -from $status_registers -to $status_capture
 
 # Lockup latches around the TAP's scan segment exist once the chains are stitched.
