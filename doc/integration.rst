@@ -252,11 +252,11 @@ Resets
    * - ``trst_n``
      - ``tck``
      - asynchronous, into the TAP's reset synchronizer
-     - 2 rising edges of ``tck``, with ``tck`` running
+     - 1 ns, with ``tck`` running or stopped
      - the TAP leaves Test-Logic-Reset at the third rising edge at the earliest
 
-Each reset clears only its own domain. ``trst_n`` needs ``tck`` to run, which departs from IEEE 1149.1, so the
-chip's TAP reset sequence must clock ``tck`` while ``trst_n`` is low. In ``shift`` and ``capture``
+Each reset clears only its own domain. ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 requires, so
+the chip's TAP reset needs no ``tck`` cycles while ``trst_n`` is low. In ``shift`` and ``capture``
 (``test_mode`` at 1) both reset synchronizers are bypassed, and the tester holds both resets high while it
 shifts. The reasons for the lengths are in the Specification, section Resets.
 
@@ -368,7 +368,9 @@ Test
 Scan
 ~~~~
 
-Every flop is a scan flop but the four of the two reset synchronizers, which have an asynchronous clear. The top
+Every flop is in a chain but the four of the two reset synchronizers. The TAP's 23 registers that ``trst_n`` clears
+or sets asynchronously have no scan flop of their own, since no ASAP7 scan flop has an asynchronous clear. Each is a
+DFFASRHQNx1 behind an AO22 that takes the scan input while ``scan_en`` is high, so it shifts like a scan flop. The top
 has 16 chains, and top chain ``i`` is a segment of top flops, a DLLx1 lockup latch and chain ``i mod 4`` of bank
 ``i / 4``, ending at ``scan_out[i]``. Chain 13 carries the TAP's ``tck`` flops at the end of its top segment,
 behind a lockup latch from ``clk`` to ``tck``, and its latch into bank 3 is clocked by ``tck``. Chains are
@@ -460,7 +462,7 @@ Placing eight engines
   are clocked to match that engine's mean port-register arrival, and a chip clock tree that reaches the eight
   clock pins at different times moves each neighbour pair with its engine.
 - Resets and test. ``rst_n``, ``trst_n``, ``test_mode`` and ``scan_en`` are per engine. The resets need the
-  minimum lengths above at every engine, with ``tck`` running during ``trst_n``.
+  minimum lengths above at every engine.
 
 Hand-off views
 --------------

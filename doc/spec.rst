@@ -294,7 +294,8 @@ H1 issues a packet unless one of these holds:
 - a counter read finds no free response entry
 - both lanes hold data headers for one pointer macro, or both hold data headers for one bank that has fewer than
   two credits, or both hold counter reads with fewer than two free response entries. One lane then waits a
-  cycle, by a round-robin turn that lane 0 holds after reset and that passes at every such clash.
+  cycle, by a round-robin turn that lane 0 holds after reset and that passes each time a lane issues in such a
+  clash.
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -546,17 +547,18 @@ so the pin must cover four edges. We require twice that.
 trst_n
 ~~~~~~
 
-``trst_n`` asserts asynchronously into the TAP's reset synchronizer, and the TAP flops take a synchronous reset
-from its output. It moves the TAP to Test-Logic-Reset, loads IDCODE into the instruction register, clears the BIST
-request, clears the synchronizer of the BIST done flag, and sets ``tdo`` and ``tdo_en`` to 0. The ``clk`` domain
-sees the request fall, which aborts a BIST run in progress (see BIST). Otherwise ``trst_n`` has no effect on
-``clk`` logic.
+``trst_n`` asserts asynchronously into the TAP's reset synchronizer, whose output clears or sets the TAP's state,
+instruction, BIST request, ``tdo`` and ``tdo_en`` registers asynchronously, whether ``tck`` runs or not. It moves
+the TAP to Test-Logic-Reset, loads IDCODE into the instruction register, clears the BIST request and sets ``tdo``
+and ``tdo_en`` to 0. The synchronizer of the BIST done flag clears at the first rising edge of ``tck`` in reset.
+The ``clk`` domain sees the request fall, which aborts a BIST run in progress (see BIST). Otherwise ``trst_n`` has
+no effect on ``clk`` logic.
 
-``trst_n`` must be held low across at least 2 rising edges of ``tck``, with ``tck`` running. The TAP flops reset
-only at a clock edge, and ``tdo`` and ``tdo_en`` are falling-edge flops, so the reset must span a falling edge,
-which two rising edges guarantee. This departs from IEEE 1149.1, where TRST needs no clock. The synchronizer holds
-the TAP in reset for two more rising edges after ``trst_n`` rises, so the TAP leaves Test-Logic-Reset at the third
-rising edge at the earliest. A tester holds TMS high or idles for two ``tck`` cycles first.
+``trst_n`` must be held low for at least 1 ns, with ``tck`` running or stopped. The synchronizer's flops and, in
+the test modes, the TAP's registers need a low pulse of 30 to 80 ps at the slow corner, and we require over ten
+times that. The synchronizer holds the TAP in reset for two rising edges of ``tck`` after ``trst_n`` rises, so the
+TAP leaves Test-Logic-Reset at the third rising edge at the earliest. A tester holds TMS high or idles for two
+``tck`` cycles first.
 
 Modes
 -----

@@ -83,7 +83,9 @@
       "+test=crossings",
       "+test=tap",
       "+test=bist",
-      "+test=workload"
+      "+test=workload",
+      "+test=read_share",
+      "+test=tap_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,7 +2,7 @@
 # A TAP read of IDCODE on the top's netlist with four copies of the bank's, in Icarus with the kit's
 # zero-delay cell models, built as make bist-sim builds its simulation. IDCODE_EXPECT is written as
 # in the RTL (32'h25E01001) or as bare hex digits.
-IDCODE_NETLIST ?= $(BUILD)/eco/window_engine/final.v
+IDCODE_NETLIST ?= $(BUILD)/eco13/window_engine/final.v
 IDCODE_BANK_NETLIST ?= $(BANK)/final.v
 IDCODE_EXPECT ?= 32'h25E01001
 IDCODE_WORK ?= $(BUILD)/idcode_read

@@ -28,11 +28,13 @@ step() {
 step function signoff run signoff/window_engine.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
   --out build/signoff/ci-function
 
-# RELEASE 1.2 FUNCTION
-# The ECO's patches applied to a copy of the frozen RTL and bench, which the function checks read.
-step eco-src make eco-src
-step eco-function signoff run signoff/window_engine_eco.toml --only design,bench,mutants,coverage -j "$jobs" \
-  --out build/signoff/ci-eco-function
+# RELEASED TOP FUNCTION
+# The release 1.2 and 1.3 patches applied to a copy of the frozen RTL and bench, which the function
+# checks read. The new tests of release 1.3 must also fail on release 1.2's RTL.
+step eco13-src make eco13-src
+step eco13-function signoff run signoff/window_engine_eco13.toml --only design,bench,mutants,coverage -j "$jobs" \
+  --out build/signoff/ci-eco13-function
+step eco13-bench-frozen make eco13-bench-frozen THREADS="$threads"
 
 # BANK THROUGH PLACEMENT
 # The placement stage stops on warnings while the constraints are read, on unconstrained

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS from the committed files, applies the release 1.2 ECO to the top, runs
-# the sign-off command on the bank and the changed top and then the project's own checks, and ends
-# with the count of steps.
+# Builds both levels to GDS from the committed files, applies the release 1.2 and 1.3 ECOs to the
+# top, runs the sign-off command on the bank and the changed top and then the project's own checks,
+# sets the manufacturer identity on a copy in metal and signs that off, and ends with the count of
+# steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,15 +46,30 @@ step bank-flow make bank THREADS="$threads"
 bank_steps=$!
 
 # TOP
-# Release 1.1's top is rebuilt from the frozen files, and the release 1.2 ECO changes it in build/eco,
-# a build folder of its own that links the bank.
+# Release 1.1's top is rebuilt from the frozen files, the release 1.2 ECO changes it in build/eco, and
+# the release 1.3 ECO changes that in build/eco13. Each is a build folder of its own that links the
+# bank.
 step top-flow make top THREADS="$threads"
 step eco-flow make eco-functional THREADS="$threads"
+step eco13-flow make eco13-functional THREADS="$threads"
+
+# MANUFACTURER IDENTITY
+# The test value 0x555 is set in metal on a copy of the released top, beside the top's sign-off. Its
+# router keeps to six threads, so both fit in the machine's memory.
+(
+  step identity-flow make idcode MANUFACTURER=0x555
+  step identity-read make idcode-read IDCODE_NETLIST=build/identity/window_engine/final.v IDCODE_EXPECT=25E01AAB \
+    IDCODE_WORK=build/identity/idcode_read
+) &
+identity_steps=$!
+
 wait "$bank_steps"
-eco=build/eco
-mkdir -p $eco/signoff
-ln -sfn ../../signoff/window_bank $eco/signoff/window_bank
-step top-signoff signoff run signoff/window_engine_eco.toml -j "$jobs" --out $eco/signoff/window_engine "${release[@]}"
+eco=build/eco13
+for folder in $eco build/identity; do
+  mkdir -p $folder/signoff
+  ln -sfn ../../signoff/window_bank $folder/signoff/window_bank
+done
+step top-signoff signoff run signoff/window_engine_eco13.toml -j "$jobs" --out $eco/signoff/window_engine "${release[@]}"
 step top-checks make checks LEVEL=window_engine BUILD=$eco THREADS="$threads"
 step top-scan make scan-sim LEVEL=window_engine SCAN_STAGE=final BUILD=$eco
 step top-xsim make xsim LEVEL=window_engine BUILD=$eco
@@ -66,8 +82,12 @@ step flat-timing make flat-timing BUILD=$eco THREADS="$threads"
 # HAND-OFF VIEWS
 step handoff make handoff HANDOFF_TOP_DIR=$eco/window_engine THREADS="$threads"
 
-# Fifteen steps: a background step that never reported counts as a failure.
+# IDENTITY SIGN-OFF
+wait "$identity_steps"
+step identity-signoff make idcode-signoff MANUFACTURER=0x555 THREADS="$jobs" SIGNOFF_OPTIONS="${release[*]}"
+
+# Nineteen steps: a background step that never reported counts as a failure.
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
-echo "$passed passed, $failed failed of 15 steps"
-[ "$passed" -eq 15 ] && [ "$failed" -eq 0 ]
+echo "$passed passed, $failed failed of 19 steps"
+[ "$passed" -eq 19 ] && [ "$failed" -eq 0 ]

@@ -7,12 +7,12 @@ synth = "build/identity/synth/synth.v"
 odb = "build/identity/window_engine/final.odb"
 gds = "build/identity/window_engine/final.gds"
 
-# RELEASE 1.2 START
-# The identity is set in metal alone on the ECO's top, and the RTL that it is compared with is the
-# patched copy with the same MANUFACTURER. At most the 11 strap nets are routed again. The test value
-# 0x555 moves six of them.
+# RELEASE 1.3 START
+# The identity is set in metal alone on the released top, and the RTL that it is compared with is
+# the patched copy with the same MANUFACTURER. At most the 11 strap nets are routed again. The test
+# value 0x555 moves six of them.
 [frozen]
-start = "build/eco/window_engine/final.odb"
+start = "build/eco13/window_engine/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 reason = "a strap bit moves from the TIELO to the TIEHI output of its own pair in metal and vias, and no cell changes"
 
