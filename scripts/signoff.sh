@@ -53,38 +53,42 @@ step top-flow make top THREADS="$threads"
 step eco-flow make eco-functional THREADS="$threads"
 step eco13-flow make eco13-functional THREADS="$threads"
 
-# MANUFACTURER IDENTITY
-# The test value 0x555 is set in metal on a copy of the released top, beside the top's sign-off. Its
-# router keeps to six threads, so both fit in the machine's memory.
-(
-  step identity-flow make idcode MANUFACTURER=0x555
-  step identity-read make idcode-read IDCODE_NETLIST=build/identity/window_engine/final.v IDCODE_EXPECT=25E01AAB \
-    IDCODE_WORK=build/identity/idcode_read
-) &
-identity_steps=$!
-
 wait "$bank_steps"
 eco=build/eco13
 for folder in $eco build/identity; do
   mkdir -p $folder/signoff
   ln -sfn ../../signoff/window_bank $folder/signoff/window_bank
 done
+
+# SIMULATIONS AND HAND-OFF
+# These read the final netlist and database alone, so they run beside the rest.
+(
+  step top-scan make scan-sim LEVEL=window_engine SCAN_STAGE=final BUILD=$eco
+  step top-xsim make xsim LEVEL=window_engine BUILD=$eco
+  step top-bist make bist-sim BUILD=$eco BIST_PACKAGE=$eco/src/rtl/common/window_pkg.sv
+  step top-idcode make idcode-read IDCODE_NETLIST=$eco/window_engine/final.v
+  step handoff make handoff HANDOFF_TOP_DIR=$eco/window_engine THREADS="$threads"
+) &
+simulation_steps=$!
+
+# MANUFACTURER IDENTITY
+# The test value 0x555 is set in metal on a copy of the released top. Its detailed route needs about
+# half the machine's memory, so it runs before the top's sign-off, and its own sign-off beside it.
+step identity-flow make idcode MANUFACTURER=0x555
+(
+  step identity-read make idcode-read IDCODE_NETLIST=build/identity/window_engine/final.v IDCODE_EXPECT=25E01AAB \
+    IDCODE_WORK=build/identity/idcode_read
+  step identity-signoff make idcode-signoff MANUFACTURER=0x555 THREADS="$jobs" SIGNOFF_OPTIONS="${release[*]}"
+) &
+identity_steps=$!
+
 step top-signoff signoff run signoff/window_engine_eco13.toml -j "$jobs" --out $eco/signoff/window_engine "${release[@]}"
 step top-checks make checks LEVEL=window_engine BUILD=$eco THREADS="$threads"
-step top-scan make scan-sim LEVEL=window_engine SCAN_STAGE=final BUILD=$eco
-step top-xsim make xsim LEVEL=window_engine BUILD=$eco
-step top-bist make bist-sim BUILD=$eco BIST_PACKAGE=$eco/src/rtl/common/window_pkg.sv
-step top-idcode make idcode-read IDCODE_NETLIST=$eco/window_engine/final.v
 
 # ACROSS THE HIERARCHY
+# Flat timing reads the netlists that the sign-off wrote.
 step flat-timing make flat-timing BUILD=$eco THREADS="$threads"
-
-# HAND-OFF VIEWS
-step handoff make handoff HANDOFF_TOP_DIR=$eco/window_engine THREADS="$threads"
-
-# IDENTITY SIGN-OFF
-wait "$identity_steps"
-step identity-signoff make idcode-signoff MANUFACTURER=0x555 THREADS="$jobs" SIGNOFF_OPTIONS="${release[*]}"
+wait "$simulation_steps" "$identity_steps"
 
 # Nineteen steps: a background step that never reported counts as a failure.
 passed=$(grep -c '^PASS' "$results")
