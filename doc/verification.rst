@@ -967,6 +967,134 @@ Every run used release 1.1's final bank. Icarus refused the ECO's final netlist 
 ECO stage adds carry the names of their own output nets (``eco_last_select`` and others), and a module's nets and
 instances share one name space. The copy with those instances renamed was made outside the repository.
 
+Release 1.3 bench
+-----------------
+
+Release 1.3 changes two behaviours of the top: the round-robin turn of the issue arbiter passes only when a lane
+issues in a clash (Specification, section Header lane), and ``trst_n`` resets the TAP without a ``tck`` edge
+(section Resets). The release 1.3 bench is ``eco/1.3/bench.patch``, which ``make eco13-src`` applies to the copy in
+``build/eco13/src`` after the release 1.2 patches and ``eco/1.3/rtl.patch``. It adds the runs ``read_share`` and
+``tap_reset`` and leaves the twelve runs before it unchanged. ``make eco13-bench`` runs all fourteen on the patched
+RTL, and ``make eco13-bench-frozen`` runs the two new ones on release 1.2's RTL, where both must fail.
+
+The new runs need four additions to the bench:
+
+- The ``tck`` process can stop the clock at either level and restart it, with the first edge a half period later.
+- ``cpl_ready`` can be driven high one cycle in a fixed number of cycles.
+- A watch samples ``tdo`` and ``tdo_en`` at every ``clk`` edge while the TAP is held in reset.
+- ``tap_reset`` stops at its twentieth mismatch instead of the tenth, since each of its parts is judged on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 72 14
+
+   * - Run
+     - What it drives and checks
+     - Cycles
+   * - ``read_share``
+     - from an idle engine after ``rst_n``, counter reads offered on both lanes in every cycle, with ``cpl_ready``
+       high one cycle in two for 2,000 cycles and one cycle in four for 3,000 cycles; prints each lane's reads and
+       longest gap
+     - 5,820
+   * - ``tap_reset``
+     - power-up with ``trst_n`` low and ``tck`` stopped, ``trst_n`` in Shift-DR and in mid-BIST with ``tck``
+       stopped at either level; prints the cycles from ``trst_n`` to the rise of the readies
+     - 15,439
+
+Counter reads on both lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pattern starts with ``rst_n`` and runs from the first cycle with the readies high. Lane 0 reads even groups and
+lane 1 odd groups, so every response is exact. Each lane offers the next read in the cycle after one is taken,
+so both lanes offer a read in every cycle. The response queue fills at once and then frees one entry every two or
+four cycles.
+
+The bench sees H1 only through the ports. In this traffic each lane's skid buffer is full, so a lane takes a packet
+a fixed delay after its H1 issues, and the gap between two reads taken on a lane is the gap between two issues. The
+run measures each lane's longest gap in the window, counting the end of the window as a take.
+
+At a clash one lane issues and the other waits, and the turn passes each time a lane issues (Specification, section
+Header lane). With one entry freed every ``P`` cycles the lanes take them in turn, so each lane takes a read every
+``2P`` cycles. The run fails unless, for each pattern:
+
+- the lanes together take at least 90% of the ``1/P`` reads per cycle that the freed entries allow
+- each lane takes between 45% and 55% of the reads taken
+- no gap on either lane exceeds ``4P`` cycles (8 and 16), which allows for the phase of the first clash
+
+TAP reset with tck stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run has three parts.
+
+- Power-up. ``trst_n`` stays low and ``tck`` stopped from time 0 until 200 cycles after the readies rise, which
+  must not fall in that time. ``trst_n`` then rises and ``tck`` starts with ``tms`` low. ``tdo`` and ``tdo_en``
+  must stay 0 from time 0 until the TAP is in Run-Test/Idle. A data register scan without an instruction scan must
+  read IDCODE, ``BIST_STATUS`` must read 0 and ``BIST_CTRL`` must capture 0.
+- Shift-DR. After both resets the TAP is taken into Shift-DR of IDCODE and stopped where ``tdo`` carries bit 12,
+  which is 1, once with ``tck`` low and once high. ``tdo_en`` and ``tdo`` must be 1 before ``trst_n``. ``trst_n``
+  is low for 150 cycles, and ``tck`` starts 20 cycles after it rises. ``tdo`` and ``tdo_en`` must be 0 from the
+  fall of ``trst_n`` until Run-Test/Idle, and a data register scan without an instruction scan must read IDCODE.
+- Mid-BIST. The engine is idle with ``cpl_ready`` high, and ``BIST_CTRL`` is written to 1 by the scans of the
+  Interface document (section Running BIST from the TAP). 123 cycles after the readies fall ``tck`` stops, and
+  ``trst_n`` is low for 1, 3, 20 and 118 ns in four runs, with ``tck`` stopped low, high, low and high. 1 ns is
+  the shortest ``trst_n`` of the Specification (section trst_n), and the others are about 2.5, 17 and 100 ``clk``
+  cycles. ``tck`` stays stopped until the readies rise.
+
+In the mid-BIST part the request falls with ``trst_n``, so the run is aborted, and the readies rise after the
+request crossing, the wait of 64 cycles and the sweep of 134 (Specification, section Run and abort). The readies
+must rise between 198 and 214 cycles after ``trst_n`` falls, which leaves 16 cycles for the crossing and the abort.
+A run that goes on keeps them low for about 850 cycles. Once ``tck`` runs, a data register scan without an
+instruction scan must read IDCODE, ``BIST_STATUS`` must read 41'h000_0000_0003 (``done`` and ``aborted``) and
+``BIST_CTRL`` must capture 0.
+
+Results
+~~~~~~~
+
+Both RTL versions ran all fourteen runs of this bench in ``flow/bench.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Reads of lane 0 and lane 1, one cycle in two
+     - 1,000 and 6
+     - 503 and 503
+   * - Longest gap of lane 0 and lane 1, one cycle in two
+     - 5 and 1,990
+     - 4 and 5
+   * - Reads of lane 0 and lane 1, one cycle in four
+     - 6 and 754
+     - 380 and 380
+   * - Longest gap of lane 0 and lane 1, one cycle in four
+     - 2,989 and 4
+     - 8 and 8
+   * - Readies after ``trst_n`` of 1, 3, 20 and 118 ns, in cycles
+     - 857, 849, 857 and 849
+     - 203 in each
+   * - ``BIST_STATUS`` after those runs
+     - 41'h000_0000_0001
+     - 41'h000_0000_0003
+   * - ``tdo_en`` and ``tdo`` high with the TAP in reset (Shift-DR, ``tck`` low and high)
+     - 187 of 246 and 178 of 238 cycles
+     - 0
+   * - ``read_share``
+     - fails (6 messages)
+     - passes
+   * - ``tap_reset``
+     - fails (10 messages)
+     - passes
+   * - The twelve runs before
+     - pass, same cycle counts as the release 1.2 bench
+     - pass
+
+On release 1.2 the TAP of the mid-BIST part reached Test-Logic-Reset at the first ``tck`` edge after the readies
+rose, because the reset synchronizer had been cleared, so IDCODE and ``BIST_CTRL`` read as expected there. On the
+repaired RTL ``counters`` takes 8,603 cycles (8,461 on release 1.2), ``crossings`` 30,321 (30,489) and ``random``
+12,511 (12,497). The other runs keep their counts.
+
 Other weaknesses
 ----------------
 
@@ -1024,3 +1152,10 @@ Other weaknesses
   step then fails on a split advance rather than passing.
 - ``make idcode-read`` checks IDCODE and its length only. The other TAP registers are read on a netlist by
   ``make bist-sim``.
+- The power-up part of ``tap_reset`` passes with or without the asynchronous reset, because Verilator starts every
+  flop at 0, the reset value of ``tdo``, ``tdo_en`` and the request. With random start values
+  (``+verilator+rand+reset+2``, seeds 1 to 8) release 1.2 failed it in five seeds and the patched RTL in two, with
+  ``BIST_STATUS`` reading ``done`` and ``aborted``, since Verilator applies an asynchronous reset only at an edge
+  and ``trst_n`` held low from time 0 gives none. The Shift-DR and mid-BIST parts are the evidence for the repair.
+- ``read_share`` sees H1 only through the ports. Its gaps are those between reads taken on a lane, which equal the
+  gaps between issues only while the lane's skid buffer stays full, as it does in that traffic.
