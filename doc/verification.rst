@@ -973,22 +973,24 @@ Release 1.3 bench
 Release 1.3 changes two behaviours of the top: the round-robin turn of the issue arbiter passes only when a lane
 issues in a clash (Specification, section Header lane), and ``trst_n`` resets the TAP without a ``tck`` edge
 (section Resets). The release 1.3 bench is ``eco/1.3/bench.patch``, which ``make eco13-src`` applies to the copy in
-``build/eco13/src`` after the release 1.2 patches and ``eco/1.3/rtl.patch``. It adds the runs ``read_share`` and
-``tap_reset`` and leaves the twelve runs before it unchanged. ``make eco13-bench`` runs all fourteen on the patched
-RTL, and ``make eco13-bench-frozen`` runs the two new ones on release 1.2's RTL, where both must fail.
+``build/eco13/src`` after the release 1.2 patches and ``eco/1.3/rtl.patch``. It adds two tests, ``read_share`` and
+``tap_reset``. The sign-off bench keeps to twelve runs, so the run ``counters`` begins with both patterns of
+``read_share``, and the run ``tap`` begins with the power-up part of ``tap_reset`` and ends with its other parts.
+``make eco13-bench`` runs the twelve runs on the patched RTL, and ``make eco13-bench-frozen`` runs ``read_share``,
+``tap_reset``, ``counters`` and ``tap`` on release 1.2's RTL, where all four must fail.
 
-The new runs need four additions to the bench:
+The new tests need four additions to the bench:
 
 - The ``tck`` process can stop the clock at either level and restart it, with the first edge a half period later.
 - ``cpl_ready`` can be driven high one cycle in a fixed number of cycles.
 - A watch samples ``tdo`` and ``tdo_en`` at every ``clk`` edge while the TAP is held in reset.
-- ``tap_reset`` stops at its twentieth mismatch instead of the tenth, since each of its parts is judged on its own.
+- ``tap_reset`` and ``tap`` stop at their twentieth mismatch instead of the tenth, since each part is judged on its own.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 72 14
 
-   * - Run
+   * - Test
      - What it drives and checks
      - Cycles
    * - ``read_share``
@@ -1000,6 +1002,12 @@ The new runs need four additions to the bench:
      - power-up with ``trst_n`` low and ``tck`` stopped, ``trst_n`` in Shift-DR and in mid-BIST with ``tck``
        stopped at either level; prints the cycles from ``trst_n`` to the rise of the readies
      - 15,439
+   * - ``counters``
+     - ``read_share``, then the run as before
+     - 14,128
+   * - ``tap``
+     - the power-up part of ``tap_reset``, the run as before, then the Shift-DR and mid-BIST parts
+     - 27,293
 
 Counter reads on both lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1050,7 +1058,7 @@ instruction scan must read IDCODE, ``BIST_STATUS`` must read 41'h000_0000_0003 (
 Results
 ~~~~~~~
 
-Both RTL versions ran all fourteen runs of this bench in ``flow/bench.tcl``.
+The patched RTL ran the twelve runs of this bench, and release 1.2's RTL the four tests that must fail, in ``flow/bench.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -1086,14 +1094,14 @@ Both RTL versions ran all fourteen runs of this bench in ``flow/bench.tcl``.
    * - ``tap_reset``
      - fails (10 messages)
      - passes
-   * - The twelve runs before
-     - pass, same cycle counts as the release 1.2 bench
+   * - ``counters`` and ``tap``
+     - fail (6 and 10 messages)
      - pass
 
 On release 1.2 the TAP of the mid-BIST part reached Test-Logic-Reset at the first ``tck`` edge after the readies
 rose, because the reset synchronizer had been cleared, so IDCODE and ``BIST_CTRL`` read as expected there. On the
-repaired RTL ``counters`` takes 8,603 cycles (8,461 on release 1.2), ``crossings`` 30,321 (30,489) and ``random``
-12,511 (12,497). The other runs keep their counts.
+patched RTL all twelve runs pass, and ``crossings`` takes 30,321 cycles (30,489 on release 1.2) and ``random``
+12,511 (12,497). The other ten runs were not run again on release 1.2's RTL with this bench.
 
 Other weaknesses
 ----------------

@@ -83,9 +83,7 @@
       "+test=crossings",
       "+test=tap",
       "+test=bist",
-      "+test=workload",
-      "+test=read_share",
-      "+test=tap_reset"
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",

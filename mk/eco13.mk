@@ -42,9 +42,13 @@ $(ECO13_FROZEN)/src/applied.txt: $(ECO13)/stamps/src.hash
 	patch -p1 --no-backup-if-mismatch -d $(ECO13_FROZEN)/src < $(ECO13_BENCH_PATCH)
 	echo $(ECO13_BENCH_PATCH) > $@
 
-eco13-bench-frozen: $(ECO13_FROZEN)/src/applied.txt
-	@runs=$$(grep -c '"+test=' eco/1.3/window_engine_frozen.json); \
-	tclsh flow/bench.tcl eco/1.3/window_engine_frozen.json $(ECO13_FROZEN)/bench $(THREADS) > $(ECO13_FROZEN)/bench.txt; \
+# ECO13_FROZEN_JSON names another design file for the check's bad input, which points at the patched
+# RTL, where the new tests pass (make eco13-bench-frozen-bad-input).
+ECO13_FROZEN_JSON ?= eco/1.3/window_engine_frozen.json
+
+eco13-bench-frozen: $(ECO13_FROZEN)/src/applied.txt $(ECO13_SRC)/applied.txt
+	@runs=$$(grep -c '"+test=' $(ECO13_FROZEN_JSON)); \
+	tclsh flow/bench.tcl $(ECO13_FROZEN_JSON) $(ECO13_FROZEN)/bench $(THREADS) > $(ECO13_FROZEN)/bench.txt; \
 	status=$$?; \
 	cat $(ECO13_FROZEN)/bench.txt; \
 	failed=$$(grep -c '^FAIL ' $(ECO13_FROZEN)/bench.txt); \
@@ -53,6 +57,16 @@ eco13-bench-frozen: $(ECO13_FROZEN)/src/applied.txt
 	  echo "FAIL eco13-bench-frozen: $$failed of $$runs new tests fail on release 1.2, all must"; exit 1; \
 	fi; \
 	echo "PASS eco13-bench-frozen: all $$runs new tests fail on release 1.2"
+
+.PHONY: eco13-bench-frozen-bad-input
+eco13-bench-frozen-bad-input:
+	@if $(MAKE) --no-print-directory eco13-bench-frozen ECO13_FROZEN_JSON=tests/cases/eco13_frozen_bad.json \
+	    > $(ECO13_FROZEN)/bad_input.txt 2>&1; then \
+	  echo "FAIL eco13-bench-frozen-bad-input: the check passed on the patched RTL"; exit 1; \
+	fi; \
+	grep -q "^FAIL eco13-bench-frozen: 0 of 4" $(ECO13_FROZEN)/bad_input.txt || \
+	  { tail -n 5 $(ECO13_FROZEN)/bad_input.txt; echo "FAIL eco13-bench-frozen-bad-input: no verdict line"; exit 1; }; \
+	echo "PASS eco13-bench-frozen-bad-input: the check fails when the new tests pass"
 
 # RESYNTHESIS
 # The patched RTL is synthesized as the flow synthesizes the top. Sign-off proves the changed layout

@@ -107,7 +107,42 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
      begin
        int rank;
        int tickets[2][$];
-@@ -2369,6 +2393,235 @@
+@@ -1508,8 +1532,11 @@
+   endtask
+ 
+   // COUNTER READ TEST
++  // The run counters begins with the reads on both lanes, since the bench keeps to twelve runs.
+   task automatic test_counters();
+-    cycle_limit = 30000;
++    cycle_limit = 40000;
++    read_share(2, 2000);
++    read_share(4, 3000);
+     for (int group = 0; group < 64; group++)
+       for (int rank = 0; rank < 64; rank++)
+         model.plan_lane[group][rank] = group % 2;
+@@ -2116,7 +2143,9 @@
+     bit [40:0] status;
+     bit [127:0] result;
+     bit [31:0] word;
+-    cycle_limit = 40000;
++    cycle_limit = 60000;
++    error_limit = 20;
++    tap_power_up();
+     traffic.random_plan();
+     traffic.random_settings();
+     traffic.active_high = 7;
+@@ -2191,6 +2220,10 @@
+     bist_read(status);
+     check_status("before any run", status, 0, 0, 0, 0, 0, '0);
+     read_idcode("final read");
++    traffic.kind = window_traffic::NONE;
++    cpl_mode = CPL_HIGH;
++    wait_quiet();
++    tap_stopped_resets();
+     finish_run();
+   endtask
+ 
+@@ -2369,6 +2402,242 @@
      finish_run();
    endtask
  
@@ -307,14 +342,9 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
 +    bist_write(1'b0);
 +  endtask
 +
-+  // Each part is judged on its own, so this run stops only at its twentieth mismatch
-+  task automatic test_tap_reset();
++  // Power-up with trst_n low and tck stopped
++  task automatic tap_power_up();
 +    bit [40:0] status;
-+    cycle_limit = 40000;
-+    error_limit = 20;
-+    cpl_mode = CPL_HIGH;
-+
-+    // Power-up with trst_n low and tck stopped
 +    readies_low_max = 0;
 +    tick(200);
 +    if (readies_low_max > 0)
@@ -327,7 +357,9 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
 +    bist_read(status);
 +    check_status("power-up", status, 0, 0, 0, 0, 0, '0);
 +    bist_write(1'b0);
++  endtask
 +
++  task automatic tap_stopped_resets();
 +    // Shift-DR, tck stopped at each level
 +    shift_reset(1'b0);
 +    shift_reset(1'b1);
@@ -337,13 +369,23 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
 +    bist_reset(3, 1'b1);
 +    bist_reset(20, 1'b0);
 +    bist_reset(118, 1'b1);
++  endtask
++
++  // Each part is judged on its own, so these runs stop only at their twentieth mismatch. The run tap ends with the
++  // same parts, since the bench keeps to twelve runs.
++  task automatic test_tap_reset();
++    cycle_limit = 40000;
++    error_limit = 20;
++    cpl_mode = CPL_HIGH;
++    tap_power_up();
++    tap_stopped_resets();
 +    finish_run();
 +  endtask
 +
    // RUN
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -2383,6 +2636,7 @@
+@@ -2383,6 +2652,7 @@
      started = 1'b0;
      timeout_what = "";
      cycle_limit = 100000;
@@ -351,22 +393,22 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
      traffic.kind = window_traffic::NONE;
      cpl_mode = CPL_HIGH;
      cpl_percent = 100;
-@@ -2422,8 +2676,13 @@
+@@ -2422,8 +2692,13 @@
      tap_background = 1'b0;
      tap_background_reads = 0;
      macro_fault_pkg::fault_enable = 1'b0;
 +    tap_watch = 1'b0;
  
 -    // Both resets from time 0
-+    // Both resets from time 0. The run tap_reset keeps trst_n low and tck stopped through power-up.
-+    if (test_name == "tap_reset") begin
++    // Both resets from time 0. The runs tap and tap_reset keep trst_n low and tck stopped through power-up.
++    if (test_name inside {"tap", "tap_reset"}) begin
 +      tck_run = 1'b0;
 +      watch_tap();
 +    end
      rst_n = 1'b0;
      trst_n = 1'b0;
      tms = 1'b1;
-@@ -2438,15 +2697,17 @@
+@@ -2438,15 +2713,17 @@
      cpl_ready = 1'b1;
      $display("run %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
      #(2.5 * 2.0 * tck_half);
@@ -387,7 +429,7 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
        $display("BENCH FAIL: unknown test %s", test_name);
        $finish(0);
      end
-@@ -2526,4 +2787,16 @@
+@@ -2526,4 +2803,16 @@
        test_workload();
    end
  

@@ -73,7 +73,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=read_share",
-      "+test=tap_reset"
+      "+test=tap_reset",
+      "+test=counters",
+      "+test=tap"
     ]
   },
   "spec": "doc/spec.rst",
