@@ -52,14 +52,34 @@ foreach lane {0 1} {
   }
   lappend reset_inputs [list [pin_net $gate A] [pin_net $gate B]]
 }
-lassign $reset_inputs lane0_inputs lane1_inputs
-set shared [lmap net $lane0_inputs {expr {$net in $lane1_inputs ? $net : [continue]}}]
-if {[llength $shared] != 1} {
-  error "eco: the H2 valid gates of both lanes share [llength $shared] inputs, one expected"
+# The reset reaches the two gates through buffers of one net, so they are compared at its source.
+proc buffered_source {net} {
+  set inst [driver $net]
+  while {[regexp {^(BUF|HB)} [master_of $inst]]} {
+    set net [pin_net $inst A]
+    set inst [driver $net]
+  }
+  return $net
 }
-set clk_reset [lindex $shared 0]
-foreach inputs [list $lane0_inputs $lane1_inputs] {
-  lappend issue_n [lindex [lsearch -all -inline -not -exact $inputs $clk_reset] 0]
+set reset_pins {}
+foreach inputs $reset_inputs {
+  set sources [lmap net $inputs {buffered_source $net}]
+  lappend reset_pins $sources
+}
+lassign $reset_pins lane0_sources lane1_sources
+set shared {}
+foreach index {0 1} {
+  if {[lindex $lane0_sources $index] in $lane1_sources} {
+    lappend shared $index
+  }
+}
+if {[llength $shared] != 1} {
+  error "eco: the H2 valid gates of both lanes share [llength $shared] input sources, one expected"
+}
+set clk_reset [lindex $reset_inputs 0 [lindex $shared 0]]
+foreach inputs $reset_inputs sources $reset_pins {
+  set reset_source [lindex $lane0_sources [lindex $shared 0]]
+  lappend issue_n [lindex $inputs [expr {[lindex $sources 0] eq $reset_source ? 1 : 0}]]
 }
 note "turn: reset [$clk_reset getName], inverted issues [join [lmap net $issue_n {$net getName}] { }]"
 
@@ -87,13 +107,19 @@ $turn_d connect [dict get $turn_nets next]
 # keeps its chain position and its QN net, and an AO22 in front of D selects the scan input while
 # scan_en is high, as the scan flop did. tdo and tdo_en take tck through an inverter.
 set tap u_tap_controller
-set sync_stage [find_register $tap.u_reset_sync.stages\[1\]]
-set tap_reset_loads [[pin_net $sync_stage QN] getITerms]
-set tap_reset_gate {}
-foreach iterm $tap_reset_loads {
-  if {[$iterm isInputSignal]} {
-    lappend tap_reset_gate [$iterm getInst]
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
   }
+  return $loads
+}
+set sync_stage [find_register $tap.u_reset_sync.stages\[1\]]
+set tap_reset_gate [input_loads [pin_net $sync_stage QN]]
+while {[llength $tap_reset_gate] == 1 && [regexp {^(BUF|HB)} [master_of [lindex $tap_reset_gate 0]]]} {
+  set tap_reset_gate [input_loads [pin_net [lindex $tap_reset_gate 0] Y]]
 }
 if {[llength $tap_reset_gate] != 1 || ![string match OA21* [master_of [lindex $tap_reset_gate 0]]]} {
   error "eco: the TAP reset synchronizer feeds [join [lmap inst $tap_reset_gate {master_of $inst}] { }], not one OA21"
