@@ -110,3 +110,12 @@ $(ECO13_TOP)/final.odb: $(ECO13_TOP)/stamps/finish.hash
 $(ECO13_TOP)/final.gds: $(ECO13_TOP)/final.odb ;
 
 eco13-functional: $(ECO13_TOP)/final.odb $(ECO13)/synth/synth.v
+
+# CREDIT PROOF WITH THE PATCHED ARBITER
+# The header buffer proof of release 1.1, with the issue arbiter taken from the patched copy.
+.PHONY: eco13-proof-buffer
+eco13-proof-buffer: $(ECO13_SRC)/applied.txt
+	@mkdir -p $(ECO13)/proofs
+	sed 's|^rtl/top/issue_arbiter.sv$$|$(ECO13_SRC)/rtl/top/issue_arbiter.sv|' $(PROOF_BUFFER) > $(ECO13)/proofs/header_buffer_credit.sby
+	grep -q '^$(ECO13_SRC)/rtl/top/issue_arbiter.sv$$' $(ECO13)/proofs/header_buffer_credit.sby
+	$(MAKE) --no-print-directory proof-buffer PROOF_BUFFER=$(ECO13)/proofs/header_buffer_credit.sby PROOF_BUILD=$(ECO13)/proofs

@@ -10,10 +10,12 @@ gds = "build/eco13/window_engine/final.gds"
 # RELEASE 1.2 START
 # The ECO changes the issue arbiter's turn register and the TAP's 23 registers that trst_n clears or
 # sets. The new cells are placed in free sites, so every other start cell keeps its place, and the
-# replaced registers stay on their clock leaves.
+# replaced registers stay on their clock leaves. Signal routing ends at M7, so the supply layers
+# above it stay as they are.
 [frozen]
 start = "build/eco/window_engine/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V8", "M9"]
 except = [
   "u_tap_controller.state[0]$_DFF_P_", "u_tap_controller.state[1]$_DFF_P_",
   "u_tap_controller.state[2]$_DFF_P_", "u_tap_controller.state[3]$_DFF_P_",
