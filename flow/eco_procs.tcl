@@ -29,12 +29,14 @@ proc find_inst {name} {
   return $inst
 }
 
-# A register by its RTL name, whatever suffix synthesis gave it
+# A register by its RTL name, whatever suffix synthesis gave it. Tie cells that repair added beside a
+# register share its name as a prefix.
 proc find_register {rtl_name} {
   global block
   set found {}
   foreach inst [$block getInsts] {
-    if {[string first "$rtl_name\$" [string map {\\ {}} [$inst getName]]] == 0} {
+    if {[string first "$rtl_name\$" [string map {\\ {}} [$inst getName]]] == 0
+        && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       lappend found $inst
     }
   }
