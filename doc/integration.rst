@@ -423,7 +423,7 @@ moves the bits that are 1 to their TIEHI cells with a metal-only change of the r
 
 .. code-block:: text
 
-   make idcode MANUFACTURER=0x...           # build/identity/window_engine/final.{odb,def,v,gds}
+   make idcode MANUFACTURER=0x...           # build/identity/window_engine/final.{odb,def,v,gds}, from release 1.3
    make idcode-signoff MANUFACTURER=0x...   # sign-off of the changed top, signoff/window_engine_identity.toml
    make idcode-read IDCODE_NETLIST=build/identity/window_engine/final.v IDCODE_EXPECT=32'h...
    make handoff HANDOFF_TOP_DIR=build/identity/window_engine
@@ -657,9 +657,10 @@ hand-off alone.
      - each level from synthesis through floorplan, power grid, placement, clock tree, global and detailed routing
        to ``final.odb`` and ``final.gds``, and the bank's abstracts
    * - ``make signoff``
-     - both levels from the committed files to GDS, the release 1.2 ECO on the top, ``signoff run`` on the bank
-       and the changed top, then the own checks, scan shift, four-state, BIST and IDCODE simulations, flat timing
-       and the hand-off views, all on the changed top
+     - both levels from the committed files to GDS, the release 1.2 and 1.3 ECOs on the top, ``signoff run`` on
+       the bank and the changed top, then the own checks, scan shift, four-state, BIST and IDCODE simulations,
+       flat timing and the hand-off views, all on the changed top, and the identity change with the test value
+       0x555 and its sign-off
    * - ``make handoff``, ``make handoff-bad-inputs``
      - the hand-off views of both levels and their read-back (see Hand-off views), and the read-back on damaged
        bank views
@@ -680,8 +681,16 @@ hand-off alone.
        in Verilator, and the patched RTL synthesized for the equivalence proof
    * - ``make eco-functional``
      - the release 1.2 ECO on release 1.1's routed top, into ``build/eco/window_engine`` (a build folder of its own
-       that links the bank), which ``make signoff`` then signs off with ``signoff/window_engine_eco.toml`` and hands
-       off
+       that links the bank), which ``signoff/window_engine_eco.toml`` signs off
+   * - ``make eco13-src``, ``make eco13-bench``, ``make eco13-synth``
+     - the release 1.3 patches applied to a copy of the release 1.2 sources in ``build/eco13/src``, the patched
+       bench in Verilator, and the patched RTL synthesized for the equivalence proof
+   * - ``make eco13-bench-frozen``, ``make eco13-proof-buffer``
+     - the release 1.3 tests on release 1.2's RTL, where they must fail, and the header buffer proof with the
+       patched issue arbiter
+   * - ``make eco13-functional``
+     - the release 1.3 ECO on release 1.2's routed top, into ``build/eco13/window_engine``, which ``make signoff``
+       signs off with ``signoff/window_engine_eco13.toml`` and hands off
    * - ``make idcode MANUFACTURER=...``, ``make idcode-signoff``, ``make idcode-read``
      - the metal-only identity change, its sign-off and the IDCODE read from the TAP on a netlist (see
        Manufacturer identity)
@@ -725,7 +734,8 @@ The repository holds these folders:
    * - ``designs/``
      - design descriptions for sign-off
    * - ``eco/``
-     - the release 1.2 patches of the frozen RTL and bench, and the design descriptions of the patched copies
+     - the release 1.2 and 1.3 (``eco/1.3/``) patches of the frozen RTL and bench, and the design descriptions of
+       the patched copies
    * - ``doc/``
      - specification, interface, design review, models, verification and these notes
    * - ``runs/``
