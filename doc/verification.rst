@@ -975,7 +975,7 @@ issues in a clash (Specification, section Header lane), and ``trst_n`` resets th
 (section Resets). The release 1.3 bench is ``eco/1.3/bench.patch``, which ``make eco13-src`` applies to the copy in
 ``build/eco13/src`` after the release 1.2 patches and ``eco/1.3/rtl.patch``. It adds two tests, ``read_share`` and
 ``tap_reset``. The sign-off bench keeps to twelve runs, so the run ``counters`` begins with both patterns of
-``read_share``, and the run ``tap`` begins with the power-up part of ``tap_reset`` and ends with its other parts.
+``read_share``, and the run ``tap`` ends with the Shift-DR and mid-BIST parts of ``tap_reset``.
 ``make eco13-bench`` runs the twelve runs on the patched RTL, and ``make eco13-bench-frozen`` runs ``read_share``,
 ``tap_reset``, ``counters`` and ``tap`` on release 1.2's RTL, where all four must fail.
 
@@ -1006,8 +1006,8 @@ The new tests need four additions to the bench:
      - ``read_share``, then the run as before
      - 14,128
    * - ``tap``
-     - the power-up part of ``tap_reset``, the run as before, then the Shift-DR and mid-BIST parts
-     - 27,293
+     - the run as before, then the Shift-DR and mid-BIST parts of ``tap_reset``
+     - 27,835
 
 Counter reads on both lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1160,7 +1160,8 @@ Other weaknesses
   step then fails on a split advance rather than passing.
 - ``make idcode-read`` checks IDCODE and its length only. The other TAP registers are read on a netlist by
   ``make bist-sim``.
-- The power-up part of ``tap_reset`` passes with or without the asynchronous reset, because Verilator starts every
+- The power-up part runs only in the test ``tap_reset``, which no make target runs on the patched RTL, and it
+  passes with or without the asynchronous reset, because Verilator starts every
   flop at 0, the reset value of ``tdo``, ``tdo_en`` and the request. With random start values
   (``+verilator+rand+reset+2``, seeds 1 to 8) release 1.2 failed it in five seeds and the patched RTL in two, with
   ``BIST_STATUS`` reading ``done`` and ``aborted``, since Verilator applies an asynchronous reset only at an edge

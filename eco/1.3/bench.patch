@@ -120,18 +120,17 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
      for (int group = 0; group < 64; group++)
        for (int rank = 0; rank < 64; rank++)
          model.plan_lane[group][rank] = group % 2;
-@@ -2116,7 +2143,9 @@
+@@ -2116,7 +2143,8 @@
      bit [40:0] status;
      bit [127:0] result;
      bit [31:0] word;
 -    cycle_limit = 40000;
 +    cycle_limit = 60000;
 +    error_limit = 20;
-+    tap_power_up();
      traffic.random_plan();
      traffic.random_settings();
      traffic.active_high = 7;
-@@ -2191,6 +2220,10 @@
+@@ -2191,6 +2219,10 @@
      bist_read(status);
      check_status("before any run", status, 0, 0, 0, 0, 0, '0);
      read_idcode("final read");
@@ -142,7 +141,7 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
      finish_run();
    endtask
  
-@@ -2369,6 +2402,242 @@
+@@ -2369,6 +2401,243 @@
      finish_run();
    endtask
  
@@ -372,7 +371,8 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
 +  endtask
 +
 +  // Each part is judged on its own, so these runs stop only at their twentieth mismatch. The run tap ends with the
-+  // same parts, since the bench keeps to twelve runs.
++  // parts after power-up, since the bench keeps to twelve runs. The power-up part stays out of it, because a
++  // simulator that starts its flops at random applies no asynchronous reset without an edge.
 +  task automatic test_tap_reset();
 +    cycle_limit = 40000;
 +    error_limit = 20;
@@ -400,8 +400,8 @@ diff -ruN a/tb/window_engine_tb.sv b/tb/window_engine_tb.sv
 +    tap_watch = 1'b0;
  
 -    // Both resets from time 0
-+    // Both resets from time 0. The runs tap and tap_reset keep trst_n low and tck stopped through power-up.
-+    if (test_name inside {"tap", "tap_reset"}) begin
++    // Both resets from time 0. The run tap_reset keeps trst_n low and tck stopped through power-up.
++    if (test_name == "tap_reset") begin
 +      tck_run = 1'b0;
 +      watch_tap();
 +    end
