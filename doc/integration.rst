@@ -649,8 +649,9 @@ hand-off alone.
    * - Command
      - What it does
    * - ``make ci``
-     - the test command: bench, mutants, coverage and lock through ``signoff`` on the frozen and on the patched
-       RTL, the bank through placement, early
+     - the test command: the lock of the limits, and bench, mutants and coverage through ``signoff`` on the
+       released top's RTL (release 1.1's files with the release 1.2 and 1.3 patches), the release 1.3 tests on
+       release 1.2's RTL, where they must fail, the bank through placement, early
        sign-off of both levels, floorplan checks, the own checks on bad inputs, four-state simulation of the
        placed bank
    * - ``make bank``, ``make top``

@@ -24,9 +24,10 @@ step() {
   fi
 }
 
-# FUNCTION
-step function signoff run signoff/window_engine.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
-  --out build/signoff/ci-function
+# LOCKED LIMITS
+# The sign-off limits are the specification's, copied unchanged. The function checks run on the
+# released top below; release 1.1's RTL and bench in rtl/ and tb/ are frozen.
+step lock signoff run signoff/window_engine.toml --only lock -j "$jobs" --out build/signoff/ci-lock
 
 # RELEASED TOP FUNCTION
 # The release 1.2 and 1.3 patches applied to a copy of the frozen RTL and bench, which the function
