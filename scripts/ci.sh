@@ -26,8 +26,9 @@ step() {
 
 # LOCKED LIMITS
 # The sign-off limits are the specification's, copied unchanged. The function checks run on the
-# released top below; release 1.1's RTL and bench in rtl/ and tb/ are frozen.
-step lock signoff run signoff/window_engine.toml --only lock -j "$jobs" --out build/signoff/ci-lock
+# released top below; release 1.1's RTL and bench in rtl/ and tb/ are frozen, and only their design
+# description is checked here, since a run that judges nothing fails where no lock is beside the checkout.
+step lock signoff run signoff/window_engine.toml --only lock,design -j "$jobs" --out build/signoff/ci-lock
 
 # RELEASED TOP FUNCTION
 # The release 1.2 and 1.3 patches applied to a copy of the frozen RTL and bench, which the function
