@@ -8,6 +8,10 @@ switch carries eight engines, one per ingress pipeline pair, and each is the sam
 behaviour behind them are in the Interface document, and the structure and the budgets are derived in the
 Specification.
 
+Release 1.3 repairs the issue arbiter's round-robin turn and gives ``trst_n`` an asynchronous reset of the TAP,
+as an ECO on release 1.2's routed top. This document describes release 1.3's behaviour. Its layout has not yet
+been built and signed off (Release 1.3 ECO), so the layout figures below are those of release 1.2 or 1.1.
+
 Release 1.2 signs off at both levels: ``signoff run --release`` ends SIGNOFF PASS for the bank and for the top
 that the release 1.2 ECO changed, on the build that ``make signoff RELEASE=1`` made from an empty build folder
 (Release 1.2 ECO). Against release 1.1, bit 32 of a release record now marks the last record of an advance, and
@@ -762,6 +766,8 @@ Estimated:
 
 Open items, none of which a sign-off check or an own check misses:
 
+- Release 1.3's layout and its sign-off have not yet been made (Release 1.3 ECO). The ECO's goal on nets routed
+  again reads 0 until the first routed run counts them.
 - The global-route stage reads the constraints before it has parasitics, so its port budgets rest on a reference
   register chosen on bare wires. The ECO stage sets them again on the routed database.
 - The release 1.2 ECO's detailed route also moved 20 nets that the change did not touch, a gated clock leaf of

@@ -413,6 +413,15 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      - 0 after 10 iterations
      - 0
      - 6,028
+   * - Release 1.3 ECO, ``make signoff RELEASE=1`` from an empty build, bank steps (SIGNOFF PASS with --release)
+     - window_bank
+     - sign-off
+     - +0.031
+     - 0
+     - +0.007
+     -
+     - 0
+     - 3,460
 
 The records: Bank depth sizing, Trial placement of both levels, Placement with scan flops and chains, First full
 pass, Strip utilization and the register files' grid, Second full pass, The top's detailed routing again and the
@@ -420,6 +429,6 @@ bank at depth 16, Routed bank views and the ECO stage, The top routed at depth 1
 Simulations on the final netlists, Hand-off views of both levels, The bank credit rule, Static IR drop at the top,
 The ECO stage, Wire calibration, The bank at its new outline, Top floorplan at 52%, The top in a band between
 two rows of banks, Static IR drop at the top: M7 straps every 2.7 um, Release 1.0, Release 1.1, Top closure with all 16 entries,
-Bank trunk leaf buffers, Release 1.1, second build, Release 1.2 ECO.
+Bank trunk leaf buffers, Release 1.1, second build, Release 1.2 ECO, Release 1.3 ECO.
 From the first full pass on, bank timing and the routed top's are sign-off's (every mode, SS for setup, FF for hold, extracted parasitics), and
 overflow is the global router's total.

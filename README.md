@@ -15,6 +15,17 @@ files, and the opening in M8 and M9 over the clock pin at the south-west bump si
 
 ## Status
 
+**Release 1.3 is in work and not signed off.** It repairs two behaviours of release 1.2 as an ECO on release
+1.2's routed top: the issue arbiter's round-robin turn passes only when a lane issues in a clash, so two lanes
+of counter reads share the freed response entries, and `trst_n` clears or sets the TAP's registers
+asynchronously, with `tck` stopped or running (Specification, sections Header lane and Resets). The patches,
+the scripted ECO stage, its sign-off configuration and the release run's steps are in the tree, and the tests
+of both repairs fail on release 1.2's RTL and pass on the patched RTL. The layout of release 1.3 has not yet
+been built on a routed release 1.2 top, so neither its sign-off nor the identity change on it has run, and its
+goal on nets routed again (`signoff/window_engine_eco13.toml`) still reads 0 until the first routed run counts
+them (run record Release 1.3 ECO). Until then release 1.2, below, is the signed-off top, and the target table
+gives its figures.
+
 **Release 1.2 adds the last-release flag and the IDCODE straps as an ECO on release 1.1's routed top.**
 `make signoff RELEASE=1` rebuilt release 1.1 from an empty `build/`, byte-identical to its release build, applied
 the ECO and ended with `signoff run --release` SIGNOFF PASS for `window_bank` (28 checks) and for the changed `window_engine` (31 checks), with `signoff/pending` empty (run record Release 1.2 ECO). One own step, the BIST simulation, failed on its testbench's release-1.1 record and passed 7 of 7 once the testbench took the flag from the package. The bank did not change.
@@ -39,6 +50,9 @@ top at 51.6% of the 100.44 um band between them (Design review, fourth round).
 
 Open, with no check missed:
 
+- Release 1.3's layout, its sign-off with `--release`, the own steps on it and the identity change on it (see
+  Status). `make signoff RELEASE=1` from an empty `build/` had passed the bank's five steps and reached the
+  top's detailed route when this was written (run record Release 1.3 ECO).
 - The global-route stage reads the constraints before it has parasitics, so its port budgets rest on a reference
   register chosen on bare wires. The ECO stage sets them again on the routed database.
 - The top's setup repair at global route keeps its buffers, because buffer removal once stopped the router with
