@@ -69,13 +69,24 @@ Trial on a placement
 --------------------
 
 Before any routed release 1.2 top existed, the netlist part of ``flow/eco13_functional.tcl`` ran on the top's
-placement database of release 1.1 through a harness kept outside the repository, which stopped before the route.
-It found the turn's reset and both inverted issues, the TAP reset at the test-mode OA21 behind the synchronizer,
+placement database of release 1.1, as a copy of the script cut before the route and run outside the build. It
+found the turn's reset and both inverted issues, the TAP reset at the test-mode OA21 behind the synchronizer,
 and all 23 scan registers (21 SDFHx1 on ``tck`` and the SDFLx1 cells of ``tdo`` and ``tdo_en``), added 76 cells,
-replaced 23 registers and legalized them with a largest move of 1.4 um. Two faults of the script came out of
-that trial and are mended: tie cells that repair placed beside a register carry its name as a prefix, so a
+replaced 23 registers and legalized them with a largest move of 1.4 um. Two faults of the script came out of the
+first trial and are mended: tie cells that repair placed beside a register carry its name as a prefix, so a
 register is now looked up among sequential cells only, and the reset of the two H2 valid gates is compared at
 its buffered source.
+
+The trial's database and netlist, put in the place of the release 1.3 top in a scratch build, were judged by
+``signoff run`` with the release 1.3 configuration, ``--only structure,crossings,equiv`` and then ``--only rtl``.
+``crossings`` passed (14 of 14), with the 23 registers on the synchronized TAP reset. ``equiv`` and ``rtl``
+matched every register and output of the patched RTL but the three that the release 1.2 ECO changes and that a
+release 1.1 placement lacks (``cpl_data[32]``, and ``dr_shift[28]`` and ``[29]`` of the IDCODE capture), and
+``structure`` failed only on ``cpl_data[32]`` held constant, for the same reason. So the turn and the 23 TAP
+registers are equal to the resynthesized patched RTL in that trial. Timing was not judged on it. On release 1.1's
+global-route database with estimated wires, the D pin of ``turn`` had 551 ps of setup slack and those of the two
+H2 valid registers, which take the issues through one gate, 516 and 555 ps, against the two gates that the ECO
+puts between the issues and ``turn``.
 
 Release build
 -------------
