@@ -1110,8 +1110,9 @@ Other weaknesses
   are not tested.
 - Acceptance that depends on a moving base (out-of-window near the window's end) is timing dependent, so the
   scoreboard keeps traffic out of that region or accepts both outcomes.
-- Coverage runs in CI through ``signoff run --only coverage`` (98.6% of lines and 97.2% of branches on the top's
-  bench). The TAP never visits PAUSE-IR or EXIT2-IR, and the configuration unit's sweep request while idle is
+- Coverage runs in CI through ``signoff run --only coverage`` on the release 1.3 sources (98.6% of lines, 863 of
+  875, and 97.2% of branches, 454 of 467, on the top's bench in the CI run of the commit that moved the function
+  checks there). The TAP never visits PAUSE-IR or EXIT2-IR, and the configuration unit's sweep request while idle is
   never driven.
 - Counter saturation at 0xFFFF and ``cpl_data`` while ``cpl_valid`` is low are not checked by the scoreboard.
   Under a clash the bench checks that the turn passes, but not that lane 0 wins the first clash after reset.
