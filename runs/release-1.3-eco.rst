@@ -86,7 +86,9 @@ release 1.1 placement lacks (``cpl_data[32]``, and ``dr_shift[28]`` and ``[29]``
 registers are equal to the resynthesized patched RTL in that trial. Timing was not judged on it. On release 1.1's
 global-route database with estimated wires, the D pin of ``turn`` had 551 ps of setup slack and those of the two
 H2 valid registers, which take the issues through one gate, 516 and 555 ps, against the two gates that the ECO
-puts between the issues and ``turn``.
+puts between the issues and ``turn``. ``flow/eco13_finish.tcl`` on the same trial database, with release 1.1's
+chain report, put the fillers back, wrote the views and renamed the 23 registers in the chain report, and then
+stopped at the extraction, as it must on a database without wires.
 
 Release build
 -------------
