@@ -83,7 +83,18 @@ The trial's database and netlist, put in the place of the release 1.3 top in a s
 matched every register and output of the patched RTL but the three that the release 1.2 ECO changes and that a
 release 1.1 placement lacks (``cpl_data[32]``, and ``dr_shift[28]`` and ``[29]`` of the IDCODE capture), and
 ``structure`` failed only on ``cpl_data[32]`` held constant, for the same reason. So the turn and the 23 TAP
-registers are equal to the resynthesized patched RTL in that trial. Timing was not judged on it. On release 1.1's
+registers are equal to the resynthesized patched RTL in that trial.
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 55 s
+           fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": cpl_data[32]
+   FAIL  equiv        4 of 6 items passed, 117 s
+           fail outputs: 1 of 101 outputs differ from the synthesised netlist: cpl_data[32]
+           fail registers: 2 of 6023 registers' next states differ from the synthesised netlist: u_tap_controller.dr_shift[28], u_tap_controller.dr_shift[29]
+   PASS  crossings    14 of 14 items passed, 144 s
+
+Timing was not judged on the trial. On release 1.1's
 global-route database with estimated wires, the D pin of ``turn`` had 551 ps of setup slack and those of the two
 H2 valid registers, which take the issues through one gate, 516 and 555 ps, against the two gates that the ECO
 puts between the issues and ``turn``. ``flow/eco13_finish.tcl`` on the same trial database, with release 1.1's
