@@ -41,18 +41,21 @@ except = [
   "u_tap_controller.instruction[2]$_DFFE_PN0P_", "u_tap_controller.instruction[3]$_DFFE_PN0P_",
   "u_tap_controller.bist_request$_DFFE_PN0P_", "u_tap_controller.tdo$_DFFE_NN0P_",
   "u_tap_controller.tdo_en$_DFF_NN0_",
-  "eco_tap_tck_n0",
+  "eco_tap_tck_n0", "eco_tap_tck_n1",
 ]
-reason = "the TAP's state, instruction, BIST request, tdo and tdo_en scan registers are replaced by registers with an asynchronous clear or set from the TAP reset, under the names that resynthesis gives them, in the same chain positions and on the same tck leaves; eco_tap_tck_n0 is the inverter that gives tdo and tdo_en the falling edge of tck, which the replaced falling-edge registers had inside"
+reason = "the TAP's state, instruction, BIST request, tdo and tdo_en scan registers are replaced by registers with an asynchronous clear or set from the TAP reset, under the names that resynthesis gives them, in the same chain positions and on the same tck leaves; eco_tap_tck_n0 and eco_tap_tck_n1 are the inverters that give tdo and tdo_en the falling edge of tck on their two leaves, which the replaced falling-edge registers had inside"
 
 # ECO FIGURES
 # Set from the patch's cone before the run: 4 cells for the turn (issue, no issue, the held turn and
 # the new next state), and for the TAP 23 registers replaced, each with an AO22 scan select and a
-# TIEHI for its unused asynchronous pin, and three inverters (the active-low TAP reset, the inverted
-# scan enable and tck for the falling-edge registers). The nets are counted after the first run.
+# TIEHI for its unused asynchronous pin, and the inverters of the active-low TAP reset, the scan
+# enable and tck. tdo and tdo_en hang on two tck leaves of the routed tree, so each takes an inverter
+# on its own leaf: 77 cells. The first routed run routed 152 nets again: the 125 whose pins the ECO
+# changed or added, and 27 neighbours that the detailed router moved while it cleared its markers,
+# none of them a clock net.
 [[goal]]
 figure = "cells_added"
-max = 76
+max = 77
 
 [[goal]]
 figure = "cells_removed"
@@ -64,7 +67,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 152
 
 # REPAIRED BEHAVIOUR
 # The bench must fail with either repair taken out again.
