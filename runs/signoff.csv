@@ -24,7 +24,7 @@ window_engine,bench_workload_start_ns,2801.8
 window_engine,cell_area_um2,6024.43
 window_engine,core_area_um2,48372.9
 window_engine,die_area_um2,48372.9
-window_engine,excepted_endpoints,3976
+window_engine,excepted_endpoints,4068
 window_engine,exceptions,17
 window_engine,hold_slack_ns,0.005694
 window_engine,max_delays_ns,26.176
