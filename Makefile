@@ -243,10 +243,12 @@ pictures: $(BANK)/place.odb $(TOP)/place.odb
 	done
 
 # Routed floorplan pictures from each level's GDS: die, bank and register-file outlines over M6 to M9.
-layout-pictures: $(BANK)/final.gds $(TOP)/final.gds
+# The top's picture is drawn from the released top, which the release 1.3 ECO writes.
+layout-pictures: $(BANK)/final.gds $(ECO13_TOP)/final.gds
 	@mkdir -p doc/images
 	for level in window_bank window_engine; do \
-	  klayout -zz -rd gds=$(BUILD)/$$level/final.gds -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef \
+	  gds=$(BANK)/final.gds; if [ $$level = window_engine ]; then gds=$(ECO13_TOP)/final.gds; fi; \
+	  klayout -zz -rd gds=$$gds -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef \
 	    -rd png=doc/images/$${level}_routed.png -rd width=$$(if [ $$level = window_engine ]; then echo 450; else echo 600; fi) \
 	    -r flow/layout_picture.py || exit 1; \
 	done
