@@ -105,6 +105,11 @@ checks-bad-inputs:
 	$(call check_expect_failure,slvt_share,FAIL  window_bank/slvt_share  *54.55% (6 of 11 cells),$(call check_bad_layout,slvt_share))
 	$(call check_expect_failure,hold_buffers,FAIL  window_bank/hold_buffers  *12.90% of cell area,$(call check_bad_layout,hold_buffers))
 	$(call check_expect_failure,scan_balance,FAIL  window_bank/scan_balance  *2 chains of 2 to 3 flops,$(call check_bad_layout,scan_balance))
+	$(call check_expect_failure,mux_scan,FAIL  window_bank/scan_enable  *1 of 5 scan flops not enabled from scan_en,\
+	  CHECK_ARGS="-level window_bank -def tests/cases/checks_bad_mux_scan.def -report $(CHECK_BUILD)/bad/mux_scan.txt" \
+	  $(OPENROAD) scripts/checks/scan_balance.tcl)
+	@grep -q 'FAIL  window_bank/scan_coverage  *1 of 5 scan flops on no chain' $(CHECK_BUILD)/bad/mux_scan.log
+	@echo "mux_scan: scan coverage fails as well"
 	$(call check_expect_failure,flat_setup,FAIL  flat/func/slow/setup  *worst -467.1 ps,$(check_bad_flat))
 	@grep -q 'FAIL  flat/func/slow/insertion  *687.0 ps' $(CHECK_BUILD)/bad/flat_setup.log
 	@grep -q 'FAIL  flat/func/slow/skew  *687.0 ps' $(CHECK_BUILD)/bad/flat_setup.log

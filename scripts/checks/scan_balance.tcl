@@ -32,6 +32,9 @@ if {[llength $hard_blocks]} {
 # From a net, the next chain element is the scan input of a scan flop, the D pin of a lockup
 # latch, a hard block's scan input or a scan output port. Buffers and inverters that repair has
 # put on the way are passed through, and so is the AND with scan_en in front of a scan output.
+# A register without a scan twin (a flop with an asynchronous clear or set) is scanned through an
+# AO22 in front of its D pin: one pair takes the chain and scan_en, the other the functional input
+# and the inverted scan_en. Such a mux-scan flop is a chain element too, entered at the AO22.
 proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB)} [$master getName]]
 }
@@ -83,6 +86,60 @@ proc gated_by_scan_enable {inst chain_pin} {
   return 1
 }
 
+# The flop whose D pin an AO22 drives alone, or "".
+proc mux_scan_flop {inst} {
+  if {![string match AO22* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set flop [$iterm getInst]
+      if {[string match DFF* [[$flop getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return $flop
+      }
+    }
+  }
+  return ""
+}
+
+# The pin that shares an AND pair of an AO22 with the given one, and the pins of the other pair.
+proc ao22_partner {pin} {
+  return [dict get {A1 A2 A2 A1 B1 B2 B2 B1} $pin]
+}
+proc ao22_other_pair {pin} {
+  return [expr {[string index $pin 0] eq "A" ? {B1 B2} : {A1 A2}}]
+}
+
+# Whether an AO22 pin is on the chain's side: its partner is driven by scan_en unchanged.
+proc scan_pair {mux pin} {
+  if {$pin ni {A1 A2 B1 B2}} {
+    return 0
+  }
+  lassign [enable_source [$mux findITerm [ao22_partner $pin]]] port inversions
+  return [expr {$port eq "scan_en" && $inversions % 2 == 0}]
+}
+
+# A mux-scan flop's select is right when the chain's pair is enabled by scan_en and the other pair
+# by the inverted scan_en. The chain's pair is the one whose other pin scan_en drives unchanged.
+proc mux_scan_enabled {mux} {
+  foreach chain_pin {A1 A2 B1 B2} {
+    if {![scan_pair $mux $chain_pin]} {
+      continue
+    }
+    foreach other [ao22_other_pair $chain_pin] {
+      lassign [enable_source [$mux findITerm $other]] port inversions
+      if {$port eq "scan_en" && $inversions % 2} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -111,6 +168,8 @@ proc next_elements {net depth} {
       lappend found [list lockup $inst]
     } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
       lappend found [list block $inst $index]
+    } elseif {[set flop [mux_scan_flop $inst]] ne "" && [scan_pair $inst $pin]} {
+      lappend found [list flop $flop]
     } elseif {[is_repeater $master] || [gated_by_scan_enable $inst $iterm]} {
       lappend found {*}[next_elements [output_net $inst] [expr {$depth + 1}]]
     }
@@ -235,19 +294,47 @@ foreach chain [chain_inputs $block] {
 # COVERAGE AND SCAN ENABLE
 # Every scan flop of the level must sit on a chain and take its scan enable from the scan_en
 # port.
+# A flop whose D pin an AO22 with a select from scan_en drives alone counts as a mux-scan flop.
 set scan_flops 0
 set unchained 0
 set wrong_enable 0
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    lassign [enable_source [$inst findITerm SE]] port inversions
+    set enabled [expr {$port eq "scan_en" && $inversions % 2 == 0}]
+  } elseif {[string match DFF* $master]} {
+    set d [$inst findITerm D]
+    set net [expr {$d eq "NULL" ? "NULL" : [$d getNet]}]
+    set mux NULL
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set mux [$iterm getInst]
+        }
+      }
+    }
+    if {$mux eq "NULL" || [mux_scan_flop $mux] ne $inst} {
+      continue
+    }
+    set selects 0
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isInputSignal] && [lindex [enable_source $iterm] 0] eq "scan_en"} {
+        incr selects
+      }
+    }
+    if {!$selects} {
+      continue
+    }
+    set enabled [mux_scan_enabled $mux]
+  } else {
     continue
   }
   incr scan_flops
   if {![dict exists $seen $inst]} {
     incr unchained
   }
-  lassign [enable_source [$inst findITerm SE]] port inversions
-  if {$port ne "scan_en" || $inversions % 2} {
+  if {!$enabled} {
     incr wrong_enable
   }
 }
