@@ -19,6 +19,18 @@ window_bank,wire_length_um,158936
 window_engine,bench_cycles,12595
 window_engine,bench_headers_per_cycle,1.873
 window_engine,bench_lockstep_headers_per_cycle,2
+window_engine,bench_longest_gap_one_in_2_lane0,4
+window_engine,bench_longest_gap_one_in_2_lane1,5
+window_engine,bench_longest_gap_one_in_4_lane0,8
+window_engine,bench_longest_gap_one_in_4_lane1,8
+window_engine,bench_readies_after_trst_118ns,203
+window_engine,bench_readies_after_trst_1ns,203
+window_engine,bench_readies_after_trst_20ns,203
+window_engine,bench_readies_after_trst_3ns,203
+window_engine,bench_reads_one_in_2_lane0,503
+window_engine,bench_reads_one_in_2_lane1,503
+window_engine,bench_reads_one_in_4_lane0,380
+window_engine,bench_reads_one_in_4_lane1,380
 window_engine,bench_workload_end_ns,14561.8
 window_engine,bench_workload_start_ns,2801.8
 window_engine,cell_area_um2,6024.43
