@@ -9,15 +9,12 @@ behaviour behind them are in the Interface document, and the structure and the b
 Specification.
 
 Release 1.3 repairs the issue arbiter's round-robin turn and gives ``trst_n`` an asynchronous reset of the TAP,
-as an ECO on release 1.2's routed top. This document describes release 1.3's behaviour. Its layout has not yet
-been built and signed off (Release 1.3 ECO), so the layout figures below are those of release 1.2 or 1.1.
-
-Release 1.2 signs off at both levels: ``signoff run --release`` ends SIGNOFF PASS for the bank and for the top
-that the release 1.2 ECO changed, on the build that ``make signoff RELEASE=1`` made from an empty build folder
-(Release 1.2 ECO). Against release 1.1, bit 32 of a release record now marks the last record of an advance, and
-the IDCODE is version 2 with its manufacturer identity set in metal (Interface document, sections Completion
-record and IDCODE). The figures below are release 1.1's where the ECO did not move them, and a row names its
-run otherwise. The items still open are listed at the end. Figures that rest on the register
+as an ECO on release 1.2's routed top, and this document describes it. Its layout is built, and its sign-off
+with ``--release`` is being made again after its first run failed only on unrecorded figures (Release 1.3 ECO). Release 1.2, the ECO under it, made bit 32 of a release record mark the last record of an
+advance and gave the IDCODE version 2 with its manufacturer identity set in metal (Interface document, sections
+Completion record and IDCODE). A figure below is release 1.3's where its row or sentence names that build, and
+otherwise release 1.2's or 1.1's, where the ECOs moved it by less than its last digit or not at all. The items
+still open are listed at the end. Figures that rest on the register
 files' typical-only model are estimates, and they are marked so.
 
 Outline
@@ -215,13 +212,13 @@ both final netlists with every parasitic file read (``make flat-timing``) and fr
      - Source
    * - Insertion delay, ``clk`` pin to every register and register file, flat through both levels
      - 456.0 ps at slow, 281.7 ps at fast (limit 595 ps)
-     - ``make flat-timing``, release build
+     - ``make flat-timing``, release 1.3 build
    * - Skew, flat, in every mode
      - 74.1 ps at slow, 54.6 ps at fast (limit 100 ps)
-     - ``make flat-timing``, release build
+     - ``make flat-timing``, release 1.3 build
    * - Setup and hold, flat
-     - setup +9.6 ps at slow, hold +5.7 ps at fast (shift: setup +156.4 ps)
-     - ``make flat-timing``, release build
+     - setup +9.8 ps at slow, hold +5.7 ps at fast (shift: setup +147.3 ps)
+     - ``make flat-timing``, release 1.3 build
    * - Bank tree, pin to registers
      - 233.6 ps at SS, skew 47.8 ps
      - bank sign-off, release build
@@ -391,7 +388,8 @@ stitched in placement order.
    * - Lengths
      - 1,212 to 1,215 shift cycles, of which 837 or 838 in the bank, and one lockup latch (two in chain 13)
    * - Scan flops
-     - 6,019 at the top and 3,349 in each bank, every one on a chain
+     - 6,021 at the top, 23 of them behind an AO22, and 3,349 in each bank, every one on a chain (``make checks``,
+       release 1.3 build)
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1, ``clk`` at 5 ns (200 MHz), ``tck`` driven with the ``clk`` waveform
    * - ``capture``
@@ -414,7 +412,7 @@ no boundary-scan register. ``tdo`` changes at the falling edge of ``tck`` and ``
 states, for the chip's ``tdo`` driver. The registers, the bit layout and the scan sequence that runs March C- on
 all 26 macros and reads the failing macro and row are in the Interface document, section TAP registers.
 
-The eight engines carry the same IDCODE, 32'h25E0_1001 in release 1.2 with the manufacturer field at 0. The
+The eight engines carry the same IDCODE, 32'h25E0_1001 in releases 1.2 and 1.3 with the manufacturer field at 0. The
 integrator sets the JEDEC code in metal on the released top (see Manufacturer identity). When the TAPs are
 chained on the chip, a tester sees eight 32-bit IDCODEs, or eight BYPASS bits, in the order of the chain.
 
@@ -422,7 +420,7 @@ Manufacturer identity
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each of IDCODE bits 11:1 comes from its own pair of tie cells (``u_tap_controller.g_manufacturer[i].u_strap``, a
-TIEHI and a TIELO cell placed beside the TAP), and release 1.2 joins every bit to its TIELO cell. The integrator
+TIEHI and a TIELO cell placed beside the TAP), and the release joins every bit to its TIELO cell. The integrator
 moves the bits that are 1 to their TIEHI cells with a metal-only change of the released top:
 
 .. code-block:: text
@@ -766,12 +764,12 @@ Estimated:
 
 Open items, none of which a sign-off check or an own check misses:
 
-- Release 1.3's layout and its sign-off have not yet been made (Release 1.3 ECO). The ECO's goal on nets routed
-  again reads 0 until the first routed run counts them.
 - The global-route stage reads the constraints before it has parasitics, so its port budgets rest on a reference
   register chosen on bare wires. The ECO stage sets them again on the routed database.
-- The release 1.2 ECO's detailed route also moved 20 nets that the change did not touch, a gated clock leaf of
-  ``window_state`` and the ``tck`` lockup net into bank 3 among them. Sign-off passes with them, and keeping the
-  router off them was not tried.
+- The ECOs' detailed routes also moved nets that the changes did not touch: 20 in release 1.2, a gated clock leaf
+  of ``window_state`` and the ``tck`` lockup net into bank 3 among them, and 27 in release 1.3, none of them a
+  clock net. Sign-off passes with them, and keeping the router off them was not tried.
+- The repairs of release 1.3 were simulated at gate level on the final netlist without delays only, and the BIST
+  simulation from the TAP has its ``trst_n`` cases with ``tck`` running (Release 1.3 ECO).
 - The trunk is balanced on placement estimates, which put the top's registers 55 ps and the bank pins 27 ps later
   than extraction does. The flat skew of the routed engine (74.1 ps at slow) is the figure that holds.

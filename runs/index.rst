@@ -413,7 +413,7 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      - 0 after 10 iterations
      - 0
      - 6,028
-   * - Release 1.3 ECO, ``make signoff RELEASE=1`` from an empty build, bank steps (SIGNOFF PASS with --release)
+   * - Release 1.3 ECO, ``make signoff RELEASE=1`` from an empty build and again in the same folder (commit e47ab0f, SIGNOFF PASS with --release)
      - window_bank
      - sign-off
      - +0.031
@@ -422,6 +422,15 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      -
      - 0
      - 3,460
+   * - Release 1.3 ECO, ``make signoff RELEASE=1`` from an empty build and again in the same folder (commit 716b2f6, top sign-off: every check but record)
+     - window_engine
+     - sign-off of the changed top
+     - +0.010
+     - 0
+     - +0.006
+     - 0 after 10 iterations
+     - 0
+     - 6,033
 
 The records: Bank depth sizing, Trial placement of both levels, Placement with scan flops and chains, First full
 pass, Strip utilization and the register files' grid, Second full pass, The top's detailed routing again and the

@@ -101,34 +101,143 @@ puts between the issues and ``turn``. ``flow/eco13_finish.tcl`` on the same tria
 chain report, put the fillers back, wrote the views and renamed the 23 registers in the chain report, and then
 stopped at the extraction, as it must on a database without wires.
 
+The routed ECO
+--------------
+
+The release build below ran the stage on release 1.2's routed top (``make eco13-functional THREADS=8``, the
+router at its pinned 12 threads). It found the turn's reset (``net6636``) and both inverted issues, the TAP reset
+at the test-mode OA21 behind the synchronizer, and the 23 registers on their ``tck`` leaves, and:
+
+- added 77 cells, one more than the trial: ``tdo`` and ``tdo_en`` hang on two leaves of the routed ``tck`` tree
+  (``clknet_3_0_0_tck`` and ``clknet_3_6_0_tck``), and each takes an inverter on its own leaf, where release 1.1's
+  placement had one ideal ``tck`` net;
+- replaced 23 registers and moved no start cell; the legalizer placed the 77 new cells with a largest move of
+  1.4 um;
+- removed the wires of the 125 nets whose pins changed or that are new, and routed them in seven passes of the
+  detailed router (251, 52, 48 and then 2, 2 and 0 markers; 32 minutes, 26.2 GB at its peak); the whole stage
+  took 2,146 s and the finish stage 160 s;
+- renamed the 23 registers in the chain report, whose chains keep their lengths.
+
+Sign-off's ``frozen`` check on that top (``--only frozen,goals``) counted 77 cells added, 23 removed, none moved
+or resized and 152 nets routed again, and failed ``clock_tree`` on the second inverter, which the configuration
+did not yet list. A comparison of each net's wiring in the two DEF files that the check wrote gave the same 152:
+the 125 of the change and 27 neighbours that the detailed router moved while it cleared its markers, none of them
+a clock net. The goals now bound 77 cells and 152 nets, and ``frozen.except`` lists both inverters. The flow's own
+timing of the result on its extraction gave setup +9.8 ps and hold +5.7 ps against +9.6 ps and +5.7 ps at the
+start.
+
+``signoff run --record --only exceptions`` then wrote the new top's excepted endpoints, 4,068 against 3,976.
+In shift and capture modes the TAP's reset synchronizer passes ``trst_n`` straight through, so the two ``trst_n``
+exceptions of the common constraints (its bound at one ``tck`` period and its false hold path) reach 50
+endpoints each in each of those modes; the 92 more endpoints equal the 23 asynchronous pins of the replaced
+registers under those two exceptions in those two modes.
+
 Release build
 -------------
 
-``make signoff RELEASE=1`` started at 03:27 from an empty ``build/`` in the project's checkout at commit
-9f3b3c6, with the flow's pinned thread counts, ``THREADS=8`` and ``-j 8``. Until 04:41 a route of the top in
-another build folder ran beside it, and a CI run until 05:20, so its bank flow took 8,046 s. The bank databases
-and views, from ``synth.v`` to ``final.odb``, ``final.v``, the LEF and both timing views, have the MD5 sums of the
-bank built in the earlier build folder, and the top's databases up to ``global_route.odb`` those of the top
-there. The bank's steps passed:
+``make signoff RELEASE=1`` started at 03:27 on 2026-12-29 from an empty ``build/`` in the project's checkout at
+commit 9f3b3c6, with the flow's pinned thread counts, ``THREADS=8`` and ``-j 8``. Until 04:41 a route of the top
+in another build folder ran beside it, and a CI run until 05:20, so its bank flow took 8,046 s. It passed the
+bank's five steps, the top's flow (16,049 s) and the release 1.2 ECO (1,933 s), and it stopped in the release 1.3
+ECO's detailed route when the machine's session ended. The bank databases and views, from ``synth.v`` to
+``final.odb``, ``final.v``, the LEF and both timing views, have the MD5 sums of the bank built in the earlier build
+folder, and the top's databases up to ``global_route.odb`` those of the top there. The top's detailed route went
+through the same markers as before (29,243 after its first pass, 14 after ten) and the ECO stage to 0.
 
-.. code-block:: text
+The build folder was kept. In a new checkout of the same files, ``make eco13-functional THREADS=8`` ran the
+release 1.3 ECO in it (above), and the goals, the exception figures and then the twelve bench figures of the new
+tests were recorded from that top (commits 8c67a4d, 716b2f6 and e47ab0f). ``make signoff RELEASE=1 THREADS=8``
+then ran twice more in the same folder. Each stage of the flow reruns only when the content of its inputs
+changes, so both took the bank, the top, both ECOs and the identity change as built, and ran every sign-off
+and own step again.
 
-   PASS  bank-flow  (8046 s)
-   PASS  bank-signoff  (1302 s)
-   PASS  bank-checks  (20 s)
-   PASS  bank-scan  (104 s)
-   PASS  bank-xsim  (15 s)
+The first of them (from 15:56, at commit 716b2f6) passed 16 of 19 steps:
 
-The bank's sign-off ended SIGNOFF PASS with ``--release`` (29 checks), with the figures of its earlier release
-builds (setup +31.4 ps, hold +7.4 ps, 24,298 cells synthesized). The top's detailed route went through the same
-first markers as before (29,243 after its first pass).
+- ``top-signoff`` and ``identity-signoff``: every check passed but ``record``, which failed on the twelve figures
+  of the new tests, absent from ``runs/signoff.csv`` (``fail listed: 12 figures are not in runs/signoff.csv``).
+  ``signoff run --record --only bench`` wrote them.
+- ``top-checks``: ``scan_coverage`` (44 of 5,998 scan flops on no chain) and ``scan_chain`` (chain 13 ends at the
+  scan input of the first replaced register after 309 flops). The project's scan check knew only scan flops,
+  and the ECO scans the 23 registers through an AO22 in front of D. The check now follows such a mux-scan flop
+  and checks its select, with a bad input of its own (commit 25aa5d7), and it passes on this top: 16 chains of
+  1,213 to 1,215 flops, 6,021 scan flops. The scan shift simulation had already passed all 16 chains.
 
-Not run yet
------------
+The second, from 18:18 at commit e47ab0f, was running when this part of the record was written. The top's
+figures below are those of the first, whose top sign-off passed every check but ``record``; the second computes
+them again from the same databases.
 
-When this record was written the release build was in the top's detailed route. The top's flow to
-``final.odb``, the release 1.2 ECO, the release 1.3 ECO on its routed top, the top's sign-off, the own steps on
-the new top (flat timing, scan shift, four-state and BIST simulation, hand-off views) and the identity change
-with its sign-off have not run, so this record has no figures of the changed layout: no cell, net or slack
-count after the ECO. The goal ``nets_rerouted`` of the release 1.3 configuration reads 0 until then, and the
-sign-off fails on it until it is set from the first routed run's count.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top, sign-off)
+     - Release 1.2
+     - Release 1.3
+   * - Worst setup, every mode (SS)
+     - +9.575 ps
+     - +9.763 ps
+   * - Worst hold, every mode (FF)
+     - +5.675 ps
+     - +5.670 ps
+   * - Hold at TT, func
+     - +12.931 ps
+     - +12.924 ps
+   * - Shift setup (SS)
+     - +156.1 ps
+     - +147.3 ps (``tdo`` output)
+   * - Removal and recovery of the TAP reset
+     - (no asynchronous TAP pin)
+     - removal +65.7 ps at FF, recovery +4.75 ns in shift mode at SS
+   * - Clock slew (TT)
+     - 37.56 ps
+     - 37.53 ps
+   * - Port registers from their mean
+     - 25.4 ps
+     - 24.9 ps
+   * - Clock latency, skew
+     - 415.8 ps, 97.3 ps
+     - 415.8 ps, 97.3 ps
+   * - Placed cells, registers
+     - 44,353, 6,025
+     - 44,407, 6,025
+   * - Power at TT (estimate), IR drop (estimate)
+     - 153.7 mW, 1.599%
+     - 153.7 mW, 1.599%
+   * - Coverage, mutants of the top's draw
+     - 98.6% and 97.2%, 30 of 30 and 18 of 20
+     - 98.6% and 97.2%, 30 of 30 and 18 of 20
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+
+The worst setup path (``h4_group[3]`` of lane 0 to a clock gate's enable in the window state) and the worst hold
+path (``u_bank_link.event_group[8]`` to ``stale_q[4]`` of group 61 in the window state) are release 1.2's, and
+neither touches the change. The turn's D pin has +603 ps of setup at SS in the finish stage's own timing, from
+``rst_n`` under its bound of one period. Shift setup is worst at the ``tdo`` output (+147.3 ps), which a replaced
+falling-edge register drives. The removal check from the synchronizer to the replaced registers is new; its worst is
+``instruction[3]`` at +65.7 ps (FF). Flat timing through both levels gave setup +9.8 ps and hold +14.9 ps at
+slow and +5.7 ps at fast, with 19,417 of 19,417 clock pins, insertion 456.0 ps and skew 74.1 ps at slow.
+
+In the first, the BIST simulation from the TAP on the final netlists passed 7 of 7 cases. With ``trst_n`` in mid-BIST (``tck``
+running) the readies were low for 619 cycles, 400 of them before ``trst_n``, and BIST_STATUS read done and
+aborted; ``make idcode-read`` read 32'h25E0_1001. The hand-off took the release 1.3 top (its manifest names
+``build/eco13/window_engine/final.odb``) and read back 128 items.
+
+Manufacturer identity
+---------------------
+
+``make idcode MANUFACTURER=0x555`` on the release 1.3 top moved six strap nets to their TIEHI cells and routed
+only those six (detailed route at 6 threads, 22.4 GB at its peak, 2,695 s for the stage). ``make idcode-read``
+read 32'h25E0_1AAB from its netlist. Its sign-off (``signoff/window_engine_identity.toml``, ``--release``)
+failed in the first run only on ``record``, as the top's did, and runs again in the second.
+
+Not run
+-------
+
+- The repairs were simulated at gate level without delays only. ``trst_n`` with ``tck`` stopped was simulated on
+  the RTL and, through the runs ``counters`` and ``tap``, on the zero-delay final netlist; the BIST simulation
+  from the TAP on the final netlist has its ``trst_n`` cases with ``tck`` running.
+- No attempt was made to keep the router off the 27 neighbouring nets.
+- Other mutant seeds were not drawn, and no mutant of the sign-off draw fell on the new logic. The two planted
+  faults on the repairs stand for it.
+- The release 1.2 top's own sign-off (``signoff/window_engine_eco.toml``) was not run again: its database is this
+  top's start, and ``runs/signoff.csv`` now holds release 1.3's figures.
