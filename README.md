@@ -24,7 +24,7 @@ folder it passed 16 of 19 steps: the top's and the identity's sign-offs failed o
 that were not yet recorded, and the own scan check did not know the mux-scan registers of the ECO. Both are
 mended, and the run was being made again when this was written (run record Release 1.3 ECO). The ECO added 77 cells, replaced 23 registers, moved no start cell and routed 152
 nets again (125 that it changed and 27 neighbours), and the worst setup and hold of the top are +9.8 ps and
-+5.7 ps. The metal-only identity change with the test value 0x555 reads 32'h25E0_1AAB from the TAP, , and its
++5.7 ps. The metal-only identity change with the test value 0x555 reads 32'h25E0_1AAB from the TAP, and its
 sign-off is made again in that run. The bank did not change. The table of targets gives the release 1.3 build's figures
 unless a row names another run.
 
