@@ -9,8 +9,9 @@ behaviour behind them are in the Interface document, and the structure and the b
 Specification.
 
 Release 1.3 repairs the issue arbiter's round-robin turn and gives ``trst_n`` an asynchronous reset of the TAP,
-as an ECO on release 1.2's routed top, and this document describes it. Its layout is built, and its sign-off
-with ``--release`` is being made again after its first run failed only on unrecorded figures (Release 1.3 ECO). Release 1.2, the ECO under it, made bit 32 of a release record mark the last record of an
+as an ECO on release 1.2's routed top, and this document describes it. Both levels sign off: ``signoff run
+--release`` ends SIGNOFF PASS for the bank and for the changed top, on the build that ``make signoff RELEASE=1``
+made (Release 1.3 ECO). Release 1.2, the ECO under it, made bit 32 of a release record mark the last record of an
 advance and gave the IDCODE version 2 with its manufacturer identity set in metal (Interface document, sections
 Completion record and IDCODE). A figure below is release 1.3's where its row or sentence names that build, and
 otherwise release 1.2's or 1.1's, where the ECOs moved it by less than its last digit or not at all. The items

@@ -422,7 +422,7 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      -
      - 0
      - 3,460
-   * - Release 1.3 ECO, ``make signoff RELEASE=1`` from an empty build and again in the same folder (commit 716b2f6, top sign-off: every check but record)
+   * - Release 1.3 ECO, ``make signoff RELEASE=1`` from an empty build and again in the same folder (commit e47ab0f, SIGNOFF PASS with --release)
      - window_engine
      - sign-off of the changed top
      - +0.010

@@ -113,8 +113,8 @@ at the test-mode OA21 behind the synchronizer, and the 23 registers on their ``t
   placement had one ideal ``tck`` net;
 - replaced 23 registers and moved no start cell; the legalizer placed the 77 new cells with a largest move of
   1.4 um;
-- removed the wires of the 125 nets whose pins changed or that are new, and routed them in seven passes of the
-  detailed router (251, 52, 48 and then 2, 2 and 0 markers; 32 minutes, 26.2 GB at its peak); the whole stage
+- removed the wires of the 125 nets whose pins changed or that are new, and routed them again with the
+  detailed router (251, 52, 48, 2, 2 and 0 markers after its six passes; 32 minutes, 26.2 GB at its peak); the whole stage
   took 2,146 s and the finish stage 160 s;
 - renamed the 23 registers in the chain report, whose chains keep their lengths.
 
@@ -129,8 +129,9 @@ start.
 ``signoff run --record --only exceptions`` then wrote the new top's excepted endpoints, 4,068 against 3,976.
 In shift and capture modes the TAP's reset synchronizer passes ``trst_n`` straight through, so the two ``trst_n``
 exceptions of the common constraints (its bound at one ``tck`` period and its false hold path) reach 50
-endpoints each in each of those modes; the 92 more endpoints equal the 23 asynchronous pins of the replaced
-registers under those two exceptions in those two modes.
+endpoints each in each of those modes. The 92 more endpoints equal in number the 23 asynchronous pins of the
+replaced registers under those two exceptions in those two modes; the release 1.2 top's list was not compared
+pin by pin.
 
 Release build
 -------------
@@ -162,9 +163,41 @@ The first of them (from 15:56, at commit 716b2f6) passed 16 of 19 steps:
   and checks its select, with a bad input of its own (commit 25aa5d7), and it passes on this top: 16 chains of
   1,213 to 1,215 flops, 6,021 scan flops. The scan shift simulation had already passed all 16 chains.
 
-The second, from 18:18 at commit e47ab0f, was running when this part of the record was written. The top's
-figures below are those of the first, whose top sign-off passed every check but ``record``; the second computes
-them again from the same databases.
+The second, from 18:18 at commit e47ab0f, gave:
+
+.. code-block:: text
+
+   PASS  bank-flow  (3 s)
+   PASS  top-flow  (7 s)
+   PASS  eco-flow  (10 s)
+   PASS  eco13-flow  (12 s)
+   PASS  bank-signoff  (1067 s)
+   PASS  bank-checks  (12 s)
+   PASS  bank-scan  (64 s)
+   PASS  bank-xsim  (13 s)
+   PASS  identity-flow  (10 s)
+   PASS  identity-read  (134 s)
+   PASS  top-scan  (710 s)
+   PASS  top-xsim  (109 s)
+   PASS  top-bist  (616 s)
+   PASS  top-idcode  (152 s)
+   PASS  handoff  (12 s)
+   PASS  identity-signoff  (3172 s)
+   PASS  top-signoff  (3583 s)
+   PASS  top-checks  (23 s)
+   PASS  flat-timing  (943 s)
+   19 passed, 0 failed of 19 steps
+
+The top's sign-off ended SIGNOFF PASS with ``--release`` (32 checks, ``signoff/pending`` empty) and the bank's
+SIGNOFF PASS (29 checks); every figure of the top equals that of the first pass. The flow stages and the hand-off
+views were taken as built, since their inputs had not changed; the first pass had written the views and read
+back 128 items (2,035 s). ``frozen`` passed: ports, pins, pin order, outline, placement with the 23 replaced registers
+excepted, clock tree with the registers and both inverters excepted, and M8, V8 and M9 unchanged. ``equiv`` and
+``rtl`` proved the top equal to the resynthesized patched RTL (6 of 6 items each), ``crossings`` passed 14 of 14
+with the 23 registers on the synchronized TAP reset, and the four planted faults (the turn passing without an
+issue, the TAP reset through ``tck`` only, bit 32 stuck at 0 and at 1) each failed the bench. The gate-level
+simulation ran the twelve runs on the synthesized and the final netlist from four starts each, ``counters`` and
+``tap`` among them, so both repairs were simulated on the final netlist, with cell models and no delays.
 
 .. list-table::
    :header-rows: 1
@@ -217,18 +250,23 @@ falling-edge register drives. The removal check from the synchronizer to the rep
 ``instruction[3]`` at +65.7 ps (FF). Flat timing through both levels gave setup +9.8 ps and hold +14.9 ps at
 slow and +5.7 ps at fast, with 19,417 of 19,417 clock pins, insertion 456.0 ps and skew 74.1 ps at slow.
 
-In the first, the BIST simulation from the TAP on the final netlists passed 7 of 7 cases. With ``trst_n`` in mid-BIST (``tck``
+The BIST simulation from the TAP on the final netlists passed 7 of 7 cases in both passes. With ``trst_n`` in mid-BIST (``tck``
 running) the readies were low for 619 cycles, 400 of them before ``trst_n``, and BIST_STATUS read done and
-aborted; ``make idcode-read`` read 32'h25E0_1001. The hand-off took the release 1.3 top (its manifest names
+aborted; ``make idcode-read`` read 32'h25E0_1001. ``make checks`` passed the top's scan check (16 chains of
+1,213 to 1,215 flops, 6,021 scan flops) and its layout checks (56.63% of the core outside the hard blocks, hold
+buffers 2.97% of cell area). The hand-off took the release 1.3 top (its manifest names
 ``build/eco13/window_engine/final.odb``) and read back 128 items.
 
 Manufacturer identity
 ---------------------
 
 ``make idcode MANUFACTURER=0x555`` on the release 1.3 top moved six strap nets to their TIEHI cells and routed
-only those six (detailed route at 6 threads, 22.4 GB at its peak, 2,695 s for the stage). ``make idcode-read``
+only those six (detailed route at 6 threads, 22.4 GB at its peak, 2,695 s for the step). ``make idcode-read``
 read 32'h25E0_1AAB from its netlist. Its sign-off (``signoff/window_engine_identity.toml``, ``--release``)
-failed in the first run only on ``record``, as the top's did, and runs again in the second.
+ended SIGNOFF PASS (31 checks) in the second pass: ``frozen`` held ports, pins, placement, base layers and the
+clock tree, and the goals counted 6 cells added and 6 removed (the moved straps, which the command counts by
+load), none moved and 6 nets routed again, within the bounds of 11. Its timing equals the release 1.3 top's
+(setup +9.763 ps, hold +5.670 ps).
 
 Not run
 -------
@@ -237,7 +275,10 @@ Not run
   the RTL and, through the runs ``counters`` and ``tap``, on the zero-delay final netlist; the BIST simulation
   from the TAP on the final netlist has its ``trst_n`` cases with ``tck`` running.
 - No attempt was made to keep the router off the 27 neighbouring nets.
-- Other mutant seeds were not drawn, and no mutant of the sign-off draw fell on the new logic. The two planted
-  faults on the repairs stand for it.
+- Other mutant seeds were not drawn. Of the sign-off draw one mutant fell on a changed line (``tdo_en`` stuck at 0
+  in the falling-edge block, caught by ``tap``) and none on the turn's update; the two planted faults on the
+  repairs stand for them.
+- The BIST simulation was not run on the identity top, since its testbench expects the package's IDCODE.
+- ``make power-modes`` was not run on release 1.3.
 - The release 1.2 top's own sign-off (``signoff/window_engine_eco.toml``) was not run again: its database is this
   top's start, and ``runs/signoff.csv`` now holds release 1.3's figures.

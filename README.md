@@ -19,13 +19,13 @@ files, and the opening in M8 and M9 over the clock pin at the south-west bump si
 round-robin turn passes only when a lane issues in a clash, so two lanes of counter reads share the freed response
 entries, and `trst_n` clears or sets the TAP's registers asynchronously, with `tck` stopped or running
 (Specification, sections Header lane and Resets). The tests of both repairs fail on release 1.2's RTL and pass on
-the patched RTL. `make signoff RELEASE=1`, begun from an empty `build/`, built the release 1.3 top, and run again in the same
-folder it passed 16 of 19 steps: the top's and the identity's sign-offs failed only on figures of the new tests
-that were not yet recorded, and the own scan check did not know the mux-scan registers of the ECO. Both are
-mended, and the run was being made again when this was written (run record Release 1.3 ECO). The ECO added 77 cells, replaced 23 registers, moved no start cell and routed 152
+the patched RTL. `make signoff RELEASE=1`, begun from an empty `build/` and run again in the same folder after the
+release 1.3 ECO's figures were recorded and the scan check learnt its mux-scan registers, ended with
+`signoff run --release` SIGNOFF PASS for `window_bank` (29 checks) and for the changed `window_engine` (32
+checks), and 19 of 19 steps passed, with `signoff/pending` empty (run record Release 1.3 ECO). The ECO added 77 cells, replaced 23 registers, moved no start cell and routed 152
 nets again (125 that it changed and 27 neighbours), and the worst setup and hold of the top are +9.8 ps and
 +5.7 ps. The metal-only identity change with the test value 0x555 reads 32'h25E0_1AAB from the TAP, and its
-sign-off is made again in that run. The bank did not change. The table of targets gives the release 1.3 build's figures
+sign-off with `--release` ends SIGNOFF PASS (31 checks). The bank did not change. The table of targets gives the release 1.3 build's figures
 unless a row names another run.
 
 The scripts, patches and sign-off configuration of the release 1.2 ECO (`flow/eco_functional.tcl`, `eco/rtl.patch`,
@@ -39,7 +39,7 @@ release 1.3 top replaces it.
 | 1.0 | c8f8ee0 | first release: the top in a band between two rows of banks, with M7 straps every 2.7 um | SIGNOFF PASS at both levels with `--release`; `make signoff` passed 12 of 13 steps, and the top's channel check failed on a list of planned widths that predated the band (fixed in commit b5c51fa) | Release 1.0 |
 | 1.1 | 5ba090c | all 16 entries of each bank's header buffer take a header, with 24 credits a bank in the top (commit 20470c1); the top closed again at that depth, with a leaf buffer beside each bank clock pin (commit ddcb5f0) | SIGNOFF PASS at both levels with `--release`; `make signoff RELEASE=1` passed 13 of 13 steps | Release 1.1, second build (the first build, which missed four items at the top: Release 1.1) |
 | 1.2 | aabc710 | ECO of release 1.1's top: last-release flag (bit 32), IDCODE version 2 with metal-set identity straps, flat hand-off SDC | SIGNOFF PASS at both levels with `--release`; `make signoff RELEASE=1` passed 14 of 15 steps from an empty build, and the BIST step passed after its testbench fix | Release 1.2 ECO |
-| 1.3 | (in work) | ECO of release 1.2's top: the round-robin turn passes only when a lane issues in a clash; `trst_n` resets the TAP asynchronously | bank SIGNOFF PASS with `--release`; the top passed every check but `record` (figures not yet recorded); `make signoff RELEASE=1` passed 16 of 19 steps, and its rerun was in progress | Release 1.3 ECO |
+| 1.3 | e47ab0f | ECO of release 1.2's top: the round-robin turn passes only when a lane issues in a clash; `trst_n` resets the TAP asynchronously | SIGNOFF PASS at both levels and for the identity change with `--release`; `make signoff RELEASE=1` from an empty build passed 16 of 19 steps, and 19 of 19 when run again in the same folder after two fixes | Release 1.3 ECO |
 
 RTL freeze is declared at commit 667b11c, which sets `BANK_DEPTH` to the planned 16. Each RTL change after it
 rests on a failing proof or simulation (run records The bank credit rule and Simulations on the final netlists).
