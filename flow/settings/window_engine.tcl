@@ -31,7 +31,9 @@ set corner_pin_offset 1.08
 # Bump sites on a 50 um grid centred on the die. clk is an M7 pin under the south-west site, the
 # package clock bump, and M8 and M9 leave an opening there for the chip's via stack down to it.
 set bump_pitch 50.0
-set clock_pin_size {0.064 0.384}
+# One track wide: the kit allows M7 only at odd multiples of its 32 nm minimum width (rule M7.W.3)
+# and at the widths of its width table. The pin takes a column of V7 cuts from above.
+set clock_pin_size {0.032 0.384}
 set clock_bump_opening 14.0
 
 # POWER GRID
