@@ -88,7 +88,7 @@ The floorplan script places every pin by rule. The positions below were read fro
    * - ``clk``
      - inside, under the south-west bump site
      - M7
-     - on the M7 track nearest the site's centre, 0.064 x 0.384 um
+     - on the M7 track nearest the site's centre, 0.032 x 0.384 um (one track wide)
      - x 27.79, y 30.52 um (centre)
    * - ``rst_n``
      - south
@@ -663,14 +663,21 @@ hand-off alone.
    * - ``make signoff``
      - both levels from the committed files to GDS, the release 1.2 and 1.3 ECOs on the top, ``signoff run`` on
        the bank and the changed top, then the own checks, scan shift, four-state, BIST and IDCODE simulations,
-       flat timing and the hand-off views, all on the changed top, and the identity change with the test value
-       0x555 and its sign-off
+       flat timing and the hand-off views, all on the changed top, the identity change with the test value
+       0x555 and its sign-off, and the layout rules of the bank's, the top's and the identity change's GDS over
+       the whole die
    * - ``make handoff``, ``make handoff-bad-inputs``
      - the hand-off views of both levels and their read-back (see Hand-off views), and the read-back on damaged
        bank views
    * - ``make checks LEVEL=...``, ``make flat-timing``
      - the own checks of a level's final database, and timing across the hierarchy from both levels' final
        netlists and parasitics
+   * - ``make layout-rules LEVEL=...``, ``make stock-rules``
+     - the layout rules of a level's GDS over the whole die: the flow's KLayout deck's rules of M4 to M9 and V4
+       to V8, which the sign-off command runs in a sample of windows on a large die, and the line-end gaps
+       and short parallel runs that the deck does not measure (``scripts/checks/layout_rules.py``,
+       ``scripts/checks/line_ends.drc``). Every marker fails but those of the rules that the flow's own
+       example design breaks too, which ``make stock-rules`` writes to ``scripts/checks/stock_rules.txt``
    * - ``make power-modes``
      - power of the engine in each mode, both final netlists linked flat at TT with a stated vectorless activity
        (estimates)
@@ -746,7 +753,7 @@ The repository holds these folders:
      - records of the runs that decided something
    * - ``scripts/``
      - own checks (floorplan, utilization, channels, SLVT share, hold buffers, chains, flat timing, hand-off
-       read-back), scan, four-state and BIST simulation, wire calibration, the global-route demand map, CI and
+       read-back, full-die layout rules), scan, four-state and BIST simulation, wire calibration, the global-route demand map, CI and
        sign-off steps
    * - ``mk/``
      - make fragments for the own checks, the four-state and BIST simulations, the proofs, the hand-off views,

@@ -58,6 +58,29 @@ flat-timing:
 	grep '^FAIL  flat/[a-z]*/[a-z]* ' $(FLAT_DIR)/table.log | grep -v 'failing:' ; \
 	exit $$status
 
+# FULL-DIE LAYOUT RULES
+# The sign-off command runs the deck in a sample of windows of a large die. This reads a level's
+# whole GDS with the flow's deck and measures the line-end gaps that the deck does not measure
+# (scripts/checks/layout_rules.py). make layout-rules LEVEL=window_engine BUILD=build/eco13
+RULES_GDS ?= $(BUILD)/$(LEVEL)/final.gds
+RULES_NAME ?= $(LEVEL)
+# The rules that a stock block breaks are not judged. make stock-rules builds the platform's example
+# design (gcd) with the installed flow and writes the rules that it breaks to
+# scripts/checks/stock_rules.txt, which is committed.
+STOCK_BUILD := $(BUILD)/stock
+.PHONY: layout-rules stock-rules
+stock-rules:
+	@mkdir -p $(STOCK_BUILD)
+	$(MAKE) -C $(STOCK_BUILD) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(STOCK_BUILD)) > $(STOCK_BUILD)/flow.log 2>&1 || \
+	  { tail -n 20 $(STOCK_BUILD)/flow.log; exit 1; }
+	python3 scripts/checks/layout_rules.py -gds $(STOCK_BUILD)/results/asap7/gcd/base/6_final.gds -top gcd \
+	  -name stock -out $(STOCK_BUILD)/rules -threads $(THREADS) -parts deck -write_stock scripts/checks/stock_rules.txt
+
+layout-rules:
+	python3 scripts/checks/layout_rules.py -gds $(RULES_GDS) -top $(LEVEL) -name $(RULES_NAME) \
+	  -out $(CHECK_BUILD)/rules/$(RULES_NAME) -threads $(THREADS)
+
 # POWER BY MODE
 # Estimates for the integration notes: both levels' final netlists linked flat at the typical
 # corner with the sign-off run's extracted parasitics, each mode's constraints and a stated
@@ -135,3 +158,19 @@ checks-bad-inputs:
 	  CHECK_ARGS="-top_netlist tests/cases/checks_flat_top.v -bank_netlist tests/cases/checks_flat_bank.v \
 	  -top_spef tests/cases/checks_flat_unclocked_top.spef -bank_spef tests/cases/checks_flat_unclocked_bank.spef \
 	  -report $(CHECK_BUILD)/bad/power_modes.txt" $(CHECK_STA) scripts/power_modes.tcl)
+	@mkdir -p $(CHECK_BUILD)/bad
+	python3 tests/cases/layout_bad_cases.py $(CHECK_BUILD)/bad/layout_rules.gds
+	$(call check_expect_failure,layout_rules,FAIL  bad/deck/M7.W.3  2 markers,\
+	  python3 scripts/checks/layout_rules.py -gds $(CHECK_BUILD)/bad/layout_rules.gds -top BAD -name bad \
+	  -out $(CHECK_BUILD)/bad/layout_rules -threads $(THREADS))
+	@grep -q 'FAIL  bad/line_ends/M7.S.2e  2 gaps, first at (0.029, 10.000) um' $(CHECK_BUILD)/bad/layout_rules.log
+	@grep -q 'FAIL  bad/line_ends/M7.S.3  1 gaps, first at (0.047, 10.000) um' $(CHECK_BUILD)/bad/layout_rules.log
+	@grep -q 'FAIL  bad/line_ends/M5.S.2e  1 gaps, first at (0.013, 20.000) um' $(CHECK_BUILD)/bad/layout_rules.log
+	@grep -q 'FAIL  bad/line_ends/M5.S.3  1 gaps, first at (0.035, 20.000) um' $(CHECK_BUILD)/bad/layout_rules.log
+	@grep -q 'FAIL  bad/line_ends/M7.S.5  1 gaps, first at (0.064, 49.980) um' $(CHECK_BUILD)/bad/layout_rules.log
+	@grep -q 'FAIL  bad/line_ends/M8.S.2-3  1 gaps' $(CHECK_BUILD)/bad/layout_rules.log
+	@grep -q 'FAIL  bad/line_ends  7 gaps' $(CHECK_BUILD)/bad/layout_rules.log
+	@echo "layout_rules: the line-end gaps and the short parallel run fail as well, and their twins pass"
+	$(call check_expect_failure,layout_rules_missing,FAIL  bad/input  no GDS,\
+	  python3 scripts/checks/layout_rules.py -gds $(CHECK_BUILD)/bad/no_such.gds -top BAD -name bad \
+	  -out $(CHECK_BUILD)/bad/layout_rules_missing)

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Builds both levels to GDS from the committed files, applies the release 1.2 and 1.3 ECOs to the
 # top, runs the sign-off command on the bank and the changed top and then the project's own checks,
-# sets the manufacturer identity on a copy in metal and signs that off, and ends with the count of
-# steps.
+# sets the manufacturer identity on a copy in metal and signs that off, checks the layout rules of
+# each GDS over the whole die, and ends with the count of steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,6 +42,7 @@ step bank-flow make bank THREADS="$threads"
   step bank-checks make checks LEVEL=window_bank THREADS="$threads"
   step bank-scan make scan-sim LEVEL=window_bank SCAN_STAGE=final
   step bank-xsim make xsim LEVEL=window_bank
+  step bank-rules make layout-rules LEVEL=window_bank THREADS="$threads"
 ) &
 bank_steps=$!
 
@@ -79,6 +80,8 @@ step identity-flow make idcode MANUFACTURER=0x555
   step identity-read make idcode-read IDCODE_NETLIST=build/identity/window_engine/final.v IDCODE_EXPECT=25E01AAB \
     IDCODE_WORK=build/identity/idcode_read
   step identity-signoff make idcode-signoff MANUFACTURER=0x555 THREADS="$jobs" SIGNOFF_OPTIONS="${release[*]}"
+  step identity-rules make layout-rules LEVEL=window_engine BUILD=build/identity RULES_NAME=identity \
+    CHECK_BUILD=build/checks THREADS="$threads"
 ) &
 identity_steps=$!
 
@@ -88,10 +91,15 @@ step top-checks make checks LEVEL=window_engine BUILD=$eco THREADS="$threads"
 # ACROSS THE HIERARCHY
 # Flat timing reads the netlists that the sign-off wrote.
 step flat-timing make flat-timing BUILD=$eco THREADS="$threads"
+
+# LAYOUT RULES OVER THE WHOLE DIE
+# The sign-off command checks a large die's rules in a sample of windows.
+step top-rules make layout-rules LEVEL=window_engine BUILD=$eco RULES_NAME=eco13 CHECK_BUILD=build/checks \
+  THREADS="$threads"
 wait "$simulation_steps" "$identity_steps"
 
-# Nineteen steps: a background step that never reported counts as a failure.
+# Twenty-two steps: a background step that never reported counts as a failure.
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
-echo "$passed passed, $failed failed of 19 steps"
-[ "$passed" -eq 19 ] && [ "$failed" -eq 0 ]
+echo "$passed passed, $failed failed of 22 steps"
+[ "$passed" -eq 22 ] && [ "$failed" -eq 0 ]

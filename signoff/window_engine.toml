@@ -6,6 +6,11 @@ synth = "build/window_engine/synth.v"
 odb = "build/window_engine/final.odb"
 gds = "build/window_engine/final.gds"
 
+# The deck does not measure the gaps between line ends on adjacent M5 and M7 tracks, nor those at
+# corners on M8 and M9; the own deck measures them (see the script).
+[decks]
+own = ["scripts/checks/line_ends.drc"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -7,6 +7,11 @@ synth = "build/eco/synth/synth.v"
 odb = "build/eco/window_engine/final.odb"
 gds = "build/eco/window_engine/final.gds"
 
+# The deck does not measure the gaps between line ends on adjacent M5 and M7 tracks, nor those at
+# corners on M8 and M9; the own deck measures them (see the script).
+[decks]
+own = ["scripts/checks/line_ends.drc"]
+
 # RELEASE 1.1 START
 # The ECO changes only the completion port's bit 32 and the TAP's IDCODE capture. Its new cells are
 # placed in free sites, so every start cell keeps its place, and the two new registers join an

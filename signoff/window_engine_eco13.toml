@@ -7,6 +7,11 @@ synth = "build/eco13/synth/synth.v"
 odb = "build/eco13/window_engine/final.odb"
 gds = "build/eco13/window_engine/final.gds"
 
+# The deck does not measure the gaps between line ends on adjacent M5 and M7 tracks, nor those at
+# corners on M8 and M9; the own deck measures them (see the script).
+[decks]
+own = ["scripts/checks/line_ends.drc"]
+
 # RELEASE 1.2 START
 # The ECO changes the issue arbiter's turn register and the TAP's 23 registers that trst_n clears or
 # sets. The new cells are placed in free sites, so every other start cell keeps its place, and the

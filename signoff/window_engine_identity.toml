@@ -7,6 +7,11 @@ synth = "build/identity/synth/synth.v"
 odb = "build/identity/window_engine/final.odb"
 gds = "build/identity/window_engine/final.gds"
 
+# The deck does not measure the gaps between line ends on adjacent M5 and M7 tracks, nor those at
+# corners on M8 and M9; the own deck measures them (see the script).
+[decks]
+own = ["scripts/checks/line_ends.drc"]
+
 # RELEASE 1.3 START
 # The identity is set in metal alone on the released top, and the RTL that it is compared with is
 # the patched copy with the same MANUFACTURER. At most the 11 strap nets are routed again. The test
