@@ -60,23 +60,13 @@ flat-timing:
 
 # FULL-DIE LAYOUT RULES
 # The sign-off command runs the deck in a sample of windows of a large die. This reads a level's
-# whole GDS with the flow's deck and measures the line-end gaps that the deck does not measure
-# (scripts/checks/layout_rules.py). make layout-rules LEVEL=window_engine BUILD=build/eco13
+# whole GDS with the flow's deck's rules of M1 to M9 and V1 to V8 and measures the line-end gaps on
+# M4 to M9 that the deck does not measure (scripts/checks/layout_rules.py). The rules that stock
+# blocks break too are those that the sign-off command names; they are counted and not judged.
+# make layout-rules LEVEL=window_engine BUILD=build/eco13 RULES_NAME=eco13
 RULES_GDS ?= $(BUILD)/$(LEVEL)/final.gds
 RULES_NAME ?= $(LEVEL)
-# The rules that a stock block breaks are not judged. make stock-rules builds the platform's example
-# design (gcd) with the installed flow and writes the rules that it breaks to
-# scripts/checks/stock_rules.txt, which is committed.
-STOCK_BUILD := $(BUILD)/stock
-.PHONY: layout-rules stock-rules
-stock-rules:
-	@mkdir -p $(STOCK_BUILD)
-	$(MAKE) -C $(STOCK_BUILD) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
-	  NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(STOCK_BUILD)) > $(STOCK_BUILD)/flow.log 2>&1 || \
-	  { tail -n 20 $(STOCK_BUILD)/flow.log; exit 1; }
-	python3 scripts/checks/layout_rules.py -gds $(STOCK_BUILD)/results/asap7/gcd/base/6_final.gds -top gcd \
-	  -name stock -out $(STOCK_BUILD)/rules -threads $(THREADS) -parts deck -write_stock scripts/checks/stock_rules.txt
-
+.PHONY: layout-rules
 layout-rules:
 	python3 scripts/checks/layout_rules.py -gds $(RULES_GDS) -top $(LEVEL) -name $(RULES_NAME) \
 	  -out $(CHECK_BUILD)/rules/$(RULES_NAME) -threads $(THREADS)
@@ -113,6 +103,8 @@ define check_expect_failure
 	@echo "$(1): fails as it must ($(2))"
 endef
 
+# the interpreter itself, for a run with a PATH that has no sign-off command
+RULES_PYTHON = $(shell python3 -c 'import sys; print(sys.executable)')
 check_bad_layout = CHECK_ARGS="-level window_bank -def tests/cases/checks_bad_bank.def -report $(CHECK_BUILD)/bad/$(1).txt" \
   $(OPENROAD) scripts/checks/$(1).tcl
 check_bad_flat = CHECK_ARGS="-top_netlist tests/cases/checks_flat_top.v -bank_netlist tests/cases/checks_flat_bank.v \
@@ -164,13 +156,14 @@ checks-bad-inputs:
 	  python3 scripts/checks/layout_rules.py -gds $(CHECK_BUILD)/bad/layout_rules.gds -top BAD -name bad \
 	  -out $(CHECK_BUILD)/bad/layout_rules -threads $(THREADS))
 	@grep -q 'FAIL  bad/line_ends/M7.S.2e  2 gaps, first at (0.029, 10.000) um' $(CHECK_BUILD)/bad/layout_rules.log
-	@grep -q 'FAIL  bad/line_ends/M7.S.3  1 gaps, first at (0.047, 10.000) um' $(CHECK_BUILD)/bad/layout_rules.log
 	@grep -q 'FAIL  bad/line_ends/M5.S.2e  1 gaps, first at (0.013, 20.000) um' $(CHECK_BUILD)/bad/layout_rules.log
-	@grep -q 'FAIL  bad/line_ends/M5.S.3  1 gaps, first at (0.035, 20.000) um' $(CHECK_BUILD)/bad/layout_rules.log
-	@grep -q 'FAIL  bad/line_ends/M7.S.5  1 gaps, first at (0.064, 49.980) um' $(CHECK_BUILD)/bad/layout_rules.log
-	@grep -q 'FAIL  bad/line_ends/M8.S.2-3  1 gaps' $(CHECK_BUILD)/bad/layout_rules.log
-	@grep -q 'FAIL  bad/line_ends  7 gaps' $(CHECK_BUILD)/bad/layout_rules.log
-	@echo "layout_rules: the line-end gaps and the short parallel run fail as well, and their twins pass"
+	@grep -q 'FAIL  bad/line_ends/M8.S.1e  1 gaps, first at (0.986, 30.040) um' $(CHECK_BUILD)/bad/layout_rules.log
+	@grep -q 'FAIL  bad/line_ends  4 gaps' $(CHECK_BUILD)/bad/layout_rules.log
+	@grep -q 'NOTE  bad/track_ends  rules that stock blocks break too, not judged: M5.S.3e 1 (first at (0.035, 20.000) um), M7.S.3e 1 (first at (0.047, 10.000) um), M7.S.5e 1 (first at (0.064, 49.980) um), M8.S.3e 1 (first at (1.000, 30.040) um)$$' $(CHECK_BUILD)/bad/layout_rules.log
+	@echo "layout_rules: the line-end gaps fail as well, the gaps on adjacent tracks are counted, and no twin is flagged"
+	$(call check_expect_failure,layout_rules_no_stock,FAIL  bad/input  the stock rules can.t be read,\
+	  PATH=$(dir $(RULES_PYTHON)) $(RULES_PYTHON) scripts/checks/layout_rules.py -gds $(CHECK_BUILD)/bad/layout_rules.gds \
+	  -top BAD -name bad -out $(CHECK_BUILD)/bad/layout_rules_no_stock)
 	$(call check_expect_failure,layout_rules_missing,FAIL  bad/input  no GDS,\
 	  python3 scripts/checks/layout_rules.py -gds $(CHECK_BUILD)/bad/no_such.gds -top BAD -name bad \
 	  -out $(CHECK_BUILD)/bad/layout_rules_missing)

@@ -1,30 +1,28 @@
-# Line-end gaps on M4 to M9, which the flow's KLayout deck does not measure.
+# Line-end gaps on M4 to M9 that the flow's KLayout deck does not measure, in rules that stock blocks
+# do not break.
 #
 # The deck measures the spacing of M4 to M9 by projection: two edges are measured only where one
 # faces the other. Two line ends that stand diagonally to each other face nothing, so no gap at a
-# short edge's corner is measured. Its rules for line ends on adjacent tracks (M4 to M7, rules S.3
-# and S.4) grow each wire by 48 nm before they measure: across the tracks on M4 and M6, which run east
-# to west, so that a wire reaches its neighbours' tracks, but along the tracks on M5 and M7, which run
-# north to south, where line ends on adjacent tracks still face nothing. This script measures, after
-# the ASAP7 design rule manual (M4-M5, M6-M7 and M8-M9 design rules):
+# short edge's corner is measured. This script measures those gaps by the Euclidean metric, after the
+# ASAP7 design rule manual (M4-M5, M6-M7 and M8-M9 design rules):
 #
 #   LAYER.S.2e  M4 to M7: a line end (an edge across the routing direction) and another line end
-#               closer than 40 nm, by the Euclidean metric, so corner to corner too (rule S.2, 40 nm
-#               between two polygons regardless of the edge lengths).
-#   LAYER.S.3   M4 to M7: line ends on adjacent tracks closer than 40 nm along the routing direction
-#               (rules S.3 and S.4). Two shapes are on adjacent tracks when they are at most the
-#               minimum side spacing apart across the tracks (rule S.1: 24 nm on M4 and M5, 32 nm on
-#               M6 and M7), as wires on neighbouring tracks of the routing grid are; each shape is grown
-#               across the tracks by half that and 1 nm, so that only such neighbours face each other.
-#   LAYER.S.5   M6 and M7: two wires on adjacent tracks whose facing sides run in parallel for less than
-#               44 nm (rule S.5). The deck measures it among edges under 44 nm that are closer than 25 nm,
-#               which finds the wires of adjacent M4 and M5 tracks (24 nm apart) but none of M6 and M7
-#               (32 nm apart); this measures the short edges closer than 33 nm on those two layers.
-#   LAYER.S.2-3 M8 and M9: an edge shorter than 80 nm closer than 46 nm to another such edge (rule
-#               S.3), or closer than 43 nm to a longer edge (rule S.2), by the Euclidean metric.
+#               closer than 40 nm, corner to corner too (rule S.2, 40 nm between two polygons
+#               regardless of the edge lengths).
+#   LAYER.S.1e  M8 and M9: two edges of 80 nm or more closer than 40 nm, corner to corner too (rule
+#               S.1), as the long sides of two line ends that stand diagonally to each other are.
+#   LAYER.S.2e  M8 and M9: an edge shorter than 80 nm closer than 43 nm to a parallel edge of 80 nm or
+#               more, corner to corner too (rule S.2).
+#
+# KLayout measures two edges only where they meet at less than 90 degrees, so edges at right angles
+# are not paired; the corners of two diagonal line ends are measured by their parallel edges.
+#
+# The line-end rules of adjacent tracks (S.3 to S.5 of M4 to M7, S.3 of M8 and M9) are rules that
+# stock blocks break; scripts/checks/track_ends.drc measures them.
 #
 # klayout -b -r scripts/checks/line_ends.drc -rd input=GDS -rd top_cell=NAME -rd report=RDB
 #   [-rd threads=N]
+# The sign-off configurations run it as an own deck; scripts/checks/layout_rules.py runs it too.
 # Each rule is a category of the report, with every marker; the caller counts them.
 
 source($input, $top_cell)
@@ -40,33 +38,18 @@ m7 = input(70, 0)
 m8 = input(80, 0)
 m9 = input(90, 0)
 
-# layer, name, horizontal routing, minimum side spacing, line-end spacing
-[
-  [m4, "M4", true, 24.nm, 40.nm],
-  [m5, "M5", false, 24.nm, 40.nm],
-  [m6, "M6", true, 32.nm, 40.nm],
-  [m7, "M7", false, 32.nm, 40.nm]
-].each do |layer, name, horizontal, side, tip|
+# layer, name, horizontal routing
+[[m4, "M4", true], [m5, "M5", false], [m6, "M6", true], [m7, "M7", false]].each do |layer, name, horizontal|
   # Line ends lie across the routing direction: vertical edges on a horizontal layer.
-  angle = horizontal ? 90 : 0
-  rule = (tip / 1.nm).round
-  layer.edges.with_angle(angle).space(tip, euclidian).output("#{name}.S.2e",
-    "#{name} line ends closer than #{rule} nm to another line end, corners included")
-  reach = side / 2 + 1.nm
-  grown = horizontal ? layer.sized(0, reach) : layer.sized(reach, 0)
-  # space measures the gaps inside one polygon (notches) as well as between polygons
-  grown.space(tip, projection).with_angle(angle).output("#{name}.S.3",
-    "#{name} line ends on adjacent tracks closer than #{rule} nm along the routing direction")
-  if side > 24.nm
-    # the sides of a wire run along the routing direction
-    layer.space(side + 1.nm, projection).with_angle(horizontal ? 0 : 90).with_length(0, 44.nm).output(
-      "#{name}.S.5", "#{name} wires on adjacent tracks with a parallel run under 44 nm")
-  end
+  layer.edges.with_angle(horizontal ? 90 : 0).space(40.nm, euclidian).output("#{name}.S.2e",
+    "#{name} line ends closer than 40 nm to another line end, corners included")
 end
 
 [[m8, "M8"], [m9, "M9"]].each do |layer, name|
   short = layer.edges.with_length(0, 80.nm)
   long = layer.edges.with_length(80.nm, nil)
-  (short.space(46.nm, euclidian) + short.separation(long, 43.nm, euclidian)).output("#{name}.S.2-3",
-    "#{name} edges under 80 nm closer than 46 nm to another or 43 nm to a longer edge")
+  long.space(40.nm, euclidian).output("#{name}.S.1e",
+    "#{name} edges of 80 nm or more closer than 40 nm, corners included")
+  short.separation(long, 43.nm, euclidian).output("#{name}.S.2e",
+    "#{name} edges under 80 nm closer than 43 nm to a parallel edge of 80 nm or more, corners included")
 end
