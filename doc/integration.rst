@@ -9,12 +9,15 @@ behaviour behind them are in the Interface document, and the structure and the b
 Specification.
 
 Release 1.3 repairs the issue arbiter's round-robin turn and gives ``trst_n`` an asynchronous reset of the TAP,
-as an ECO on release 1.2's routed top, and this document describes it. Both levels sign off: ``signoff run
---release`` ends SIGNOFF PASS for the bank and for the changed top, on the build that ``make signoff RELEASE=1``
-made (Release 1.3 ECO). Release 1.2, the ECO under it, made bit 32 of a release record mark the last record of an
+as an ECO on release 1.2's routed top. Release 1.3.1, which this document describes, is release 1.3 built again
+from the top's floorplan with the clock pin one M7 track wide (0.032 um): release 1.3's GDS breaks the kit's rule
+M7.W.3 at the 0.064 um pin, so take the GDS of release 1.3.1. Both levels sign off: ``signoff run --release`` ends
+SIGNOFF PASS for the bank, for the changed top and for its identity change, on the build that ``make signoff
+RELEASE=1`` made, and the layout rules over the whole die find no marker of a rule outside the stock list (Clock
+pin width and full-die layout rules). Release 1.2, the ECO under it, made bit 32 of a release record mark the last record of an
 advance and gave the IDCODE version 2 with its manufacturer identity set in metal (Interface document, sections
-Completion record and IDCODE). A figure below is release 1.3's where its row or sentence names that build, and
-otherwise release 1.2's or 1.1's, where the ECOs moved it by less than its last digit or not at all. The items
+Completion record and IDCODE). A figure below is release 1.3.1's where its row or sentence names release 1.3 (its figures
+are release 1.3's), and otherwise release 1.2's or 1.1's, where the ECOs moved it by less than its last digit or not at all. The items
 still open are listed at the end. Figures that rest on the register
 files' typical-only model are estimates, and they are marked so.
 
@@ -672,12 +675,13 @@ hand-off alone.
    * - ``make checks LEVEL=...``, ``make flat-timing``
      - the own checks of a level's final database, and timing across the hierarchy from both levels' final
        netlists and parasitics
-   * - ``make layout-rules LEVEL=...``, ``make stock-rules``
-     - the layout rules of a level's GDS over the whole die: the flow's KLayout deck's rules of M4 to M9 and V4
-       to V8, which the sign-off command runs in a sample of windows on a large die, and the line-end gaps
-       and short parallel runs that the deck does not measure (``scripts/checks/layout_rules.py``,
-       ``scripts/checks/line_ends.drc``). Every marker fails but those of the rules that the flow's own
-       example design breaks too, which ``make stock-rules`` writes to ``scripts/checks/stock_rules.txt``
+   * - ``make layout-rules LEVEL=...``
+     - the layout rules of a level's GDS over the whole die: the flow's KLayout deck's rules of M1 to M9 and V1
+       to V8, which the sign-off command runs in a sample of windows on a large die, and the line-end gaps on
+       M4 to M9 that the deck does not measure (``scripts/checks/layout_rules.py``,
+       ``scripts/checks/line_ends.drc``, ``scripts/checks/track_ends.drc``). Every marker fails but those of
+       the rules that the sign-off command names as broken by stock blocks too, which are counted. The
+       front-end rules and V0, drawn inside the library's cells, are left to the sign-off command's windows
    * - ``make power-modes``
      - power of the engine in each mode, both final netlists linked flat at TT with a stated vectorless activity
        (estimates)
@@ -781,3 +785,5 @@ Open items, none of which a sign-off check or an own check misses:
   simulation from the TAP has its ``trst_n`` cases with ``tck`` running (Release 1.3 ECO).
 - The trunk is balanced on placement estimates, which put the top's registers 55 ps and the bank pins 27 ps later
   than extraction does. The flat skew of the routed engine (74.1 ps at slow) is the figure that holds.
+- The front-end rules and V0, drawn inside the library's cells, are checked on the top only in the sign-off
+  command's sample of windows; ``make layout-rules`` covers M1 to M9 and V1 to V8 over the whole die.

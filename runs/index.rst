@@ -429,7 +429,25 @@ func constraints. Overflow and DRC are empty where the run did not reach global 
      - 0
      - +0.006
      - 0 after 10 iterations
+     - 0 in sign-off's windows; 1 (M7.W.3 at the clock pin) over the whole die
+     - 6,033
+   * - Clock pin width and full-die layout rules, release 1.3.1, ``make signoff RELEASE=1`` (commit 49d6b47, SIGNOFF PASS with --release)
+     - window_bank
+     - sign-off
+     - +0.031
      - 0
+     - +0.007
+     -
+     - 0 over the whole die (M1 to V8, rules outside the stock list)
+     - 3,460
+   * - Clock pin width and full-die layout rules, release 1.3.1, ``make signoff RELEASE=1`` (commit 49d6b47, SIGNOFF PASS with --release)
+     - window_engine
+     - sign-off of the changed top
+     - +0.010
+     - 0
+     - +0.006
+     - 0 after 10 iterations
+     - 0 over the whole die (M1 to V8, rules outside the stock list)
      - 6,033
 
 The records: Bank depth sizing, Trial placement of both levels, Placement with scan flops and chains, First full
@@ -438,6 +456,7 @@ bank at depth 16, Routed bank views and the ECO stage, The top routed at depth 1
 Simulations on the final netlists, Hand-off views of both levels, The bank credit rule, Static IR drop at the top,
 The ECO stage, Wire calibration, The bank at its new outline, Top floorplan at 52%, The top in a band between
 two rows of banks, Static IR drop at the top: M7 straps every 2.7 um, Release 1.0, Release 1.1, Top closure with all 16 entries,
-Bank trunk leaf buffers, Release 1.1, second build, Release 1.2 ECO, Release 1.3 ECO.
+Bank trunk leaf buffers, Release 1.1, second build, Release 1.2 ECO, Release 1.3 ECO, Clock pin width and
+full-die layout rules.
 From the first full pass on, bank timing and the routed top's are sign-off's (every mode, SS for setup, FF for hold, extracted parasitics), and
 overflow is the global router's total.

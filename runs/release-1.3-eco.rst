@@ -239,8 +239,12 @@ simulation ran the twelve runs on the synthesized and the final netlist from fou
      - 98.6% and 97.2%, 30 of 30 and 18 of 20
      - 98.6% and 97.2%, 30 of 30 and 18 of 20
    * - DRC, LVS
-     - 0, pass
-     - 0, pass
+     - 0 in sign-off's windows, pass
+     - 0 in sign-off's windows, pass
+
+The top's GDS of this and every earlier release breaks M7.W.3 at the clock pin, 0.064 um wide since release 1.0,
+which the sign-off command's sample of windows did not hold; release 1.3.1 repairs it (Clock pin width and
+full-die layout rules).
 
 The worst setup path (``h4_group[3]`` of lane 0 to a clock gate's enable in the window state) and the worst hold
 path (``u_bank_link.event_group[8]`` to ``stale_q[4]`` of group 61 in the window state) are release 1.2's, and
